@@ -1,0 +1,20 @@
+// ==========================================================================
+// bonito_clock_gate.v
+// Latch-based clock gate with test enable
+// ==========================================================================
+
+module bonito_clock_gate (
+    input  wire clk,
+    input  wire enable,
+    input  wire test_enable,
+    output wire gated_clk
+);
+
+    sg13g2_slgcp_1 u_cell (
+        .CLK  (clk),
+        .GATE (enable),
+        .SCE  (test_enable),
+        .GCLK (gated_clk)
+    );
+
+endmodule
