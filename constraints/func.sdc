@@ -1,0 +1,103 @@
+# ==========================================================================
+# func.sdc
+# Functional-mode constraints of bonito
+# ==========================================================================
+
+source /opt/signoff/sdc.tcl
+
+# --------------------------------------------------------------------------
+# Clocks
+# --------------------------------------------------------------------------
+
+create_clock -name clk_core -period 8.333 [get_ports clk_core]
+create_clock -name clk_reg  -period 20.0  [get_ports clk_reg]
+
+set_clock_uncertainty -setup 0.25 [get_clocks clk_core]
+set_clock_uncertainty -setup 0.60 [get_clocks clk_reg]
+set_clock_uncertainty -hold  0.05 [get_clocks {clk_core clk_reg}]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+
+set_max_fanout 8 [current_design]
+
+# --------------------------------------------------------------------------
+# Mode
+# --------------------------------------------------------------------------
+
+# Sign-off holds functional use by case analysis. The layout flow leaves both
+# pins free, so that its repair also sees the scan shift paths.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
+}
+
+# --------------------------------------------------------------------------
+# Drive and load
+# --------------------------------------------------------------------------
+
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# --------------------------------------------------------------------------
+# Samples (west), clk_core
+# --------------------------------------------------------------------------
+
+set core_edge [at_mean_arrival clk_core]
+set sample_ports [get_ports {smp_data[*] smp_valid smp_pulse smp_frame}]
+set_input_delay {*}$core_edge -max 3.3 $sample_ports
+set_input_delay {*}$core_edge -min 0.0 $sample_ports
+
+# --------------------------------------------------------------------------
+# Map (east), clk_core
+# --------------------------------------------------------------------------
+
+set map_outputs [get_ports {map_data[*] map_gate[*] map_bin[*] map_valid}]
+set_output_delay {*}$core_edge -max 3.8 $map_outputs
+set_output_delay {*}$core_edge -min 0.0 $map_outputs
+set_input_delay  {*}$core_edge -max 3.8 [get_ports map_ready]
+set_input_delay  {*}$core_edge -min 0.0 [get_ports map_ready]
+
+# --------------------------------------------------------------------------
+# Register port (south), clk_reg
+# --------------------------------------------------------------------------
+
+set reg_edge [at_mean_arrival clk_reg]
+set reg_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set reg_outputs [get_ports {reg_ack reg_rdata[*]}]
+set_input_delay  {*}$reg_edge -max 9.0 $reg_inputs
+set_input_delay  {*}$reg_edge -min 0.0 $reg_inputs
+set_output_delay {*}$reg_edge -max 9.0 $reg_outputs
+set_output_delay {*}$reg_edge -min 0.0 $reg_outputs
+
+# --------------------------------------------------------------------------
+# Scan ports (south)
+# --------------------------------------------------------------------------
+
+# The tester drives the scan ports in shift mode alone. In functional use
+# scan_in is read only through the scan mux that scan_en holds closed, and
+# scan_out carries no functional data, so neither has a budget here.
+set_false_path -from [get_ports {scan_in[*]}]
+set_false_path -to   [get_ports {scan_out[*]}]
+
+# --------------------------------------------------------------------------
+# Resets and clock-domain crossings
+# --------------------------------------------------------------------------
+
+# Both resets are asynchronous pins released through two-flop synchronizers.
+# Their assertion is bounded to one core period and has no hold relation.
+set_max_delay 8.333 -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}]
+set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
+
+# clk_core and clk_reg are asynchronous. The only paths between them are the
+# request and acknowledge levels into their synchronizers and the held
+# address, data and direction that those levels qualify, so each direction is
+# bounded to one core period and has no hold relation.
+set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
+set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
+set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]

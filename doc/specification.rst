@@ -1,0 +1,231 @@
+.. ==========================================================================
+.. specification.rst
+.. Bonito-RDP block specification and implementation plan
+.. ==========================================================================
+
+==========================
+Bonito-RDP specification
+==========================
+
+1. Design
+=========
+
+Bonito-RDP is the range-Doppler processor of one receive channel of a
+77 GHz PMCW radar. It correlates each received pulse with a 4,096-chip
+binary code for a window of ``GATES`` consecutive range gates, corrects the
+phase drift of moving targets across the eight 512-chip blocks of the code
+with four fine-Doppler hypotheses, and transforms 32 pulses per gate into a
+range-Doppler map. Samples arrive at 240 Msps as two complex 6-bit samples
+per 120 MHz core cycle, so a pulse lasts 2,048 core cycles and a frame of 32
+pulses lasts 65,536. Frames start every 73,728 cycles or later.
+
+The block is one flat level, ``bonito``, in IHP SG13G2. ``GATES`` is 48. The
+SoC places eight copies, two range windows for each of four receive
+channels. The ports, registers and arithmetic are specified in Bonito-RDP
+interface, which is the reference for verification. This
+document gives the structure, the budgets and the layout plan.
+
+2. Data path
+============
+
+2.1 Units
+---------
+
+The units form one pipeline. The table lists them in the order of the data
+flow.
+
++------------------------+-----------------------+------------------------------------------------+-----------------------+
+| Unit                   | Module                | Function                                       | Memory                |
++========================+=======================+================================================+=======================+
+| Sample and code        | bonito_broadcast      | registers each pair at the west pins and again | none                  |
+| broadcast              |                       | for every group of eight gates, with the code  |                       |
+|                        |                       | delay line and the block controls              |                       |
++------------------------+-----------------------+------------------------------------------------+-----------------------+
+| Code store             | bonito_code_store     | holds the code, feeds two chips a cycle        | 1 x 256x16            |
++------------------------+-----------------------+------------------------------------------------+-----------------------+
+| Correlator bank        | bonito_correlator_bank| ``GATES`` correlators, one-cycle accumulate,   | none                  |
+|                        |                       | hold registers and their drain                 |                       |
++------------------------+-----------------------+------------------------------------------------+-----------------------+
+| Partial-sum buffer     | bonito_psum_buffer    | ping-pong store of one pulse's block sums      | 2 x 512x32            |
++------------------------+-----------------------+------------------------------------------------+-----------------------+
+| Derotator              | bonito_derotator      | four phasor-weighted profiles per gate         | none                  |
++------------------------+-----------------------+------------------------------------------------+-----------------------+
+| Corner turn            | bonito_corner_turn    | one frame of profiles, written by pulse and    | ``GATES``/8 x 512x64  |
+|                        |                       | read by gate                                   |                       |
++------------------------+-----------------------+------------------------------------------------+-----------------------+
+| Doppler FFT            | bonito_fft            | 32-point transform, two points a cycle         | none                  |
++------------------------+-----------------------+------------------------------------------------+-----------------------+
+| Map output             | bonito_map_output     | output buffer and tags                         | none                  |
++------------------------+-----------------------+------------------------------------------------+-----------------------+
+| Registers and          | bonito_reg_front,     | register crossing, register file, start,       | none                  |
+| sequencer              | bonito_reg_file,      | frame and pulse counting, aborts               |                       |
+|                        | bonito_sequencer      |                                                |                       |
++------------------------+-----------------------+------------------------------------------------+-----------------------+
+
+2.2 Correlation
+---------------
+
+Gate g correlates with delay d = ``RANGE_START`` + g chips, modulo 4,096.
+Every gate covers the same samples in each block, so all gates finish a
+block together, every 256 taken pairs. The code passes every gate on one
+delay line that moves two chips per taken pair. Gate g reads the two chips
+that apply to the pair at its own tap, so each gate needs only a select, a
+negate and a 16-bit add of both samples per cycle. The plus-one of each
+negation enters an adder's carry input. At a block end each accumulator is
+copied into a hold register and reloaded by the first pair of the next
+block, and the hold registers drain over ``GATES`` cycles into the
+partial-sum bank of the pulse, at address ``8g + b``.
+
+Because the code repeats, the delay line holds the end of the previous
+pulse when a pulse starts, which is what circular correlation needs. After a
+start or an abort the delay line is empty, so the start sequence reads
+``GATES``/2 + 1 chip pairs ahead of the first pair of the frame.
+
+A block sum has at most 512 samples of magnitude 32 or less, so it stays
+within 16,384 and 16 bits suffice without saturation.
+
+2.3 Partial sums and derotation
+-------------------------------
+
+The banks of the partial-sum buffer swap when the block-7 drain of a pulse
+ends, which is ``GATES`` cycles after the pulse's last pair. The derotator
+then reads the completed bank gate by gate. It spends four cycles on each
+block sum, one per hypothesis, so a gate takes 32 cycles and a pulse
+``32 GATES`` cycles, which is 1,536 cycles at 48 gates against 2,048 cycles
+per pulse. Starting on the swap rather than on ``smp_pulse`` keeps the
+derotator off the bank that the drain is still writing.
+
+2.4 Corner turn and transform
+-----------------------------
+
+The corner-turn word of gate g, hypothesis h and pulses 2k and 2k+1 lies in
+bank g/8 at address ``64 (g mod 8) + 16 h + k``. A profile is written as one
+half of its word through the bit mask, so no read is needed before a write.
+The FFT reads 16 words for each gate and hypothesis, one a cycle, so a gate
+takes 64 cycles. Each bank serves one access a cycle and the derotator has
+priority, so the reader loses a cycle now and then. The read data is
+registered at each macro, and the bank mux follows those registers.
+
+2.5 Frame timing
+----------------
+
+The corner turn holds exactly one frame. The FFT may start gate g of frame
+f once the derotator has written gate g of pulse 31, and the derotator may
+write gate g of pulse 0 of frame f+1 only once the FFT has read gate g of
+frame f. With input back to back, the derotator reaches gate g of the next
+frame no earlier than ``2,048 + 32 g`` cycles after it wrote gate g of pulse
+31, while the FFT has finished that gate after ``64 (g + 1)`` cycles plus
+its pipeline and the cycles lost to the writer. The margin is therefore
+about ``1,984 - 32 g`` cycles less up to 36 lost cycles, or about 430 cycles
+for the last gate at 48 gates. A reader at one point a cycle would need 128
+cycles a gate and fail, which is why the FFT takes two points a cycle, with
+no idle cycle between transforms, into an output buffer of at least four
+beats.
+
+The latency from a frame start to its last map beat is the frame's 65,536
+cycles, the block-7 drain and derotation of pulse 31, and the readout of the
+last gate. At 48 gates it is about 65,536 + 48 + 1,536 + ... which the
+workload run measures as ``frame_cycles`` (section 8).
+
+3. Clocks, resets and modes
+===========================
+
+3.1 Clocks
+----------
+
+The table lists the clocks and their targets. Both are asynchronous to each
+other.
+
++--------------+-------------------+-------------+--------------------+-----------------------------+
+| Clock        | Functional period | Shift period| Setup uncertainty  | Logic                       |
++==============+===================+=============+====================+=============================+
+| ``clk_core`` | 8.333 ns          | 40 ns       | 0.25 ns            | all but the register front  |
++--------------+-------------------+-------------+--------------------+-----------------------------+
+| ``clk_reg``  | 20 ns             | 40 ns       | 0.6 ns             | register capture and        |
+|              |                   |             |                    | handshake                   |
++--------------+-------------------+-------------+--------------------+-----------------------------+
+
+Hold uncertainty is 0.05 ns on both. Timing is signed off at the slow
+corner (1.08 V, 125 C) with maximum RC and at the fast corner (1.32 V,
+-40 C) with minimum RC, with 5% derates on cells and nets.
+
+3.2 Clock gating
+----------------
+
+Clock gates are the kit's latch-based gate with a test enable, behind the
+wrapper ``bonito_clock_gate``. There is one gate for each enable group: the
+correlator accumulators on taken pairs, the hold registers on dump and
+drain, the configuration and phasor table on writes, and the derotator,
+corner-turn read path and FFT while they hold no frame. In shift mode every
+gate is held open by ``scan_en``.
+
+3.3 Register crossing
+---------------------
+
+The register file is in the core domain. The ``clk_reg`` front end holds
+the address, data and direction of an access and raises a request level,
+which reaches the core through a two-flop synchronizer. The core serves the
+access when the synchronized request is high and its acknowledge is low,
+raises its acknowledge with the read data held, and lowers it when the
+request falls. The acknowledge returns through a second synchronizer. Both
+levels reset low. The held values have no reset and are not loaded during
+their domain's reset, so an access that is under way when one side is reset
+completes with consistent values. The two levels and the reset releases are
+the only crossings.
+
+3.4 Modes
+---------
+
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at
+25 MHz, ``scan_en`` and ``test_mode`` are high, every clock gate is open and
+both reset synchronizers pass their pins straight through. Every flop is a
+scan flop, on one of 16 chains. Chain 0 holds the ``clk_reg`` flops and
+chains 1 to 15 share the ``clk_core`` flops evenly, so no chain mixes
+clocks and no lockup latch is needed. No chain ends on the first stage of a
+synchronizer.
+
+4. Memories
+===========
+
+All memories are single-port SRAM macros of the kit behind wrappers, which
+park the BIST port and tie ``A_DLY`` high.
+
++----------------+---------------------------------+-------+------------------+
+| Instance       | Macro                           | Count | Size (um)        |
++================+=================================+=======+==================+
+| code store     | RM_IHPSG13_1P_256x16_c2_bm_bist | 1     | 236.8 x 118.8    |
++----------------+---------------------------------+-------+------------------+
+| partial sums   | RM_IHPSG13_1P_512x32_c2_bm_bist | 2     | 416.6 x 191.3    |
++----------------+---------------------------------+-------+------------------+
+| corner turn    | RM_IHPSG13_1P_512x64_c2_bm_bist | 6     | 784.5 x 191.3    |
++----------------+---------------------------------+-------+------------------+
+
+The read access at the slow corner is about 6.4 ns, which leaves about
+1.2 ns of the period after uncertainty and derate. Every read output is
+therefore captured by a flop beside the macro, and nothing else lies on
+that path.
+
+5. Timing budgets
+=================
+
+The port budgets follow from the period and the locked port delays, so the
+first and last flop of each port path stand next to the pins.
+
++----------------------------------+-------------------------------------------+
+| Path                             | Budget                                    |
++==================================+===========================================+
+| sample pin to first flop         | 8.333 - 3.3 - 0.25 = 4.78 ns, less derate |
++----------------------------------+-------------------------------------------+
+| last flop to map pin, map_ready  | 8.333 - 3.8 - 0.25 = 4.28 ns, less derate |
++----------------------------------+-------------------------------------------+
+| register port, each way          | 20 - 9 - 0.6 = 10.4 ns                    |
++----------------------------------+-------------------------------------------+
+| scan ports in shift mode         | 40 - 10 - 0.6 = 29.4 ns                   |
++----------------------------------+-------------------------------------------+
+| crossings and reset pins         | at most 8.333 ns by set_max_delay         |
++----------------------------------+-------------------------------------------+
+| SRAM read to capture flop        | about 1.2 ns for wire and setup           |
++----------------------------------+-------------------------------------------+
+
+The exceptions in the constraints are only those of the table above and the
+scan ports in functional use, each with its reason beside it.
