@@ -11,7 +11,7 @@ Bonito-RDP interface
 ===========
 
 Bonito-RDP takes the sample stream of one receive channel and returns a
-range-Doppler map for a window of ``GATES`` range gates. ``GATES`` is 48 in
+range-Doppler map for a window of ``GATES`` range gates. ``GATES`` is 40 in
 this release. Everything that can be observed at the ports and registers is
 given here, so that the block can be verified from this document alone. All
 numbers are exact unless marked otherwise.
@@ -225,8 +225,8 @@ acknowledged.
 +---------+-----------------+------+---------------+-------------------------------------------+
 | Address | Name            | Type | Reset         | Fields                                    |
 +=========+=================+======+===============+===========================================+
-| 0x00    | ``ID``          | RO   | 0x5244_0130   | 31:16 0x5244, 15:8 revision 0x01,         |
-|         |                 |      | (GATES = 48)  | 7:0 ``GATES``                             |
+| 0x00    | ``ID``          | RO   | 0x5244_0128   | 31:16 0x5244, 15:8 revision 0x01,         |
+|         |                 |      | (GATES = 40)  | 7:0 ``GATES``                             |
 +---------+-----------------+------+---------------+-------------------------------------------+
 | 0x01    | ``CTRL``        | RW   | 0             | 0 ``RUN``                                 |
 +---------+-----------------+------+---------------+-------------------------------------------+

@@ -14,7 +14,7 @@ The reference model (``model/bonito_model.py``) computes the map that
 Bonito-RDP must return for a frame of samples and a configuration. It is
 written from section 7 of the Bonito-RDP interface specification and is
 bit-exact at the map output. It needs Python 3 and numpy, and one frame at
-48 gates takes well under a second.
+40 gates takes well under a second.
 
 The model follows the data path step by step. Each step keeps the integer
 widths of the specification, and every intermediate value is held exactly in
@@ -94,21 +94,21 @@ slopes. Targets are placed at most at gate ``GATES`` - 4, so the cases
 can be made again for 40 or 56 gates.
 
 The four cases are listed below, with the saturation counts of the model at
-48 gates.
+40 gates.
 
 +--------------+-----------------+-----------------+--------------+--------+------------------------------------------+
 | Case         | ``RANGE_START`` | ``DEROT_SHIFT`` | ``FFT_MASK`` | Frames | Coverage                                 |
 +==============+=================+=================+==============+========+==========================================+
 | ``targets``  | 100             | 5               | 0x1F         | 3      | default scaling, three or four targets   |
-|              |                 |                 |              |        | at gates 3 to 44 that move and change    |
+|              |                 |                 |              |        | at gates 3 to 36 that move and change    |
 |              |                 |                 |              |        | between frames, no saturation            |
 +--------------+-----------------+-----------------+--------------+--------+------------------------------------------+
 | ``wrap``     | 4,070           | 4               | 0x1B         | 2      | gates on both sides of the end of the    |
 |              |                 |                 |              |        | code (gate 26 has delay 0), stage 2      |
 |              |                 |                 |              |        | unscaled, no saturation                  |
 +--------------+-----------------+-----------------+--------------+--------+------------------------------------------+
-| ``saturate`` | 0               | 0               | 0x00         | 1      | full-scale targets, 671 values limited   |
-|              |                 |                 |              |        | at the derotator and 599 to 1,379 at     |
+| ``saturate`` | 0               | 0               | 0x00         | 1      | full-scale targets, 622 values limited   |
+|              |                 |                 |              |        | at the derotator and 499 to 1,104 at     |
 |              |                 |                 |              |        | each FFT stage                           |
 +--------------+-----------------+-----------------+--------------+--------+------------------------------------------+
 | ``mixed``    | 2,000           | 2               | 0x15         | 1      | moderate targets, 48 values limited at   |
@@ -128,7 +128,7 @@ The commands below are run from the top of the repository.
 +----------------------------------------------------------+-------------------------------------------+
 | Command                                                  | Action                                    |
 +==========================================================+===========================================+
-| ``python3 model/make_cases.py``                          | writes all cases at 48 gates and prints   |
+| ``python3 model/make_cases.py``                          | writes all cases at 40 gates and prints   |
 |                                                          | the saturation counts of every frame      |
 +----------------------------------------------------------+-------------------------------------------+
 | ``python3 model/make_cases.py --gates 56 --out DIR``     | writes the cases for another window size  |

@@ -22,7 +22,7 @@ PAIRS       = 2048
 HYPOTHESES  = 4
 BINS        = 32
 STAGES      = 5
-GATES       = 48
+GATES       = 40
 
 SAMPLE_MIN  = -32
 SAMPLE_MAX  = 31

@@ -432,7 +432,7 @@ class CaseTest(unittest.TestCase):
             self.assertEqual(int(info["fft_mask"]), fft_mask)
 
     def test_gates_against_loop(self):
-        for name, frame, gates in (("targets", 0, (3, 47)), ("wrap", 1, (25, 26)), ("saturate", 0, (5,))):
+        for name, frame, gates in (("targets", 0, (3, model.GATES - 1)), ("wrap", 1, (25, 26)), ("saturate", 0, (5,))):
             config, smp_data, expected = self.load(name, frame)
             for gate in gates:
                 beats = ref_gate(smp_data, config, gate)
@@ -451,7 +451,7 @@ class CaseTest(unittest.TestCase):
     def test_saturate_counts(self):
         config, smp_data, _ = self.load("saturate", 0)
         counts = model.new_counts()
-        model.process_frame(smp_data, config, 48, counts)
+        model.process_frame(smp_data, config, model.GATES, counts)
         self.assertGreater(counts["derotator"], 0)
         stages = [stage for stage in range(5) if counts[f"fft stage {stage}"] > 0]
         self.assertGreaterEqual(len(stages), 2)
@@ -459,7 +459,7 @@ class CaseTest(unittest.TestCase):
     def test_mixed_counts(self):
         config, smp_data, expected = self.load("mixed", 0)
         counts = model.new_counts()
-        model.process_frame(smp_data, config, 48, counts)
+        model.process_frame(smp_data, config, model.GATES, counts)
         self.assertGreater(sum(counts.values()), 0)
         limited = sum(1 for word in expected
                       if ref_signed(word >> 16, 16) in (-32768, 32767) or ref_signed(word, 16) in (-32768, 32767))
@@ -469,7 +469,7 @@ class CaseTest(unittest.TestCase):
     def test_regenerated_files_identical(self):
         with tempfile.TemporaryDirectory() as folder:
             for case in make_cases.CASES:
-                make_cases.write_case(case, 48, folder)
+                make_cases.write_case(case, model.GATES, folder)
                 names = sorted(path.name for path in (CASES_ROOT / case.name).iterdir())
                 fresh = sorted(path.name for path in (Path(folder) / case.name).iterdir())
                 self.assertEqual(names, fresh)
