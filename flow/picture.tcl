@@ -1,0 +1,18 @@
+# ==========================================================================
+# picture.tcl
+# Layout picture from a DEF
+# ==========================================================================
+
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+foreach sram {RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
+    read_lef $kit/sg13g2_sram/lef/$sram.lef
+}
+read_def $::env(DEF)
+
+# Cells, macros and pins, without the supply grid
+save_image -width 900 \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    $::env(PNG)

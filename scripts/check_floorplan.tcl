@@ -1,0 +1,506 @@
+# ==========================================================================
+# check_floorplan.tcl
+# Floorplan, pin and scan targets of a placed bonito
+# ==========================================================================
+
+# Run from the project root: openroad -exit scripts/check_floorplan.tcl,
+# with CHECK_DEF naming the placed or routed DEF.
+
+set kit      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set def_file $::env(CHECK_DEF)
+set failures 0
+
+proc fail {message} {
+    puts "FAIL  $message"
+    incr ::failures
+}
+
+proc pass {message} {
+    puts "ok    $message"
+}
+
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+foreach sram {RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
+    read_lef $kit/sg13g2_sram/lef/$sram.lef
+}
+read_def $def_file
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set core  [$block getCoreArea]
+set die_top   [$die yMax]
+set die_right [$die xMax]
+set strip_bottom [expr {$die_top - 0.05 * ($die_top - [$die yMin])}]
+
+proc um {value} {
+    return [format %.2f [expr {$value / double($::dbu)}]]
+}
+
+# --------------------------------------------------------------------------
+# Macros, halos and the northern strip
+# --------------------------------------------------------------------------
+
+# Halos are read from the DEF text, since odb keeps a halo as a box and
+# loses which side is which.
+set halos [dict create]
+set channel [open $def_file r]
+foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*-\s+(\S+)\s.*\+\s*HALO\s+(\d+)\s+(\d+)\s+(\d+)\s+(\d+)} $line -> name left bottom right top]} {
+        dict set halos $name [list $left $bottom $right $top]
+    }
+}
+close $channel
+
+set macros {}
+set halo_boxes {}
+set strip_faults 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    lappend macros $inst
+    set box [$inst getBBox]
+    if {![dict exists $halos [$inst getName]]} {
+        fail "[$inst getName] has no halo"
+        set halo {0 0 0 0}
+    } else {
+        set halo [dict get $halos [$inst getName]]
+    }
+    lassign $halo left bottom right top
+    set halo_box [list [expr {[$box xMin] - $left}] [expr {[$box yMin] - $bottom}] \
+                       [expr {[$box xMax] + $right}] [expr {[$box yMax] + $top}]]
+    lappend halo_boxes $halo_box
+    if {[lindex $halo_box 3] > $strip_bottom} {
+        fail "[$inst getName] or its halo reaches into the northern 5% (top at [um [lindex $halo_box 3]], strip from [um $strip_bottom])"
+        incr strip_faults
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED PLACED}} {
+        fail "[$inst getName] is not placed"
+        incr strip_faults
+    }
+}
+if {[llength $macros] != 9} {
+    fail "[llength $macros] macros, 9 expected"
+} elseif {$strip_faults == 0} {
+    pass "9 macros, none with its halo in the northern 5% of the outline"
+}
+
+# Rows of section 9: each bank row in order from the north, then the code
+# store and partial sums along the south edge, with the pins facing logic.
+proc macro_named {pattern} {
+    foreach inst $::macros {
+        if {[string match $pattern [string map {\\ ""} [$inst getName]]]} {
+            return $inst
+        }
+    }
+    return NULL
+}
+set expected {
+    {*u_cturn*bank?0?*u_macro  R0  1}
+    {*u_cturn*bank?1?*u_macro  R0  1}
+    {*u_cturn*bank?2?*u_macro  MX  2}
+    {*u_cturn*bank?3?*u_macro  MX  2}
+    {*u_cturn*bank?4?*u_macro  R0  3}
+    {*u_cturn*bank?5?*u_macro  R0  3}
+    {*u_code*u_macro           MX  4}
+    {*u_psum*u_mem0*u_macro    MX  4}
+    {*u_psum*u_mem1*u_macro    MX  4}
+}
+set row_top {}
+set row_faults 0
+foreach entry $expected {
+    lassign $entry pattern orientation row
+    set inst [macro_named $pattern]
+    if {$inst eq "NULL"} {
+        fail "no macro matches $pattern"
+        incr row_faults
+        continue
+    }
+    if {[$inst getOrient] ne $orientation} {
+        fail "[$inst getName] is [$inst getOrient], its row $row needs $orientation"
+        incr row_faults
+    }
+    dict lappend row_top $row [[$inst getBBox] yMax]
+}
+set previous_bottom $die_top
+foreach row {1 2 3 4} {
+    if {![dict exists $row_top $row]} {
+        continue
+    }
+    set tops [dict get $row_top $row]
+    if {[tcl::mathfunc::max {*}$tops] > $previous_bottom} {
+        fail "macro row $row is not below row [expr {$row - 1}]"
+        incr row_faults
+    }
+    set previous_bottom [tcl::mathfunc::min {*}$tops]
+}
+foreach pattern {*u_code*u_macro *u_psum*u_mem0*u_macro *u_psum*u_mem1*u_macro} {
+    set inst [macro_named $pattern]
+    if {$inst ne "NULL" && [[$inst getBBox] yMin] != [$core yMin]} {
+        fail "[$inst getName] is not on the south edge of the core"
+        incr row_faults
+    }
+}
+if {$row_faults == 0} {
+    pass "macro rows and orientations as planned"
+}
+
+# --------------------------------------------------------------------------
+# Utilization and keep-outs
+# --------------------------------------------------------------------------
+
+set cell_area 0.0
+set misplaced 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match sg13g2_fill* [$master getName]] || [string match sg13g2_decap* [$master getName]]} {
+        continue
+    }
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+    if {[$inst getPlacementStatus] eq "NONE" || [$inst getPlacementStatus] eq "UNPLACED"} {
+        incr misplaced
+        continue
+    }
+    set box [$inst getBBox]
+    foreach halo_box $halo_boxes {
+        lassign $halo_box x0 y0 x1 y1
+        if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+            incr misplaced
+            break
+        }
+    }
+}
+if {$misplaced > 0} {
+    fail "$misplaced cells unplaced or inside a macro halo"
+} else {
+    pass "every cell placed and outside the macro halos"
+}
+
+set macro_area 0.0
+foreach inst $macros {
+    set box [$inst getBBox]
+    set macro_area [expr {$macro_area + double([$box getDX]) * [$box getDY]}]
+}
+set core_area [expr {double([$core dx]) * [$core dy]}]
+set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
+set aspect [expr {double([$die dx]) / [$die dy]}]
+set least_utilization 45.0
+set most_utilization  56.0
+if {$utilization < $least_utilization || $utilization > $most_utilization} {
+    fail [format "utilization %.1f%% outside %.0f%% to %.0f%%" $utilization $least_utilization $most_utilization]
+} else {
+    pass [format "utilization %.1f%% (cells over core less macros, halos free)" $utilization]
+}
+if {abs($aspect - 1.6) > 0.03} {
+    fail [format "outline aspect %.3f, 1.6 planned" $aspect]
+} else {
+    pass [format "outline %s x %s um, aspect %.3f" [um [$die dx]] [um [$die dy]] $aspect]
+}
+
+# --------------------------------------------------------------------------
+# Pins
+# --------------------------------------------------------------------------
+
+set pin_faults 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] eq "POWER" || [$bterm getSigType] eq "GROUND"} {
+        continue
+    }
+    switch -glob -- $name {
+        smp_*   { set side west }
+        map_*   { set side east }
+        default { set side south }
+    }
+    set pins [$bterm getBPins]
+    if {[llength $pins] == 0} {
+        fail "$name has no pin"
+        incr pin_faults
+        continue
+    }
+    foreach bpin $pins {
+        foreach box [$bpin getBoxes] {
+            set layer [[$box getTechLayer] getName]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            switch -- $side {
+                west  { set on_side [expr {[$box xMin] == [$die xMin]}] }
+                east  { set on_side [expr {[$box xMax] == $die_right}] }
+                south { set on_side [expr {[$box yMin] == [$die yMin]}] }
+            }
+            if {!$on_side} {
+                fail "$name at ([um $x], [um $y]) is not on the $side edge"
+                incr pin_faults
+            }
+            if {[$box yMax] > $strip_bottom} {
+                fail "$name at ([um $x], [um $y]) lies in the northern 5%"
+                incr pin_faults
+            }
+            if {$layer ni {Metal2 Metal3 Metal4 Metal5}} {
+                fail "$name is on $layer"
+                incr pin_faults
+            }
+        }
+    }
+}
+if {$pin_faults == 0} {
+    pass "smp_* west, map_* east, all other pins south, none in the northern 5%"
+}
+
+# --------------------------------------------------------------------------
+# Supply pins and layers
+# --------------------------------------------------------------------------
+
+set supply_faults 0
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL" || ![$net isSpecial]} {
+        fail "no special net $net_name"
+        incr supply_faults
+        continue
+    }
+    set pin_layers {}
+    foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                lappend pin_layers [[$box getTechLayer] getName]
+            }
+        }
+    }
+    if {[llength $pin_layers] == 0 || [lsort -unique $pin_layers] ne "TopMetal1"} {
+        fail "$net_name pins are on [lsort -unique $pin_layers], TopMetal1 expected"
+        incr supply_faults
+    }
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                continue
+            }
+            if {[[$box getTechLayer] getName] eq "TopMetal2"} {
+                fail "$net_name has grid on TopMetal2"
+                incr supply_faults
+                break
+            }
+        }
+    }
+}
+
+set signal_faults 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        continue
+    }
+    foreach shape [$wire getShapes] {
+        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > 5} {
+            incr signal_faults
+            break
+        }
+    }
+}
+if {$signal_faults > 0} {
+    fail "$signal_faults signal nets route above Metal5"
+    incr supply_faults
+}
+
+# The flow's own layer settings
+foreach script [glob flow/*.tcl] {
+    set channel [open $script r]
+    set text [read $channel]
+    close $channel
+    foreach {line top} [regexp -all -inline {set_routing_layers[^\n]*-signal\s+\S+-(\S+)} $text] {
+        if {$top ni {Metal2 Metal3 Metal4 Metal5}} {
+            fail "$script routes signals up to $top"
+            incr supply_faults
+        }
+    }
+    if {[regexp {add_pdn_stripe[^\n]*TopMetal2} $text]} {
+        fail "$script puts grid on TopMetal2"
+        incr supply_faults
+    }
+}
+if {$supply_faults == 0} {
+    pass "supply pins on TopMetal1, nothing on TopMetal2, signals on Metal1 to Metal5"
+}
+
+# --------------------------------------------------------------------------
+# Scan chains
+# --------------------------------------------------------------------------
+
+proc is_buffer {inst} {
+    return [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+# Scan data inputs reached from a net, through buffers
+proc scan_loads {net} {
+    set loads {}
+    if {$net eq "NULL"} {
+        return $loads
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+            lappend loads $inst
+        } elseif {[is_buffer $inst]} {
+            lappend loads {*}[scan_loads [output_net $inst]]
+        }
+    }
+    return $loads
+}
+
+# Output ports reached from a net, through buffers
+proc ports_reached {net} {
+    set ports {}
+    if {$net eq "NULL"} {
+        return $ports
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            lappend ports [$bterm getName]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isOutputSignal] && [is_buffer $inst]} {
+            lappend ports {*}[ports_reached [output_net $inst]]
+        }
+    }
+    return $ports
+}
+
+proc clock_port {net} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set next NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                foreach pin {CLK A} {
+                    set input [[$iterm getInst] findITerm $pin]
+                    if {$input ne "NULL"} {
+                        set next [$input getNet]
+                        break
+                    }
+                }
+                break
+            }
+        }
+        set net $next
+    }
+    return ""
+}
+
+set flops {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[regexp {^sg13g2_s?df} [$master getName]]} {
+        lappend flops $inst
+        if {[$inst findITerm SCD] eq "NULL"} {
+            fail "[$inst getName] is not a scan flop"
+        }
+    }
+}
+
+set chained [dict create]
+set lengths {}
+set chain_faults 0
+for {set index 0} {$index < 16} {incr index} {
+    set scan_in [$block findBTerm "scan_in\[$index\]"]
+    if {$scan_in eq "NULL"} {
+        fail "no port scan_in\[$index\]"
+        incr chain_faults
+        continue
+    }
+    set heads [scan_loads [$scan_in getNet]]
+    if {[llength $heads] != 1} {
+        fail "scan_in\[$index\] reaches [llength $heads] scan inputs"
+        incr chain_faults
+        continue
+    }
+    set flop [lindex $heads 0]
+    set length 0
+    set clocks {}
+    set end ""
+    while {1} {
+        if {[dict exists $chained [$flop getName]]} {
+            fail "chain $index runs into [$flop getName] a second time"
+            incr chain_faults
+            break
+        }
+        dict set chained [$flop getName] $index
+        incr length
+        lappend clocks [clock_port [[$flop findITerm CLK] getNet]]
+        set q_net [[$flop findITerm Q] getNet]
+        set next [scan_loads $q_net]
+        if {[llength $next] == 0} {
+            set end [ports_reached $q_net]
+            break
+        }
+        if {[llength $next] > 1} {
+            fail "chain $index forks after [$flop getName]"
+            incr chain_faults
+            break
+        }
+        set flop [lindex $next 0]
+    }
+    if {"scan_out\[$index\]" ni $end} {
+        fail "chain $index from scan_in\[$index\] ends at '$end' after [$flop getName]"
+        incr chain_faults
+    }
+    if {[string match *stage0_q* [$flop getName]]} {
+        fail "chain $index ends on the synchronizer stage [$flop getName]"
+        incr chain_faults
+    }
+    set clock_set [lsort -unique $clocks]
+    set wanted [expr {$index == 0 ? "clk_reg" : "clk_core"}]
+    if {$clock_set ne $wanted} {
+        fail "chain $index holds flops of [join $clock_set {, }], only $wanted expected"
+        incr chain_faults
+    }
+    lappend lengths $length
+}
+
+set unchained [expr {[llength $flops] - [dict size $chained]}]
+if {$unchained != 0} {
+    fail "$unchained flops are on no chain"
+    incr chain_faults
+}
+set core_lengths [lrange $lengths 1 end]
+if {[llength $core_lengths] == 15 && [tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths] > 1} {
+    fail "clk_core chains are not balanced: $core_lengths"
+    incr chain_faults
+}
+if {$chain_faults == 0} {
+    pass "16 chains from scan_in to scan_out, lengths $lengths, every flop on one"
+}
+
+# --------------------------------------------------------------------------
+# Verdict
+# --------------------------------------------------------------------------
+
+if {$failures > 0} {
+    puts "check_floorplan: $failures failures in $def_file"
+    exit 1
+}
+puts "check_floorplan: all targets met in $def_file"
+exit 0
