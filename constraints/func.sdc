@@ -30,10 +30,14 @@ set_max_fanout 8 [current_design]
 # --------------------------------------------------------------------------
 
 # Sign-off holds functional use by case analysis. The layout flow leaves both
-# pins free, so that its repair also sees the scan shift paths.
+# pins free, so that its repair also sees the scan shift paths, and gives
+# them the sample budget there.
 if {[info exists ::env(SIGNOFF_MODE)]} {
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports test_mode]
+} else {
+    set_input_delay -clock clk_core -max 3.3 [get_ports {scan_en test_mode}]
+    set_input_delay -clock clk_core -min 0.0 [get_ports {scan_en test_mode}]
 }
 
 # --------------------------------------------------------------------------
@@ -78,11 +82,22 @@ set_output_delay {*}$reg_edge -min 0.0 $reg_outputs
 # Scan ports (south)
 # --------------------------------------------------------------------------
 
-# The tester drives the scan ports in shift mode alone. In functional use
-# scan_in is read only through the scan mux that scan_en holds closed, and
-# scan_out carries no functional data, so neither has a budget here.
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to   [get_ports {scan_out[*]}]
+# The scan flops' scan inputs are timed in every mode, so the chain ports get
+# the budget of the interface whose clock their chain carries: chain 0 that
+# of the register port, chains 1 to 15 that of the samples and the map.
+set reg_chain_in  [get_ports {scan_in[0]}]
+set reg_chain_out [get_ports {scan_out[0]}]
+set core_chain_in  [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
+set core_chain_out [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
+
+set_input_delay  {*}$reg_edge  -max 9.0 $reg_chain_in
+set_input_delay  {*}$reg_edge  -min 0.0 $reg_chain_in
+set_output_delay {*}$reg_edge  -max 9.0 $reg_chain_out
+set_output_delay {*}$reg_edge  -min 0.0 $reg_chain_out
+set_input_delay  {*}$core_edge -max 3.3 $core_chain_in
+set_input_delay  {*}$core_edge -min 0.0 $core_chain_in
+set_output_delay {*}$core_edge -max 3.8 $core_chain_out
+set_output_delay {*}$core_edge -min 0.0 $core_chain_out
 
 # --------------------------------------------------------------------------
 # Resets and clock-domain crossings

@@ -56,6 +56,16 @@ from = ["rst_core_n", "rst_reg_n"]
 modes = ["shift"]
 reason = "test mode passes the reset pins straight to the flops, and the tester holds them released while it shifts"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_front.request_q", "u_reg_file.ack_q"]
+reason = "request and acknowledge levels of the four-phase register handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_front.write_q", "u_reg_front.address_q", "u_reg_front.write_data_q", "u_reg_file.read_data_q"]
+reason = "access held across the crossing while the synchronized request or acknowledge qualifies it"
+
 # --------------------------------------------------------------------------
 # Scan
 # --------------------------------------------------------------------------
