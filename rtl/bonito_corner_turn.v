@@ -47,8 +47,8 @@ module bonito_corner_turn #(
     reg  [2:0]  stage2_bank_q;
     reg  [2:0]  stage3_bank_q;
 
-    // Each read in flight can still push one beat, so a read is issued only
-    // while the output buffer has room for all of them.
+    // Every word in flight advances the FFT once, and an advance can push one
+    // beat, so a read is issued only while the output buffer has room for all.
     wire [2:0]  in_flight     = {2'd0, stage1_valid_q} + {2'd0, stage2_valid_q} + {2'd0, stage3_valid_q};
     wire [3:0]  committed     = {1'b0, output_count} + {1'b0, in_flight};
     wire        credit        = (committed <= 4'd4);
@@ -57,6 +57,7 @@ module bonito_corner_turn #(
     wire [2:0]  read_bank     = gate_q[5:3];
     wire        write_conflict = write_valid && (write_bank == read_bank);
 
+    // gate g is read once pulse 31 of the frame has been written to it
     wire        request       = active_q && (gate_q < ready_gates_q) && credit;
     wire        grant         = request && !write_conflict;
 
@@ -143,7 +144,9 @@ module bonito_corner_turn #(
     // Banks
     // -----------------------------------------------------------------------
 
-    // Pulse 2k goes to bits 31:0 and pulse 2k+1 to bits 63:32 of a word.
+    // Pulse 2k goes to bits 31:0 and pulse 2k+1 to bits 63:32 of word k.
+    // A transform reads words 0, 8, 1, 9 .. 7, 15, which gives the first FFT
+    // stage its pairs (p, p + 16) one step apart.
     wire [8:0]  write_address = {write_gate[2:0], write_hyp, write_pulse[4:1]};
     wire [8:0]  read_address  = {gate_q[2:0], hyp_q, step_q[0], step_q[3:1]};
 
@@ -211,7 +214,18 @@ module bonito_corner_turn #(
         end
     endgenerate
 
+    // bank mux
+    reg  [63:0] selected_word;
+
+    integer n;
+
+    always @(*) begin
+        selected_word = 64'd0;
+        for (n = 0; n < BANKS; n = n + 1)
+            selected_word = selected_word | (capture_data[n] & {64{stage3_bank_q == n[2:0]}});
+    end
+
     assign word_valid = stage3_valid_q;
-    assign word_data  = capture_data[stage3_bank_q];
+    assign word_data  = selected_word;
 
 endmodule

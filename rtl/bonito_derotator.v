@@ -93,6 +93,7 @@ module bonito_derotator #(
     // waiting for the reader, so the frame is dropped.
     wire        drop         = next_pulse && pass_active_q;
     wire        pass_start   = frame_start || (next_pulse && !pass_active_q);
+    wire        frame_commit = next_pulse && !pass_active_q && (pulse_index == 5'd31);
 
     // pulse 0 may overwrite gate g once the reader has finished it
     wire        last_slot    = (hyp_q == 2'd3) && (block_q == 3'd7);
@@ -116,13 +117,13 @@ module bonito_derotator #(
             commit_q      <= 1'b0;
             overrun_q     <= 1'b0;
         end else begin
-            commit_q  <= pass_start && (pulse_index == 5'd31) && !frame_start;
+            commit_q  <= frame_commit;
             overrun_q <= drop;
 
             if (frame_start) begin
                 collecting_q <= 1'b1;
                 parity_q     <= pulse_frame;
-            end else if (drop || cancel_match || (pass_start && pulse_index == 5'd31)) begin
+            end else if (drop || cancel_match || frame_commit) begin
                 collecting_q <= 1'b0;
             end
 
@@ -267,12 +268,14 @@ module bonito_derotator #(
     // Profile accumulator
     // -----------------------------------------------------------------------
 
-    // block 0 reloads
+    // Block 0 reloads with 2^(7 + shift), the rounding term of
+    // rnd(x, 8 + shift), so the profile needs only a shift at the end.
     reg  signed [31:0] profile_i_q;
     reg  signed [31:0] profile_q_q;
 
-    wire signed [31:0] base_i  = first_q[4] ? 32'sd0 : profile_i_q;
-    wire signed [31:0] base_q  = first_q[4] ? 32'sd0 : profile_q_q;
+    wire signed [31:0] bias    = 32'sd128 <<< derot_shift;
+    wire signed [31:0] base_i  = first_q[4] ? bias : profile_i_q;
+    wire signed [31:0] base_q  = first_q[4] ? bias : profile_q_q;
     wire signed [31:0] wide_ii = {{4{product_ii_q[27]}}, product_ii_q};
     wire signed [31:0] wide_qq = {{4{product_qq_q[27]}}, product_qq_q};
     wire signed [31:0] wide_iq = {{4{product_iq_q[27]}}, product_iq_q};
@@ -292,26 +295,20 @@ module bonito_derotator #(
     // Rounding
     // -----------------------------------------------------------------------
 
-    // sat16(rnd(x, 8 + shift)), with coarse = x >>> (7 + shift)
-    function [15:0] round_profile;
-        input signed [24:0] coarse;
-        reg   signed [24:0] rounded;
+    function [15:0] saturate;
+        input signed [23:0] value;
         begin
-            rounded = (coarse >>> 1) + $signed({24'd0, coarse[0]});
-            if (rounded > 25'sd32767)
-                round_profile = 16'h7fff;
-            else if (rounded < -25'sd32768)
-                round_profile = 16'h8000;
+            if (value > 24'sd32767)
+                saturate = 16'h7fff;
+            else if (value < -24'sd32768)
+                saturate = 16'h8000;
             else
-                round_profile = rounded[15:0];
+                saturate = value[15:0];
         end
     endfunction
 
-    wire signed [24:0] coarse_i = $signed(profile_i_q[31:7]) >>> derot_shift;
-    wire signed [24:0] coarse_q = $signed(profile_q_q[31:7]) >>> derot_shift;
-
-    // the low bits only carry into the coarse part
-    wire               unused_low = &{1'b0, profile_i_q[6:0], profile_q_q[6:0]};
+    wire signed [23:0] shifted_i = $signed(profile_i_q[31:8]) >>> derot_shift;
+    wire signed [23:0] shifted_q = $signed(profile_q_q[31:8]) >>> derot_shift;
 
     reg  [31:0] rounded_q;
     reg  [5:0]  rounded_gate_q;
@@ -324,7 +321,7 @@ module bonito_derotator #(
             rounded_gate_q <= 6'd0;
             rounded_hyp_q  <= 2'd0;
         end else begin
-            rounded_q      <= {round_profile(coarse_i), round_profile(coarse_q)};
+            rounded_q      <= {saturate(shifted_i), saturate(shifted_q)};
             rounded_gate_q <= gate_pipe_q[5];
             rounded_hyp_q  <= hyp_pipe_q[5];
         end

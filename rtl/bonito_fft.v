@@ -20,9 +20,9 @@ module bonito_fft (
 );
 
     // A transform's first word enters on slot 0, and its first pair reaches
-    // stages 1 to 4 on slots 4, 15, 22 and 26 and the output on slot 29.
+    // stages 1 to 4 on slots 4, 15, 22 and 25 and the output on slot 27.
     // Each stage sees the slot modulo its own period.
-    localparam [3:0] OUTPUT_OFFSET = 4'd13;
+    localparam [3:0] OUTPUT_OFFSET = 4'd11;
 
     reg  [3:0]  slot_q;
     reg  [2:0]  history_q;
@@ -62,7 +62,7 @@ module bonito_fft (
     wire [3:0]  stage_step_1 = slot_q - 4'd4;
     wire [2:0]  stage_step_2 = slot_q[2:0] - 3'd7;
     wire [1:0]  stage_step_3 = slot_q[1:0] - 2'd2;
-    wire        stage_step_4 = slot_q[0];
+    wire        stage_step_4 = ~slot_q[0];
 
     assign upper[0] = word_data[31:0];
     assign lower[0] = word_data[63:32];
@@ -141,10 +141,11 @@ module bonito_fft (
     // Transform validity
     // -----------------------------------------------------------------------
 
-    // history_q holds one bit a transform, shifted at each first step.
-    // Results of step n of a transform appear 29 steps later.
+    // history_q takes one bit for each transform on its first step. Output
+    // step n belongs to the transform that entered 27 + n steps before, which
+    // is one transform back on slots 11 to 15 and 0, and two back otherwise.
     wire [3:0]  output_step  = slot_q - OUTPUT_OFFSET;
-    wire        output_valid = (slot_q == 4'd0 || slot_q >= 4'd13) ? history_q[1] : history_q[2];
+    wire        output_valid = (slot_q == 4'd0 || slot_q >= OUTPUT_OFFSET) ? history_q[1] : history_q[2];
     wire        output_last  = (output_step == 4'd15);
 
     always @(posedge fft_clk or negedge rst_n) begin

@@ -248,9 +248,10 @@ module bonito_fft_stage #(
             // Twiddles T(0), T(2) .. T(14)
             // -----------------------------------------------------------------
 
-            // Every product is x 15137 + y 6270, x 11585 or x 16384, with x and
-            // y taken from +-dI and +-dQ. The three constants share one
-            // shift-add network: 15137 = 2^14 - 2^10 - 2^8 + 2^5 + 1,
+            // Every product is x 15137 + y 6270 (T(2), T(6), T(10), T(14)),
+            // x 11585 (T(4), T(12)) or x 16384, where x and y are sums or
+            // differences of dI and dQ. The constants share one shift-add
+            // network: 15137 = 2^14 - 2^10 - 2^8 + 2^5 + 1,
             // 11585 = 2^14 - 2^12 - 2^10 + 2^8 + 2^6 + 1, 6270 = 2^12 + 2^11 + 2^7 - 2.
             wire signed [31:0] bias     = scale ? 32'sd16384 : 32'sd8192;
             wire signed [17:0] wide_i   = {diff_i[16], diff_i};
@@ -479,33 +480,14 @@ module bonito_fft_stage #(
             wire signed [17:0] biased_i = {turn_i[16], turn_i} + $signed({17'd0, scale});
             wire signed [17:0] biased_q = {turn_q[16], turn_q} + $signed({17'd0, scale});
 
-            reg signed [16:0]  sum_i_q;
-            reg signed [16:0]  sum_q_q;
-            reg signed [17:0]  turn_i_q;
-            reg signed [17:0]  turn_q_q;
-
-            always @(posedge clk or negedge rst_n) begin
-                if (!rst_n) begin
-                    sum_i_q  <= 17'sd0;
-                    sum_q_q  <= 17'sd0;
-                    turn_i_q <= 18'sd0;
-                    turn_q_q <= 18'sd0;
-                end else if (advance) begin
-                    sum_i_q  <= sum_i;
-                    sum_q_q  <= sum_q;
-                    turn_i_q <= biased_i;
-                    turn_q_q <= biased_q;
-                end
-            end
-
-            // rounding
+            // one register level, since no product is taken
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
                     upper_q <= 32'd0;
                     lower_q <= 32'd0;
                 end else if (advance) begin
-                    upper_q <= {limit_sum({sum_i_q[16], sum_i_q}, scale), limit_sum({sum_q_q[16], sum_q_q}, scale)};
-                    lower_q <= {limit_sum(turn_i_q, scale), limit_sum(turn_q_q, scale)};
+                    upper_q <= {limit_sum({sum_i[16], sum_i}, scale), limit_sum({sum_q[16], sum_q}, scale)};
+                    lower_q <= {limit_sum(biased_i, scale), limit_sum(biased_q, scale)};
                 end
             end
 

@@ -21,9 +21,9 @@ module bonito_map_output #(
     input  wire        map_ready
 );
 
-    // Four buffered beats and the output register hold five in all.
     localparam [5:0] LAST_GATE = GATES - 1;
 
+    // four buffered beats and the output register
     reg  [31:0]      buffer_q [0:3];
     reg  [1:0]       read_pointer_q;
     reg  [1:0]       write_pointer_q;
@@ -92,8 +92,10 @@ module bonito_map_output #(
         end
     end
 
+    // -----------------------------------------------------------------------
     // Tags
-    //
+    // -----------------------------------------------------------------------
+
     // Beats arrive in a fixed order: gates ascending, and beat i of a gate
     // holds bin {i[4:3], i[0], i[1], i[2]}, so the tags are counted here.
     always @(posedge clk or negedge rst_n) begin
