@@ -874,12 +874,11 @@ module bonito_tb;
     // Background register traffic
     // ======================================================================
 
-    // Reads and no-change writes while frames run. A read of CTRL or ID
-    // checks its value, and a write of CTRL.RUN = 1 must leave the
+    // Reads and no-change writes while frames run. A read of CTRL, ID or
+    // FLAGS checks its value, and a write of CTRL.RUN = 1 must leave the
     // running frame alone.
     bit traffic_on       = 1'b0;
     bit traffic_running  = 1'b1;
-    bit traffic_flags_ok = 1'b1;
 
     task automatic traffic_access();
         logic [31:0] data;
@@ -898,7 +897,7 @@ module bonito_tb;
             end
             2: begin
                 reg_read_word(ADDR_FLAGS, data);
-                if (traffic_flags_ok && data !== 32'h0)
+                if (data !== 32'h0)
                     fail($sformatf("FLAGS reads %08h while running", data));
             end
             3: if (traffic_running)

@@ -1,0 +1,276 @@
+.. ==========================================================================
+.. verification.rst
+.. Bonito-RDP testbench and test plan
+.. ==========================================================================
+
+===============================
+Bonito-RDP verification
+===============================
+
+1. Testbench
+============
+
+The top-level testbench ``bonito_tb`` (``tb/bonito_tb.sv``) drives one
+instance ``dut`` of ``bonito`` through its ports only. It was written from
+the interface specification, and every expected map value comes from the
+reference model through the case files in ``tests/cases``. The bench uses
+no parameter override, no hierarchical reference into the design, no DPI
+and writes no file. Each run is selected by a plusarg (``+test=NAME``) and
+ends with ``BENCH PASS`` or ``BENCH FAIL`` as its last line.
+
+``clk_core`` takes its period from ``+period_ns`` (8.333 ns by default).
+``clk_reg`` runs at 20 ns with an offset of 3.1 ns, so the two clocks sweep
+through every phase during a run. Every input is driven from time 0. Both
+resets start released and are asserted at 60 ns, because flops on a clock
+that is gated off during reset see their asynchronous reset only on a
+falling edge in a two-state simulator. Outputs are judged from 200 ns into
+that first reset, so netlists that start from random or all-ones states
+are not judged before the reset has acted.
+
+A normal run loads a case through the register port (``RANGE_START``,
+``SCALE``, the 32 phasors, ``CODE_ADDR`` = 0 and 256 writes of
+``CODE_DATA``), reads every value back, sets ``CTRL.RUN``, waits 120
+cycles and checks that ``STATUS`` shows the sequencer waiting. It then
+sends frames from the case and checks every map beat. At the end it reads
+``FLAGS`` and ``FRAMES`` and compares them with what the run implies.
+
+Inputs from tasks change 1 ns after the clock edge, while the sample
+stream and the map sink are driven from clocked processes. Verilator lets
+a nonblocking drive made by a task on the edge itself reach the flops of
+that same edge, which would move every register access by one cycle
+against a four-state simulator.
+
+2. Checks in every run
+======================
+
+The checks below run in every run, from the moment the first reset has
+acted.
+
++-----------------------+---------------------------------------------------------------+
+| Check                 | Rule                                                          |
++=======================+===============================================================+
+| map content           | Each expected frame gives exactly one beat for each gate and  |
+|                       | bin, and every ``map_data`` equals the model's value.         |
++-----------------------+---------------------------------------------------------------+
+| map order             | Frames leave in commit order. Gates start at 0 and ascend by  |
+|                       | one, and all 32 bins of a gate leave before the next gate.    |
+|                       | The order of bins inside a gate is not checked.               |
++-----------------------+---------------------------------------------------------------+
+| missing or extra      | A beat with no frame expected fails. A frame still expected   |
+| frames                | at the end fails. Dropped and aborted frames are never        |
+|                       | expected, so any of their beats fails.                        |
++-----------------------+---------------------------------------------------------------+
+| map handshake         | After a cycle with ``map_valid`` high and ``map_ready`` low,  |
+|                       | ``map_valid``, ``map_data``, ``map_gate`` and ``map_bin`` are |
+|                       | unchanged. ``map_valid`` is low in every cycle of a core      |
+|                       | reset and is never unknown.                                   |
++-----------------------+---------------------------------------------------------------+
+| register handshake    | ``reg_ack`` rises only with ``reg_req`` high, ``reg_rdata``   |
+|                       | is stable while ``reg_ack`` is high, ``reg_ack`` is low in    |
+|                       | every cycle of a register reset, and every access completes   |
+|                       | within 4,000 ``clk_reg`` cycles.                              |
++-----------------------+---------------------------------------------------------------+
+| identity and size     | ``ID`` reads 0x5244_01nn at the start of every run, with nn   |
+|                       | a multiple of 8 up to 56. The bench takes ``GATES`` from it   |
+|                       | and fails unless every case it loads was written for the same |
+|                       | ``GATES``.                                                    |
++-----------------------+---------------------------------------------------------------+
+| watchdog              | A run that passes 6 ms of simulated time fails.               |
++-----------------------+---------------------------------------------------------------+
+
+3. Cases
+========
+
+The reference model writes four cases, at present for ``GATES`` = 40.
+Each holds the configuration, the samples of each frame and the expected
+map of each frame.
+
++------------+--------+-------------+--------------+----------+-------------------------------+
+| Case       | Frames | RANGE_START | DEROT_SHIFT  | FFT_MASK | Purpose                       |
++============+========+=============+==============+==========+===============================+
+| targets    | 3      | 100         | 5            | 0x1F     | point targets in noise        |
++------------+--------+-------------+--------------+----------+-------------------------------+
+| wrap       | 2      | 4,070       | 4            | 0x1B     | gates across the end of the   |
+|            |        |             |              |          | code                          |
++------------+--------+-------------+--------------+----------+-------------------------------+
+| saturate   | 1      | 0           | 0            | 0x00     | saturation in the derotator   |
+|            |        |             |              |          | and in several FFT stages     |
++------------+--------+-------------+--------------+----------+-------------------------------+
+| mixed      | 1      | 2,000       | 2            | 0x15     | partial saturation            |
++------------+--------+-------------+--------------+----------+-------------------------------+
+
+A frame's map depends only on its own samples and the configuration, so a
+run may send the frames of a case in any order and more than once.
+
+4. Runs
+=======
+
+The runs are listed in ``tb/runs.txt``, one line of plusargs each. The
+table gives what each run drives, what it checks beyond section 2, and
+which design-review finding (DR-n) or section of the interface
+specification it covers.
+
++----------------+--------------------------------------+--------------------------------------+-------------------+
+| Run            | Stimulus                             | Checks                               | Covers            |
++================+======================================+======================================+===================+
+| ``workload``   | targets, 3 frames, ``smp_valid``     | 3 frames exact, prints               | DR-6, section 8   |
+|                | high through each frame and low for  | ``FIGURE frame_cycles N`` (largest   |                   |
+|                | 8,192 cycles after it, map ready,    | strobe-to-last-beat count), fails    |                   |
+|                | background register reads and        | above 73,728, ``FLAGS`` = 0,         |                   |
+|                | ``CTRL.RUN`` = 1 rewrites            | ``FRAMES`` = 3                       |                   |
++----------------+--------------------------------------+--------------------------------------+-------------------+
+| ``worst``      | targets, 3 frames with all 8,192     | every beat exact, strobes exactly    | DR-6, DR-8,       |
+|                | idle cycles inside the frame (spread | 73,728 cycles apart, no overrun,     | section 6.3       |
+|                | at random, in eight bursts, and in   | ``FRAMES`` = 3                       |                   |
+|                | pulse 31), strobes back to back      |                                      |                   |
++----------------+--------------------------------------+--------------------------------------+-------------------+
+| ``stalls``     | targets, 2 frames back to back,      | both frames exact, no overrun,       | DR-8, section 4.1 |
+|                | ``map_ready`` low in random bursts   | stalled beats held                   |                   |
+|                | of 1 to 16 cycles, about a quarter   |                                      |                   |
+|                | of the time                          |                                      |                   |
++----------------+--------------------------------------+--------------------------------------+-------------------+
+| ``overrun``    | targets, 3 frames, map held low from | frame 0 exact, frame 1 absent,       | section 6.3       |
+|                | the 40th beat of frame 0 to pulse 4  | frame 2 exact, ``FLAGS.OVERRUN``,    |                   |
+|                | of frame 1                           | ``FRAMES`` = 0x0001_0002, W1C clear  |                   |
++----------------+--------------------------------------+--------------------------------------+-------------------+
+| ``reset_core`` | three core resets while frames and   | request unanswered during the reset, | DR-1, section 5.2 |
+|                | accesses run: after an odd count     | then served with the post-reset      |                   |
+|                | with a read in flight (previous      | value, every register at its reset   |                   |
+|                | frame on the map), after an even     | value, ``map_valid`` low, the write  |                   |
+|                | count with a write in flight, and    | applied, code reloaded and a new     |                   |
+|                | with an access on the first edge     | frame exact, ``FRAMES`` = 1          |                   |
+|                | after the release                    |                                      |                   |
++----------------+--------------------------------------+--------------------------------------+-------------------+
+| ``reset_reg``  | register resets in mid-frame: odd    | ``reg_ack`` low in reset, first      | DR-1, section 5.2 |
+|                | count with a read abandoned, even    | access served, ``CTRL`` and          |                   |
+|                | count with a request held through    | ``RANGE_START`` untouched, held      |                   |
+|                | the reset, during the map readout,   | request served, frame exact, no      |                   |
+|                | and while idle around ``CODE_DATA``  | phantom or repeated access           |                   |
+|                | writes                               | (``CODE_ADDR`` moves once at most)   |                   |
++----------------+--------------------------------------+--------------------------------------+-------------------+
+| ``config``     | cfg writes while running, then a     | writes rejected with                 | DR-4, section 6.2 |
+|                | stop right after the last pair with  | ``FLAGS.CONFIG``, values unchanged,  |                   |
+|                | the map stalled and writes of all    | ``STATUS`` busy, held frame exact,   |                   |
+|                | phasors, ``SCALE`` and               | then the wrap configuration applied  |                   |
+|                | ``RANGE_START``                      | when idle and a wrap frame exact     |                   |
++----------------+--------------------------------------+--------------------------------------+-------------------+
+| ``sync``       | frame strobes during priming, then   | ``FLAGS.PRIME`` or ``FLAGS.SYNC``    | DR-5, section 3.2 |
+|                | early, late and missing pulse        | after each, no beat of an aborted    |                   |
+|                | strobes, a frame strobe on pulse 2   | frame, the frame before exact, the   |                   |
+|                | and one on pair 1 of pulse 0         | frames after exact, ``FRAMES`` = 3   |                   |
++----------------+--------------------------------------+--------------------------------------+-------------------+
+| ``edges``      | wrap (2 frames back to back, gap     | 4 frames exact, each delivered       | DR-7, sections    |
+|                | free), saturate and mixed, each      | whole after the stop, ``STATUS``     | 6.2, 7            |
+|                | stopped right after its last pair    | idle before each reload              |                   |
+|                | and reloaded while idle              |                                      |                   |
++----------------+--------------------------------------+--------------------------------------+-------------------+
+| ``regs``       | register accesses while idle, a      | reset values, field masks, distinct  | section 6.1       |
+|                | partial frame, a stop, a cfg write   | phasor addresses, ``CODE_ADDR``      |                   |
+|                | while running and an early strobe    | increment and wrap, unmapped         |                   |
+|                |                                      | addresses read 0 and alias nothing,  |                   |
+|                |                                      | read-only registers, ``STATUS``      |                   |
+|                |                                      | through start, open frame and stop,  |                   |
+|                |                                      | ``FLAGS`` write-one-to-clear         |                   |
++----------------+--------------------------------------+--------------------------------------+-------------------+
+
+5. Four-state reset check
+=========================
+
+``tb/bonito_xcheck_tb.sv`` holds every input at its idle value, releases
+both resets and runs 400 core cycles and a read of ``ID`` in a four-state
+simulation. It fails when ``map_valid`` or ``reg_ack`` is unknown at any
+edge from the fourth edge of the reset on, when ``map_gate`` or
+``map_bin`` is unknown with ``map_valid`` high, or when ``reg_rdata`` is
+unknown with ``reg_ack`` high. ``tools/run_xcheck.sh`` runs it and exits
+non-zero on any failure. It was seen to fail with ``rst_core_n`` held
+unknown during the reset, where ``map_valid`` stays unknown.
+
+6. Checks seen to fail
+======================
+
+Each main check was run once against a faulty input, a changed model
+value or a one-line fault in a scratch copy of the RTL, and failed as
+shown in the table below.
+
++----------------------------------------------+----------------+------------------------------------------+
+| Fault                                        | Run            | First failure reported                   |
++==============================================+================+==========================================+
+| one value of ``targets/map_1.hex`` changed   | ``workload``   | gate 21 bin 28 differs from the model    |
++----------------------------------------------+----------------+------------------------------------------+
+| configuration accepted while the back end is | ``config``     | ``STATUS`` idle with a frame held, then  |
+| busy                                         |                | phasors changed under the frame          |
++----------------------------------------------+----------------+------------------------------------------+
+| no code pointer reload on an abort           | ``sync``       | frame after the early strobe differs     |
++----------------------------------------------+----------------+------------------------------------------+
+| output beat replaced while stalled           | ``stalls``     | stalled beat changed                     |
++----------------------------------------------+----------------+------------------------------------------+
+| core acknowledge reset high                  | ``reset_core`` | request answered during core reset       |
++----------------------------------------------+----------------+------------------------------------------+
+| register-side acknowledge reset high         | ``reset_reg``  | ``reg_ack`` not low in register reset    |
++----------------------------------------------+----------------+------------------------------------------+
+| core serves every cycle of a request         | ``reset_reg``  | ``CODE_ADDR`` moved twice, no-phantom    |
+|                                              |                | group fails                              |
++----------------------------------------------+----------------+------------------------------------------+
+| ``rst_core_n`` unknown in the four-state     | reset check    | ``map_valid`` unknown, non-zero exit     |
+| reset check                                  |                |                                          |
++----------------------------------------------+----------------+------------------------------------------+
+
+7. Run times
+============
+
+The table gives the time of each run in Verilator at ``GATES`` = 40, on
+one thread and without the build, which takes about five minutes. The
+workload run prints ``FIGURE frame_cycles 68242`` against the limit of
+73,728. Every run also passes in the four-state simulator, and in
+Verilator from all-ones and from random start states.
+
++----------------+-------------------+---------------+
+| Run            | Simulated (ms)    | Wall time (s) |
++================+===================+===============+
+| ``workload``   |              1.89 |           1.6 |
++----------------+-------------------+---------------+
+| ``worst``      |              1.91 |           1.5 |
++----------------+-------------------+---------------+
+| ``stalls``     |              1.21 |           1.0 |
++----------------+-------------------+---------------+
+| ``overrun``    |              1.84 |           1.6 |
++----------------+-------------------+---------------+
+| ``reset_core`` |              1.23 |           1.1 |
++----------------+-------------------+---------------+
+| ``reset_reg``  |              0.66 |           0.5 |
++----------------+-------------------+---------------+
+| ``config``     |              1.24 |           1.1 |
++----------------+-------------------+---------------+
+| ``sync``       |              1.84 |           2.0 |
++----------------+-------------------+---------------+
+| ``edges``      |              2.39 |           2.2 |
++----------------+-------------------+---------------+
+| ``regs``       |              0.17 |           0.3 |
++----------------+-------------------+---------------+
+| total          |                   |          12.9 |
++----------------+-------------------+---------------+
+
+8. Not checked
+==============
+
+The following behaviour is not checked by these runs:
+
+* A ``FLAGS`` event and a clear in the same core cycle, which cannot be
+  placed from the ports.
+* The exact core cycle in which a register access is served. Reads are
+  checked against the state before and after, not against that cycle.
+* ``STATUS.PRIMING``, since priming ends before a read can follow the
+  start. The 64-cycle limit is checked only as the waiting state 120
+  cycles after the start is acknowledged.
+* The result of a read that the core took just before a register reset,
+  which has no reply, and whether an abandoned ``CODE_DATA`` write was
+  served (either is accepted, a second increment is not).
+* The content of the code memory after a core reset, which the
+  specification leaves undefined. The code is always reloaded.
+* Two frames dropped in a row, and the 16-bit wrap of ``FRAMES``.
+* Map stalls longer than 16 cycles with frames 73,728 cycles apart, other
+  than the forced overrun.
+* ``GATES`` other than the one the design is built with, other seeds,
+  and other clock periods.
+* Scan (``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``). These are
+  held low here and are covered by the scan shift simulation.
