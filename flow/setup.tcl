@@ -20,10 +20,13 @@ file mkdir $results $reports
 # Physical views
 # --------------------------------------------------------------------------
 
-# A stage that opens a saved database already holds them.
+# A stage that opens a saved database already holds them. The technology
+# and cell LEFs are the layout flow's copies in the platform folder, whose
+# via rule names the sign-off reads back from the DEF.
+set platform_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
 if {[[ord::get_db] getTech] eq "NULL"} {
-    read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-    read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+    read_lef $platform_lef/sg13g2_tech.lef
+    read_lef $platform_lef/sg13g2_stdcell.lef
     foreach sram $sram_names {
         read_lef $kit/sg13g2_sram/lef/$sram.lef
     }
@@ -33,16 +36,24 @@ if {[[ord::get_db] getTech] eq "NULL"} {
 # Corners
 # --------------------------------------------------------------------------
 
-define_corners slow fast
-
-read_liberty -corner slow $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+# Layout stages time the slow and the fast corner together. A hand-off view
+# is written in a session of its own corner, typical included.
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : {slow fast}}]
+set corner_views {
+    slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
+    typ  {sg13g2_stdcell_typ_1p20V_25C   typ_1p20V_25C}
+    fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
+}
 
 # The SRAMs are characterized at -55 C for the fast corner, the closest
 # view to the cells' -40 C.
-foreach sram $sram_names {
-    read_liberty -corner slow $kit/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib
-    read_liberty -corner fast $kit/sg13g2_sram/lib/${sram}_fast_1p32V_m55C.lib
+define_corners {*}$corners
+foreach corner $corners {
+    lassign [dict get $corner_views $corner] cell_view sram_view
+    read_liberty -corner $corner $kit/sg13g2_stdcell/lib/$cell_view.lib
+    foreach sram $sram_names {
+        read_liberty -corner $corner $kit/sg13g2_sram/lib/${sram}_$sram_view.lib
+    }
 }
 
 # --------------------------------------------------------------------------
@@ -66,9 +77,10 @@ set via_resistance {
     Via4     2.0e-3
     TopVia1  0.4e-3
 }
-set rc_scale {slow 1.11 fast 0.89}
+set rc_scale {slow 1.11 typ 1.0 fast 0.89}
 
-dict for {corner scale} $rc_scale {
+foreach corner $corners {
+    set scale [dict get $rc_scale $corner]
     foreach {layer resistance capacitance} $layer_rc {
         set_layer_rc -corner $corner -layer $layer \
             -resistance [expr {$resistance * $scale}] \
@@ -82,6 +94,42 @@ dict for {corner scale} $rc_scale {
 }
 
 # --------------------------------------------------------------------------
+# Extraction
+# --------------------------------------------------------------------------
+
+# The kit's layout flow gives one set of extraction rules, the nominal one.
+# Each corner reads the extracted parasitics scaled by its factor above.
+set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
+set rcx_rules $flow_home/platforms/ihp-sg13g2/rcx_patterns.rules
+
+proc extract_corners {stem} {
+    extract_parasitics -ext_model_file $::rcx_rules
+    write_spef $stem.spef
+    foreach corner $::corners {
+        exec python3 flow/scale_spef.py $stem.spef $stem.$corner.spef [dict get $::rc_scale $corner]
+        read_spef -corner $corner $stem.$corner.spef
+    }
+}
+
+# --------------------------------------------------------------------------
+# Tool hooks
+# --------------------------------------------------------------------------
+
+# A stage may hand a step to a script of the layout tool's own, named
+# HOOKS/STEP.tcl, where the make include sets HOOKS. The hook returns 1
+# when it has done the step.
+proc run_hook {step} {
+    if {![info exists ::env(FLOW_HOOKS)]} {
+        return 0
+    }
+    set script $::env(FLOW_HOOKS)/$step.tcl
+    if {![file exists $script]} {
+        return 0
+    }
+    return [uplevel #0 [list source $script]]
+}
+
+# --------------------------------------------------------------------------
 # Cell choice
 # --------------------------------------------------------------------------
 
@@ -92,15 +140,17 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dlhq_1 sg13g2_d
 # Stage report
 # --------------------------------------------------------------------------
 
-# Setup at the slow corner, hold at both, the ten worst setup paths and
-# the electrical limits, into reports/STAGE_timing.rpt.
+# Setup and hold at each corner, the ten worst setup paths and the
+# electrical limits, into reports/STAGE_timing.rpt.
 proc report_stage_timing {stage} {
     set file $::reports/${stage}_timing.rpt
     set report [open $file w]
-    puts $report [format "%-24s %10.3f ns" "setup WNS, slow" [worst_slack -max -corner slow]]
-    puts $report [format "%-24s %10.3f ns" "setup TNS, slow" [total_negative_slack -max -corner slow]]
-    puts $report [format "%-24s %10.3f ns" "hold WNS, slow" [worst_slack -min -corner slow]]
-    puts $report [format "%-24s %10.3f ns" "hold WNS, fast" [worst_slack -min -corner fast]]
+    foreach corner $::corners {
+        puts $report [format "%-24s %10.3f ns" "setup WNS, $corner" [worst_slack -max -corner $corner]]
+        puts $report [format "%-24s %10.3f ns" "setup TNS, $corner" [total_negative_slack -max -corner $corner]]
+        puts $report [format "%-24s %10.3f ns" "hold WNS, $corner" [worst_slack -min -corner $corner]]
+        puts $report [format "%-24s %10.3f ns" "hold TNS, $corner" [total_negative_slack -min -corner $corner]]
+    }
     puts $report ""
 
     set paths {}
@@ -121,4 +171,68 @@ proc report_stage_timing {stage} {
     report_checks -path_delay max -corner slow -format full_clock_expanded >> $file
     report_checks -path_delay min -corner fast -format full_clock_expanded >> $file
     report_design_area >> $file
+}
+
+# --------------------------------------------------------------------------
+# Status line
+# --------------------------------------------------------------------------
+
+# Overflow is the sum of the congestion of the report's gcell edges, and
+# router violations the count of markers in a router report.
+proc report_overflow {file} {
+    set overflow 0
+    if {[file exists $file]} {
+        set channel [open $file r]
+        foreach {match value} [regexp -all -inline {congestion:(\d+)} [read $channel]] {
+            incr overflow $value
+        }
+        close $channel
+    }
+    return $overflow
+}
+
+proc report_markers {file} {
+    if {![file exists $file]} {
+        return 0
+    }
+    set channel [open $file r]
+    set count [regexp -all {violation type} [read $channel]]
+    close $channel
+    return $count
+}
+
+# One line for flow_status.txt: slack per corner, cell count and
+# utilization (cells over the core less the macros), then the notes.
+proc append_status {stage notes {timed 1}} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set cells 0
+    set cell_area 0.0
+    set macro_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + $area}]
+        } elseif {![regexp {^sg13g2_(fill|decap)} [$master getName]]} {
+            incr cells
+            set cell_area [expr {$cell_area + $area}]
+        }
+    }
+    set core [$block getCoreArea]
+    set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+    set timing {}
+    foreach corner [expr {$timed ? $::corners : {}}] {
+        lappend timing [format "%s setup %.3f/%.1f hold %.3f" $corner \
+            [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+            [worst_slack -min -corner $corner]]
+    }
+    lappend timing [format "%d cells, utilization %.1f%%" $cells [expr {100.0 * $cell_area / ($core_area - $macro_area)}]]
+    set line [format "%s %s: %s" [clock format [clock seconds] -format %H:%M] $stage [join $timing "; "]]
+    if {$notes ne ""} {
+        append line "; $notes"
+    }
+    set channel [open $::env(STATUS_FILE) a]
+    puts $channel $line
+    close $channel
 }

@@ -1,0 +1,64 @@
+# ==========================================================================
+# verify.mk
+# Verification, CI and sign-off targets
+# ==========================================================================
+
+export FLOW_HOME ?= /opt/orfs/flow
+
+SIGNOFF_CONFIG := signoff/bonito.toml
+SIGNOFF_OUT    := build/signoff
+
+.PHONY: ci model-test bench early signoff own-checks xcheck scan-chains scan-shift port-clocks final-floorplan
+
+# --------------------------------------------------------------------------
+# Model and testbench
+# --------------------------------------------------------------------------
+
+model-test:
+	python3 -m unittest discover -s model
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/bench
+
+# --------------------------------------------------------------------------
+# Constraints on the placed design
+# --------------------------------------------------------------------------
+
+early: $(BUILD)/3_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def
+
+# --------------------------------------------------------------------------
+# Continuous integration
+# --------------------------------------------------------------------------
+
+ci: model-test bench ci-flow scan-chains equiv early
+
+# --------------------------------------------------------------------------
+# Sign-off of the base revision
+# --------------------------------------------------------------------------
+
+signoff: finish views
+	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) --no-print-directory own-checks
+
+own-checks: xcheck scan-shift port-clocks final-floorplan
+
+# --------------------------------------------------------------------------
+# Own checks
+# --------------------------------------------------------------------------
+
+xcheck:
+	env XCHECK_DIR=$(BUILD)/xcheck tools/run_xcheck.sh
+
+scan-chains: $(BUILD)/3_place.v
+	python3 scripts/scan_chains.py $(BUILD)/3_place.v
+
+scan-shift: $(BUILD)/6_final.v
+	env SCAN_DIR=$(BUILD)/scan tools/run_scan_shift.sh $(BUILD)/6_final.v
+
+port-clocks: $(BUILD)/6_final.def
+	env CLOCK_DEF=$(BUILD)/6_final.def CLOCK_DIR=$(BUILD)/port_clocks THREADS=$(THREADS) \
+	    openroad -no_splash -exit scripts/port_clocks.tcl
+
+final-floorplan: $(BUILD)/6_final.def
+	env CHECK_DEF=$(BUILD)/6_final.def openroad -no_splash -exit scripts/check_floorplan.tcl
