@@ -19,6 +19,11 @@ SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_RUN     = env SYNTH_DIR=$(BUILD) RTL_FILE_LIST=$(RTL_LIST) SYNTH_SDC=$(FUNC_SDC) \
                 gatesyn $(SYNTH_SCRIPT)
 
+# Status line from the synthesis log: cells, registers and the estimate
+SYNTH_STATUS  = { printf '%s synth: ' "$$(date +%H:%M)"; \
+                  grep -E '^(cells|registers|area|worst slack) ' $(LOGS)/1_synth.log | tr '\n' ' '; \
+                  grep -o 'the clock of [^,]*' $(LOGS)/1_synth.log | head -1; } >> $(STATUS_FILE)
+
 # --------------------------------------------------------------------------
 # Layout
 # --------------------------------------------------------------------------
@@ -26,6 +31,10 @@ SYNTH_RUN     = env SYNTH_DIR=$(BUILD) RTL_FILE_LIST=$(RTL_LIST) SYNTH_SDC=$(FUN
 # The layout tool takes OpenROAD's Tcl, so the flow scripts run unchanged
 # under openroad too.
 LAYOUT_RUN = laypnr -threads $(THREADS) -no_splash -exit
+
+# Steps that the flow hands to the layout tool's own commands
+export FLOW_HOOKS := tools/hooks
+LAYOUT_HOOKS := $(wildcard tools/hooks/*.tcl)
 
 # --------------------------------------------------------------------------
 # Equivalence

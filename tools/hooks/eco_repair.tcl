@@ -1,0 +1,14 @@
+# ==========================================================================
+# eco_repair.tcl
+# Routed-database repair with the layout tool's own command
+# ==========================================================================
+
+# repair_routed_timing repairs on an extraction of its own, routes each
+# round and extracts again. It extracts at nominal RC, while the flow
+# times the corners 11% apart, so its margins are wider than the flow's.
+repair_routed_timing \
+    -setup_margin [expr {$::setup_margin + 0.04}] \
+    -hold_margin  [expr {$::hold_margin + 0.03}] \
+    -extract_args [list -ext_model_file $::rcx_rules] \
+    -route_args   [list -bottom_routing_layer Metal1 -top_routing_layer Metal5 -output_drc $::reports/eco_drc.rpt]
+return 1
