@@ -1,13 +1,14 @@
 # ==========================================================================
 # Makefile
-# Build of bonito from RTL to GDS
+# Build of bonito from RTL to GDS and hand-off views
 # ==========================================================================
 
 DESIGN   := bonito
 REVISION ?= base
-THREADS  ?= 8
+THREADS  := 8
 BUILD    := build/$(DESIGN)/$(REVISION)
 LOGS     := $(BUILD)/logs
+VIEWS    := $(BUILD)/views
 
 export PDK_ROOT ?= /opt/pdk
 KIT_LIB  := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -24,11 +25,13 @@ export THREADS
 export RESULTS_DIR := $(BUILD)
 export REPORTS_DIR := $(BUILD)/reports
 export SDC_FILE    := $(FUNC_SDC)
+export STATUS_FILE := build/reports/flow_status.txt
+export PDN_SUMMARY := build/reports/pdn_summary.txt
 
-.PHONY: all synth floorplan place cts route finish ci-flow check-floorplan picture equiv clean FORCE
+.PHONY: all synth floorplan place cts route eco finish views ci-flow check-floorplan pictures equiv clean FORCE
 .DELETE_ON_ERROR:
 
-all: finish
+all: finish views
 
 # --------------------------------------------------------------------------
 # Input stamps
@@ -37,12 +40,15 @@ all: finish
 # A stamp holds the sha256 of a stage's own inputs and is replaced only
 # when that content changes, so a fresh checkout with new file dates does
 # not redo a stage. Outputs of the stage before are ordinary prerequisites.
+COMMON_INPUTS    := flow/setup.tcl $(FUNC_SDC) $(LAYOUT_HOOKS)
 SYNTH_INPUTS     := $(RTL_LIST) $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk
-FLOORPLAN_INPUTS := flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/pins.tcl flow/pdn.tcl $(FUNC_SDC)
-PLACE_INPUTS     := flow/setup.tcl flow/place.tcl flow/scan.tcl $(FUNC_SDC)
-CTS_INPUTS       := flow/setup.tcl flow/cts.tcl $(FUNC_SDC)
-ROUTE_INPUTS     := flow/setup.tcl flow/route.tcl $(FUNC_SDC)
-FINISH_INPUTS    := flow/setup.tcl flow/finish.tcl flow/merge_gds.py $(FUNC_SDC)
+FLOORPLAN_INPUTS := $(COMMON_INPUTS) flow/floorplan.tcl flow/scan.tcl flow/pins.tcl flow/pdn.tcl
+PLACE_INPUTS     := $(COMMON_INPUTS) flow/place.tcl flow/scan.tcl
+CTS_INPUTS       := $(COMMON_INPUTS) flow/cts.tcl
+ROUTE_INPUTS     := $(COMMON_INPUTS) flow/route.tcl flow/scale_spef.py
+ECO_INPUTS       := $(COMMON_INPUTS) flow/eco.tcl flow/scale_spef.py
+FINISH_INPUTS    := $(COMMON_INPUTS) flow/finish.tcl flow/merge_gds.py
+VIEWS_INPUTS     := $(COMMON_INPUTS) flow/views.tcl flow/scale_spef.py
 
 $(BUILD)/stamps/synth.sha256:     STAMP_INPUTS = $(SYNTH_INPUTS)
 $(BUILD)/stamps/synth.sha256:     STAMP_TOOLS  = $(SYNTH_VERSION)
@@ -50,7 +56,9 @@ $(BUILD)/stamps/floorplan.sha256: STAMP_INPUTS = $(FLOORPLAN_INPUTS)
 $(BUILD)/stamps/place.sha256:     STAMP_INPUTS = $(PLACE_INPUTS)
 $(BUILD)/stamps/cts.sha256:       STAMP_INPUTS = $(CTS_INPUTS)
 $(BUILD)/stamps/route.sha256:     STAMP_INPUTS = $(ROUTE_INPUTS)
+$(BUILD)/stamps/eco.sha256:       STAMP_INPUTS = $(ECO_INPUTS)
 $(BUILD)/stamps/finish.sha256:    STAMP_INPUTS = $(FINISH_INPUTS)
+$(BUILD)/stamps/views.sha256:     STAMP_INPUTS = $(VIEWS_INPUTS)
 $(BUILD)/stamps/%.sha256:         STAMP_TOOLS ?= $(LAYOUT_VERSION) threads $(THREADS)
 
 $(BUILD)/stamps/%.sha256: FORCE
@@ -71,6 +79,7 @@ synth: $(BUILD)/1_synth.v
 $(BUILD)/1_synth.v: $(BUILD)/stamps/synth.sha256
 	@echo "synthesis -> $@"
 	@$(call run_stage,1_synth,$(SYNTH_RUN))
+	@$(SYNTH_STATUS)
 
 floorplan: $(BUILD)/2_floorplan.odb
 $(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v $(BUILD)/stamps/floorplan.sha256
@@ -93,12 +102,44 @@ $(BUILD)/5_route.odb: $(BUILD)/4_cts.odb $(BUILD)/stamps/route.sha256
 	@echo "routing -> $@"
 	@$(call run_stage,5_route,$(LAYOUT_RUN) flow/route.tcl)
 
+# The ECO stage always runs after routing. It changes nothing on a route
+# that meets timing, and the finish stage reads its database.
+eco: $(BUILD)/7_eco.odb
+$(BUILD)/7_eco.odb: $(BUILD)/5_route.odb $(BUILD)/stamps/eco.sha256
+	@echo "routed-database repair -> $@"
+	@$(call run_stage,7_eco,$(LAYOUT_RUN) flow/eco.tcl)
+
 finish: $(BUILD)/6_final.gds
-$(BUILD)/6_final.gds: $(BUILD)/5_route.odb $(BUILD)/stamps/finish.sha256
+$(BUILD)/6_final.gds: $(BUILD)/7_eco.odb $(BUILD)/stamps/finish.sha256
 	@echo "fill, GDS and netlist -> $@"
 	@$(call run_stage,6_finish,$(LAYOUT_RUN) flow/finish.tcl)
 	@$(call run_stage,6_gds,klayout -b -r flow/merge_gds.py \
 	    -rd def=$(BUILD)/6_final.def -rd gds=$@ -rd kit=$(KIT_LIB))
+$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v: $(BUILD)/6_final.gds
+
+# --------------------------------------------------------------------------
+# Hand-off views
+# --------------------------------------------------------------------------
+
+# The views' constraints are the functional ones without set_driving_cell,
+# whose cell a timing model would count into every arc. Each corner's
+# model is written in a session that loads that corner alone.
+VIEW_CORNERS := slow typ fast
+VIEW_FILES   := $(VIEWS)/bonito.lef $(VIEWS)/bonito.v $(VIEWS)/bonito.sdc $(VIEWS)/bonito_pins.tsv \
+                $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/bonito_$(corner).lib $(VIEWS)/bonito_$(corner).spef)
+
+views: $(VIEWS)/bonito_pins.tsv
+$(VIEWS)/bonito_pins.tsv: $(BUILD)/6_final.gds $(BUILD)/stamps/views.sha256
+	@mkdir -p $(VIEWS)
+	grep -v '^ *set_driving_cell' $(FUNC_SDC) > $(VIEWS)/views_input.sdc
+	@for corner in $(VIEW_CORNERS); do \
+	    echo "views, $$corner -> $(VIEWS)/bonito_$$corner.lib"; \
+	    $(call run_stage,8_views_$$corner,env CORNERS=$$corner VIEW_SDC=$(VIEWS)/views_input.sdc \
+	        $(LAYOUT_RUN) flow/views.tcl) || exit 1; \
+	done
+	@echo "views -> $(VIEWS)"
+	@$(call run_stage,8_views,env VIEW_SHARED=1 VIEW_SDC=$(VIEWS)/views_input.sdc $(LAYOUT_RUN) flow/views.tcl)
+	@ls $(VIEW_FILES) > /dev/null
 
 # --------------------------------------------------------------------------
 # Checks and pictures
@@ -107,16 +148,22 @@ $(BUILD)/6_final.gds: $(BUILD)/5_route.odb $(BUILD)/stamps/finish.sha256
 check-floorplan: $(BUILD)/3_place.def
 	env CHECK_DEF=$(BUILD)/3_place.def openroad -no_splash -exit scripts/check_floorplan.tcl
 
-# The CI flow ends at placement. It fails on an unconstrained endpoint, an
-# illegal placement or an unconnected supply, and on any floorplan target.
+# The CI flow ends at detailed placement. It fails on an unconstrained
+# endpoint, a constraint that matches nothing, an illegal macro or
+# placement or an unconnected supply, and on any floorplan target.
 ci-flow: place
 	@$(call run_stage,3_gates,$(LAYOUT_RUN) flow/gates.tcl)
 	@$(MAKE) --no-print-directory check-floorplan
 
-picture: $(BUILD)/placed.png
-$(BUILD)/placed.png: $(BUILD)/3_place.def flow/picture.tcl
+pictures: runs/placed.png runs/routed.png
+runs/placed.png: $(BUILD)/3_place.def flow/picture.tcl
 	env QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/3_place.def PNG=$@ \
-	    openroad -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
+	    openroad -no_splash -exit flow/picture.tcl > $(LOGS)/picture_placed.log 2>&1
+runs/routed.png: $(BUILD)/6_final.def flow/picture.tcl
+	env QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/6_final.def PNG=$@ \
+	    openroad -no_splash -exit flow/picture.tcl > $(LOGS)/picture_routed.log 2>&1
 
 clean:
 	rm -rf $(BUILD)
+
+-include verify.mk

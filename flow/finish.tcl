@@ -5,7 +5,7 @@
 
 source flow/setup.tcl
 
-read_db $results/5_route.odb
+read_db $results/7_eco.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
 
@@ -28,3 +28,11 @@ write_def     $results/6_final.def
 write_verilog $results/6_final.v
 write_verilog -include_pwr_gnd $results/6_final_pg.v
 write_sdc     $results/6_final.sdc
+
+set fill 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match sg13g2_fill* [[$inst getMaster] getName]]} {
+        incr fill
+    }
+}
+append_status finish "$fill fill cells, final DEF, netlist and GDS" 0

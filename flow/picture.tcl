@@ -11,8 +11,9 @@ foreach sram {RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM
 }
 read_def $::env(DEF)
 
-# Cells, macros and pins, without the supply grid
-save_image -width 900 \
+# Cells, macros, pins and signal wires, without the supply grid. The width
+# keeps the file under 300 KB, and the viewer still draws the cells at it.
+save_image -width 585 \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     $::env(PNG)

@@ -38,14 +38,23 @@ proc snap {value pitch} {
 # Landmarks
 # --------------------------------------------------------------------------
 
+# Row 4 is the row of macros on the south edge of the core.
+set core_bottom [[$block getCoreArea] yMin]
 set row4_top   0
 set row4_right 0
-foreach box [concat [macro_edges RM_IHPSG13_1P_512x32_c2_bm_bist] [macro_edges RM_IHPSG13_1P_256x16_c2_bm_bist]] {
-    set row4_top   [expr {max($row4_top, [lindex $box 3] / double($dbu))}]
+foreach box [concat [macro_edges RM_IHPSG13_1P_512x32_c2_bm_bist] [macro_edges RM_IHPSG13_1P_256x16_c2_bm_bist] \
+                    [macro_edges RM_IHPSG13_1P_512x64_c2_bm_bist]] {
+    if {[lindex $box 1] != $core_bottom} {
+        continue
+    }
+    set row4_top  [expr {max($row4_top, [lindex $box 3] / double($dbu))}]
     set row4_right [expr {max($row4_right, [lindex $box 2] / double($dbu))}]
 }
 set bank_bottoms {}
 foreach box [macro_edges RM_IHPSG13_1P_512x64_c2_bm_bist] {
+    if {[lindex $box 1] == $core_bottom} {
+        continue
+    }
     lappend bank_bottoms [expr {[lindex $box 1] / double($dbu)}]
 }
 set bank_bottoms [lsort -real -unique $bank_bottoms]
@@ -75,7 +84,7 @@ foreach pin $east_pins {
 }
 
 # --------------------------------------------------------------------------
-# South: clocks, register port and scan, west to east, beside row 4
+# South: clocks, register port and scan, west to east, east of row 4
 # --------------------------------------------------------------------------
 
 set south_pins [concat \

@@ -101,29 +101,32 @@ proc swap_scan_flops {} {
 # --------------------------------------------------------------------------
 
 # Macro rows block every vertical layer, so north-south wires can only
-# pass in the east column. The flops are therefore ordered band by band,
-# and the order turns from one band to the next in the east column: the
-# main band, the column beside rows 2 and 3, channel A, then the northern
-# band. Inside a band the order runs west along its lower half and back
-# east along its upper half.
+# pass in the east column. The flops are therefore ordered region by
+# region, and the order turns from one region to the next in the east
+# column: the main band below row 2, the east column from south to north,
+# channel A, then the northern band. Inside a band the order runs west
+# along its lower half and back east along its upper half.
 proc scan_order {flops} {
     set bottoms {}
+    set row_east 0
     foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_512x64_c2_bm_bist"} {
             set box [$inst getBBox]
             dict set bottoms [$box yMin] [$box yMax]
+            set row_east [expr {max($row_east, [$box xMax])}]
         }
     }
-    lassign [lsort -integer [dict keys $bottoms]] row3_bottom row2_bottom row1_bottom
-    set row2_top [dict get $bottoms $row2_bottom]
+    set bottoms [lsort -integer [dict keys $bottoms]]
+    set row1_bottom [lindex $bottoms end]
+    set row2_bottom [lindex $bottoms end-1]
 
     set bands [dict create main {} column {} channel {} north {}]
     foreach flop $flops {
         lassign [$flop getLocation] x y
-        if {$y < $row3_bottom} {
-            set band main
-        } elseif {$y < $row2_top} {
+        if {$x >= $row_east} {
             set band column
+        } elseif {$y < $row2_bottom} {
+            set band main
         } elseif {$y < $row1_bottom} {
             set band channel
         } else {

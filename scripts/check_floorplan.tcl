@@ -81,14 +81,25 @@ foreach inst [$block getInsts] {
         incr strip_faults
     }
 }
-if {[llength $macros] != 9} {
-    fail "[llength $macros] macros, 9 expected"
+# One corner-turn bank for each eight gates, with the code store and the
+# two partial-sum banks
+set bank_count 0
+foreach inst $macros {
+    if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_512x64_c2_bm_bist"} {
+        incr bank_count
+    }
+}
+set macro_count [expr {$bank_count + 3}]
+if {$bank_count < 5 || $bank_count > 7} {
+    fail "$bank_count corner-turn banks, 5 to 7 expected"
 } elseif {$strip_faults == 0} {
-    pass "9 macros, none with its halo in the northern 5% of the outline"
+    pass "$macro_count macros, none with its halo in the northern 5% of the outline"
 }
 
-# Rows of section 9: each bank row in order from the north, then the code
-# store and partial sums along the south edge, with the pins facing logic.
+# Rows of section 9: banks 0 and 1 in row 1, 2 and 3 in row 2, 4 and 5 in
+# row 3, then the code store and partial sums along the south edge, each
+# row with its pins facing logic. A seventh bank joins row 4, and the code
+# store then moves up into the main band.
 proc macro_named {pattern} {
     foreach inst $::macros {
         if {[string match $pattern [string map {\\ ""} [$inst getName]]]} {
@@ -97,16 +108,14 @@ proc macro_named {pattern} {
     }
     return NULL
 }
-set expected {
-    {*u_cturn*bank?0?*u_macro  R0  1}
-    {*u_cturn*bank?1?*u_macro  R0  1}
-    {*u_cturn*bank?2?*u_macro  MX  2}
-    {*u_cturn*bank?3?*u_macro  MX  2}
-    {*u_cturn*bank?4?*u_macro  R0  3}
-    {*u_cturn*bank?5?*u_macro  R0  3}
-    {*u_code*u_macro           MX  4}
-    {*u_psum*u_mem0*u_macro    MX  4}
-    {*u_psum*u_mem1*u_macro    MX  4}
+set expected {}
+for {set bank 0} {$bank < $bank_count} {incr bank} {
+    set row [expr {min(4, $bank / 2 + 1)}]
+    lappend expected [list "*u_cturn*bank?$bank?*u_macro" [lindex {R0 R0 MX R0 MX} $row] $row]
+}
+lappend expected [list *u_psum*u_mem0*u_macro MX 4] [list *u_psum*u_mem1*u_macro MX 4]
+if {$bank_count < 7} {
+    lappend expected [list *u_code*u_macro MX 4]
 }
 set row_top {}
 set row_faults 0
@@ -136,7 +145,11 @@ foreach row {1 2 3 4} {
     }
     set previous_bottom [tcl::mathfunc::min {*}$tops]
 }
-foreach pattern {*u_code*u_macro *u_psum*u_mem0*u_macro *u_psum*u_mem1*u_macro} {
+foreach entry $expected {
+    lassign $entry pattern orientation row
+    if {$row != 4} {
+        continue
+    }
     set inst [macro_named $pattern]
     if {$inst ne "NULL" && [[$inst getBBox] yMin] != [$core yMin]} {
         fail "[$inst getName] is not on the south edge of the core"
