@@ -34,6 +34,10 @@ cycles and checks that ``STATUS`` shows the sequencer waiting. It then
 sends frames from the case and checks every map beat. At the end it reads
 ``FLAGS`` and ``FRAMES`` and compares them with what the run implies.
 
+The contents of the code memory are undefined after a core reset, so every
+run loads the whole code again after each core reset, the first one
+included, before it sets ``CTRL.RUN``.
+
 Inputs from tasks change 1 ns after the clock edge, while the sample
 stream and the map sink are driven from clocked processes. Verilator lets
 a nonblocking drive made by a task on the edge itself reach the flops of
@@ -107,7 +111,7 @@ run may send the frames of a case in any order and more than once.
 
 The runs are listed in ``tb/runs.txt``, one line of plusargs each. The
 table gives what each run drives, what it checks beyond section 2, and
-which design-review finding (DR-n) or section of the interface
+which design-review finding (DR-n or R2-n) or section of the interface
 specification it covers.
 
 +----------------+--------------------------------------+--------------------------------------+-------------------+
@@ -129,39 +133,47 @@ specification it covers.
 |                | of 1 to 16 cycles, about a quarter   |                                      |                   |
 |                | of the time                          |                                      |                   |
 +----------------+--------------------------------------+--------------------------------------+-------------------+
-| ``overrun``    | targets, 3 frames, map held low from | frame 0 exact, frame 1 absent,       | section 6.3       |
-|                | the 40th beat of frame 0 to pulse 4  | frame 2 exact, ``FLAGS.OVERRUN``,    |                   |
+| ``overrun``    | targets, 3 frames, map held low from | frame 0 exact, frame 1 absent, frame | section 6.3       |
+|                | the 40th beat of frame 0 to pulse 4  | 2 exact, ``FLAGS.OVERRUN``,          |                   |
 |                | of frame 1                           | ``FRAMES`` = 0x0001_0002, W1C clear  |                   |
 +----------------+--------------------------------------+--------------------------------------+-------------------+
-| ``reset_core`` | three core resets while frames and   | request unanswered during the reset, | DR-1, section 5.2 |
-|                | accesses run: after an odd count     | then served with the post-reset      |                   |
+| ``reset_core`` | three core resets while frames and   | request unanswered during the reset, | DR-1, R2-1, R2-2, |
+|                | accesses run: after an odd count     | then served with the post-reset      | section 5.2       |
 |                | with a read in flight (previous      | value, every register at its reset   |                   |
 |                | frame on the map), after an even     | value, ``map_valid`` low, the write  |                   |
-|                | count with a write in flight, and    | applied, code reloaded and a new     |                   |
-|                | with an access on the first edge     | frame exact, ``FRAMES`` = 1          |                   |
-|                | after the release                    |                                      |                   |
+|                | count with a write in flight, and    | applied, sweep outcomes as in        |                   |
+|                | with an access on the first edge     | section 5.1, code reloaded and a new |                   |
+|                | after the release. Then the core     | frame exact, ``FRAMES`` = 1          |                   |
+|                | reset sweeps of section 5 while      |                                      |                   |
+|                | stopped                              |                                      |                   |
 +----------------+--------------------------------------+--------------------------------------+-------------------+
-| ``reset_reg``  | register resets in mid-frame: odd    | ``reg_ack`` low in reset, first      | DR-1, section 5.2 |
-|                | count with a read abandoned, even    | access served, ``CTRL`` and          |                   |
+| ``reset_reg``  | register resets in mid-frame: odd    | ``reg_ack`` low in reset, first      | DR-1, R2-1,       |
+|                | count with a read abandoned, even    | access served, ``CTRL`` and          | section 5.2       |
 |                | count with a request held through    | ``RANGE_START`` untouched, held      |                   |
 |                | the reset, during the map readout,   | request served, frame exact, no      |                   |
 |                | and while idle around ``CODE_DATA``  | phantom or repeated access           |                   |
-|                | writes                               | (``CODE_ADDR`` moves once at most)   |                   |
+|                | writes. Then the register reset      | (``CODE_ADDR`` moves once at most),  |                   |
+|                | sweeps of section 5 while stopped    | sweep outcomes as in section 5.2     |                   |
 +----------------+--------------------------------------+--------------------------------------+-------------------+
-| ``config``     | cfg writes while running, then a     | writes rejected with                 | DR-4, section 6.2 |
-|                | stop right after the last pair with  | ``FLAGS.CONFIG``, values unchanged,  |                   |
+| ``config``     | cfg writes while running, then a     | writes rejected with                 | DR-4, sections    |
+|                | stop right after the last pair with  | ``FLAGS.CONFIG``, values unchanged,  | 6.1, 6.2          |
 |                | the map stalled and writes of all    | ``STATUS`` busy, held frame exact,   |                   |
 |                | phasors, ``SCALE`` and               | then the wrap configuration applied  |                   |
-|                | ``RANGE_START``                      | when idle and a wrap frame exact     |                   |
+|                | ``RANGE_START``. Last, a stop after  | when idle and a wrap frame exact.    |                   |
+|                | a wrap frame with the sink taking    | With only the last beat offered,     |                   |
+|                | every beat but the last              | ``STATUS`` reads ``BACK_BUSY`` alone |                   |
+|                |                                      | and a ``RANGE_START`` write is       |                   |
+|                |                                      | rejected, and once the beat is taken |                   |
+|                |                                      | the write is applied                 |                   |
 +----------------+--------------------------------------+--------------------------------------+-------------------+
 | ``sync``       | frame strobes during priming, then   | ``FLAGS.PRIME`` or ``FLAGS.SYNC``    | DR-5, section 3.2 |
 |                | early, late and missing pulse        | after each, no beat of an aborted    |                   |
 |                | strobes, a frame strobe on pulse 2   | frame, the frame before exact, the   |                   |
 |                | and one on pair 1 of pulse 0         | frames after exact, ``FRAMES`` = 3   |                   |
 +----------------+--------------------------------------+--------------------------------------+-------------------+
-| ``edges``      | wrap (2 frames back to back, gap     | 4 frames exact, each delivered       | DR-7, sections    |
-|                | free), saturate and mixed, each      | whole after the stop, ``STATUS``     | 6.2, 7            |
-|                | stopped right after its last pair    | idle before each reload              |                   |
+| ``edges``      | wrap (2 frames back to back, gap     | 4 frames exact, each delivered whole | DR-7, sections    |
+|                | free), saturate and mixed, each      | after the stop, ``STATUS`` idle      | 6.2, 7            |
+|                | stopped right after its last pair    | before each reload                   |                   |
 |                | and reloaded while idle              |                                      |                   |
 +----------------+--------------------------------------+--------------------------------------+-------------------+
 | ``regs``       | register accesses while idle, a      | reset values, field masks, distinct  | section 6.1       |
@@ -173,7 +185,93 @@ specification it covers.
 |                |                                      | ``FLAGS`` write-one-to-clear         |                   |
 +----------------+--------------------------------------+--------------------------------------+-------------------+
 
-5. Four-state reset check
+5. Reset sweeps across the register crossing
+============================================
+
+The ``reset_core`` and ``reset_reg`` runs end with sweeps that assert one
+reset at a range of delays after ``reg_req`` rises, with the block stopped
+and idle. They check R2-1, that a reset of one domain alone never corrupts
+the address, data, direction or read data held across the register
+crossing, and that the handshake recovers after every reset. Each access
+goes to ``RANGE_START``, ``SCALE`` or ``PHASOR[19]`` in turn. Every register
+has two patterns that differ from each other and from its reset value in
+many bits, so an access that mixes the bits of two accesses, or that uses
+held data cleared by a reset, gives a value that no rule allows. The
+delays start at 0.6 ns, so no reset edge falls on a clock edge.
+
+The sweeps are run with the parameters below.
+
++------------------------+----------------------+------------+--------------------------+
+| Sweep                  | Delays (ns)          | Reset (ns) | Accesses                 |
++========================+======================+============+==========================+
+| core reset, writes     | 0.6 to 250.6, step 1 | 57.7       | 251                      |
++------------------------+----------------------+------------+--------------------------+
+| core reset, reads      | 0.6 to 250.6, step 1 | 57.7       | 251                      |
++------------------------+----------------------+------------+--------------------------+
+| register reset, writes | 0.6 to 250.6, step 2 | 47.3       | 252, abandoned and held  |
+|                        |                      |            | at each delay            |
++------------------------+----------------------+------------+--------------------------+
+| register reset, reads  | 0.6 to 250.6, step 2 | 47.3       | 252, abandoned and held  |
+|                        |                      |            | at each delay            |
++------------------------+----------------------+------------+--------------------------+
+
+5.1 Core reset
+--------------
+
+A read is prepared by a write of the first pattern, and a write is read
+back after the access. Every read also finds the register at its reset
+value afterwards. The outcome allowed depends on when the master first
+sees ``reg_ack``, as the table below gives.
+
++----------------------------------+--------------------+--------------------+
+| ``reg_ack`` first seen           | Write reads back   | Read returns       |
++==================================+====================+====================+
+| before the reset                 | reset value        | first pattern      |
++----------------------------------+--------------------+--------------------+
+| in the reset, by its second      | reset value        | first pattern      |
+| ``clk_reg`` edge                 |                    |                    |
++----------------------------------+--------------------+--------------------+
+| in the reset, on a later edge    | fails              | fails              |
++----------------------------------+--------------------+--------------------+
+| after the release                | first pattern      | reset value        |
++----------------------------------+--------------------+--------------------+
+
+An answer that the core gave just before the reset may already be in the
+two-flop acknowledge synchronizer, and then reaches ``reg_ack`` by the
+second ``clk_reg`` edge of the reset. A ``reg_ack`` on a later edge of the
+reset answers a request that the reset should have held. The reset lasts
+longer than two ``clk_reg`` periods, so a reply after the release always
+comes from a serve after it.
+
+5.2 Register reset
+------------------
+
+Each delay is run twice. In the first access a request still unanswered
+when ``rst_reg_n`` falls is abandoned, and ``reg_req`` falls on the next
+edge. In the second it is held through the reset and must be served as a
+new access after the release. The first access after every reset is the
+held request, or else a read of the next swept register raised at the
+release. ``reg_ack`` must be low in every cycle of the reset (section 2),
+and ``FLAGS`` must read 0 after each sweep. The outcomes allowed are given
+below.
+
++------------------------------+------------------------+----------------------------+
+| Access                       | Write reads back       | Read                       |
++==============================+========================+============================+
+| answered before the reset    | value written          | returns the register's     |
+|                              |                        | value                      |
++------------------------------+------------------------+----------------------------+
+| held through the reset       | value written          | returns the register's     |
+|                              |                        | value after the release    |
++------------------------------+------------------------+----------------------------+
+| abandoned                    | old value or value     | no reply, register         |
+|                              | written                | unchanged                  |
++------------------------------+------------------------+----------------------------+
+
+Each sweep prints how many accesses fell into each row, so a sweep that no
+longer reaches the reset window can be seen in the log.
+
+6. Four-state reset check
 =========================
 
 ``tb/bonito_xcheck_tb.sv`` holds every input at its idle value, releases
@@ -185,12 +283,12 @@ unknown with ``reg_ack`` high. ``tools/run_xcheck.sh`` runs it and exits
 non-zero on any failure. It was seen to fail with ``rst_core_n`` held
 unknown during the reset, where ``map_valid`` stays unknown.
 
-6. Checks seen to fail
+7. Checks seen to fail
 ======================
 
 Each main check was run once against a faulty input, a changed model
-value or a one-line fault in a scratch copy of the RTL, and failed as
-shown in the table below.
+value or a small fault in a scratch copy of the RTL, and failed as shown
+in the table below.
 
 +----------------------------------------------+----------------+------------------------------------------+
 | Fault                                        | Run            | First failure reported                   |
@@ -206,6 +304,21 @@ shown in the table below.
 +----------------------------------------------+----------------+------------------------------------------+
 | core acknowledge reset high                  | ``reset_core`` | request answered during core reset       |
 +----------------------------------------------+----------------+------------------------------------------+
+| core acknowledge with no reset, so that it   | ``reset_core`` | write of 0x33 with the reset 38.6 ns     |
+| stays high for one core cycle into a core    |                | after ``reg_req``, ``reg_ack`` on edge 3 |
+| reset                                        |                | of the reset (5 of 502 sweep accesses)   |
++----------------------------------------------+----------------+------------------------------------------+
+| core read data cleared by the core reset     | ``reset_core`` | read answered in the reset returns 0     |
+|                                              |                | instead of the first pattern (34 sweep   |
+|                                              |                | accesses)                                |
++----------------------------------------------+----------------+------------------------------------------+
+| held write data cleared by the register      | ``reset_reg``  | abandoned write reads back 0 (9 sweep    |
+| reset                                        |                | accesses)                                |
++----------------------------------------------+----------------+------------------------------------------+
+| map output not busy while only the offered   | ``config``     | ``STATUS`` 0x0000_0001 with the last     |
+| beat is held                                 |                | beat offered, then the ``RANGE_START``   |
+|                                              |                | write applied and ``FLAGS.CONFIG`` clear |
++----------------------------------------------+----------------+------------------------------------------+
 | register-side acknowledge reset high         | ``reset_reg``  | ``reg_ack`` not low in register reset    |
 +----------------------------------------------+----------------+------------------------------------------+
 | core serves every cycle of a request         | ``reset_reg``  | ``CODE_ADDR`` moved twice, no-phantom    |
@@ -215,13 +328,13 @@ shown in the table below.
 | reset check                                  |                |                                          |
 +----------------------------------------------+----------------+------------------------------------------+
 
-7. Run times
+8. Run times
 ============
 
 The table gives the time of each run in Verilator at ``GATES`` = 40, on
-one thread and without the build, which takes about five minutes. The
-workload run prints ``FIGURE frame_cycles 68242`` against the limit of
-73,728. Every run also passes in the four-state simulator, and in
+one thread and without the build, as the sign-off bench check reports
+them. The workload run prints ``FIGURE frame_cycles 68242`` against the limit
+of 73,728. Every run also passes in the four-state simulator, and in
 Verilator from all-ones and from random start states.
 
 +----------------+-------------------+---------------+
@@ -229,28 +342,28 @@ Verilator from all-ones and from random start states.
 +================+===================+===============+
 | ``workload``   |              1.89 |           1.6 |
 +----------------+-------------------+---------------+
-| ``worst``      |              1.91 |           1.5 |
+| ``worst``      |              1.91 |           2.0 |
 +----------------+-------------------+---------------+
-| ``stalls``     |              1.21 |           1.0 |
+| ``stalls``     |              1.21 |           1.1 |
 +----------------+-------------------+---------------+
-| ``overrun``    |              1.84 |           1.6 |
+| ``overrun``    |              1.84 |           1.7 |
 +----------------+-------------------+---------------+
-| ``reset_core`` |              1.23 |           1.1 |
+| ``reset_core`` |              1.44 |           1.6 |
 +----------------+-------------------+---------------+
-| ``reset_reg``  |              0.66 |           0.5 |
+| ``reset_reg``  |              0.88 |           0.9 |
 +----------------+-------------------+---------------+
-| ``config``     |              1.24 |           1.1 |
+| ``config``     |              1.81 |           1.6 |
 +----------------+-------------------+---------------+
-| ``sync``       |              1.84 |           2.0 |
+| ``sync``       |              1.84 |           1.5 |
 +----------------+-------------------+---------------+
-| ``edges``      |              2.39 |           2.2 |
+| ``edges``      |              2.39 |           2.1 |
 +----------------+-------------------+---------------+
-| ``regs``       |              0.17 |           0.3 |
+| ``regs``       |              0.17 |           0.2 |
 +----------------+-------------------+---------------+
-| total          |                   |          12.9 |
+| total          |                   |          14.3 |
 +----------------+-------------------+---------------+
 
-8. Not checked
+9. Not checked
 ==============
 
 The following behaviour is not checked by these runs:
@@ -262,9 +375,18 @@ The following behaviour is not checked by these runs:
 * ``STATUS.PRIMING``, since priming ends before a read can follow the
   start. The 64-cycle limit is checked only as the waiting state 120
   cycles after the start is acknowledged.
+* The ``CTRL.RUN`` term of ``STATUS.IDLE`` on its own. A write that sets
+  ``RUN`` also starts the sequencer, and no other access can be served
+  before it has left the stopped state, so the block is never seen
+  running and stopped at once.
 * The result of a read that the core took just before a register reset,
-  which has no reply, and whether an abandoned ``CODE_DATA`` write was
-  served (either is accepted, a second increment is not).
+  which has no reply, and whether an abandoned write was served. Either
+  is accepted, but a value that mixes two accesses and a second
+  ``CODE_ADDR`` increment fail.
+* A held address or direction cleared by a register reset while the core
+  takes the access. The core then serves a read or a write of ``ID``,
+  which looks the same at the ports as an abandoned access that was never
+  served.
 * The content of the code memory after a core reset, which the
   specification leaves undefined. The code is always reloaded.
 * Two frames dropped in a row, and the 16-bit wrap of ``FRAMES``.

@@ -572,16 +572,24 @@ module bonito_tb;
     localparam int READY_HIGH   = 0;
     localparam int READY_LOW    = 1;
     localparam int READY_RANDOM = 2;
+    localparam int READY_COUNT  = 3;
 
-    int ready_mode  = READY_HIGH;
-    int stall_left  = 0;
+    int ready_mode   = READY_HIGH;
+    int stall_left   = 0;
+    int ready_credit = 0;
 
     // Bursts of 1 to 16 low cycles start with a probability of 10/256, which
-    // holds map_ready low about a quarter of the time.
+    // holds map_ready low about a quarter of the time. The counting mode
+    // takes exactly ready_credit beats and then holds map_ready low.
     always @(posedge clk_core) begin : sink
         case (ready_mode)
             READY_LOW:  map_ready <= 1'b0;
             READY_HIGH: map_ready <= 1'b1;
+            READY_COUNT: begin
+                if (map_valid === 1'b1 && map_ready)
+                    ready_credit--;
+                map_ready <= (ready_credit > 0);
+            end
             default: begin
                 if (stall_left > 0) begin
                     stall_left--;
@@ -1144,6 +1152,248 @@ module bonito_tb;
     endtask
 
     // ======================================================================
+    // Reset sweeps across the register crossing
+    // ======================================================================
+
+    localparam int  SWEEP_REGISTERS = 3;
+    localparam real CORE_RESET_NS   = 57.7;
+    localparam real REG_RESET_NS    = 47.3;
+
+    function automatic logic [7:0] sweep_address(input int index);
+        case (index % SWEEP_REGISTERS)
+            0:       return ADDR_RANGE_START;
+            1:       return ADDR_SCALE;
+            default: return ADDR_PHASOR + 8'd19;
+        endcase
+    endfunction
+
+    function automatic logic [31:0] sweep_reset_value(input int index);
+        case (index % SWEEP_REGISTERS)
+            0:       return 32'h0;
+            1:       return SCALE_RESET;
+            default: return PHASOR_RESET;
+        endcase
+    endfunction
+
+    // Two patterns per register, each far from the other and from the reset
+    // value, so that bits mixed from two accesses cannot pass.
+    function automatic logic [31:0] sweep_pattern(input int index, input bit second);
+        case (index % SWEEP_REGISTERS)
+            0:       return second ? 32'h0000_05A3 : 32'h0000_0A5C;
+            1:       return second ? 32'h0000_0A03 : 32'h0000_150A;
+            default: return second ? phasor_pattern(19) : ~phasor_pattern(19) & PHASOR_MASK;
+        endcase
+    endfunction
+
+    int core_reset_phase = 0;
+    int core_reset_edges = 0;
+
+    // clk_reg edges since rst_core_n fell
+    always @(posedge clk_reg)
+        core_reset_edges <= rst_core_n ? 0 : core_reset_edges + 1;
+
+    // Core reset at a delay after reg_req rises. Phase 0, 1 or 2 tells
+    // whether reg_ack was seen before, during or after the reset.
+    task automatic access_across_core_reset(input bit write, input logic [7:0] address, input logic [31:0] wdata,
+                                            input real delay, output logic [31:0] rdata, output int phase, output int edges);
+        logic [31:0] data;
+        int          phase_seen;
+        int          edges_seen;
+        bit          ok;
+        bus_acquire();
+        reg_raise(write, address, wdata);
+        core_reset_phase = 0;
+        fork
+            begin
+                #(delay);
+                rst_core_n       = 1'b0;
+                core_reset_phase = 1;
+                #(CORE_RESET_NS);
+                rst_core_n       = 1'b1;
+                core_reset_phase = 2;
+            end
+            begin
+                reg_wait_ack(data, ok);
+                phase_seen = core_reset_phase;
+                edges_seen = core_reset_edges;
+                if (ok)
+                    reg_finish();
+                else
+                    reg_req = 1'b0;
+            end
+        join
+        bus_release();
+        rdata = data;
+        phase = phase_seen;
+        edges = edges_seen;
+    endtask
+
+    // An answer given before the reset may still be in the two-flop
+    // acknowledge synchronizer and reaches reg_ack by the second clk_reg
+    // edge of the reset. A later reg_ack inside the reset answers a request
+    // that the reset should have held. The reset lasts longer than two
+    // clk_reg periods, so reg_ack after the release always comes from a
+    // serve after the reset.
+    task automatic sweep_core_reset(input bit write, input real step, input int points);
+        logic [31:0] data;
+        logic [31:0] expected;
+        logic [7:0]  address;
+        string       what;
+        real         delay;
+        int          phase;
+        int          edges;
+        int          seen [0:2] = '{0, 0, 0};
+        string       when [0:2] = '{"before", "during", "after"};
+        string       access     = write ? "write" : "read";
+        string       result     = write ? "reads back" : "returns";
+
+        for (int i = 0; i < points; i++) begin
+            delay   = 0.6 + step * i;
+            address = sweep_address(i);
+            what    = $sformatf("%s of %02h, core reset %.1f ns after reg_req", access, address, delay);
+
+            if (!write)
+                reg_write_word(address, sweep_pattern(i, 1'b0));
+            access_across_core_reset(write, address, sweep_pattern(i, 1'b0), delay, data, phase, edges);
+            seen[phase]++;
+            if (phase == 1 && edges > 2)
+                fail($sformatf("%s: reg_ack rose on clk_reg edge %0d of the reset", what, edges));
+
+            // Served before the reset: a write is lost and a read returns
+            // the old value. Served after it: the reverse.
+            if (write) begin
+                expected = (phase == 2) ? sweep_pattern(i, 1'b0) : sweep_reset_value(i);
+                reg_read_word(address, data);
+            end else
+                expected = (phase == 2) ? sweep_reset_value(i) : sweep_pattern(i, 1'b0);
+            if (data !== expected)
+                fail($sformatf("%s: %s %08h with reg_ack %s the reset, expected %08h",
+                               what, result, data, when[phase], expected));
+            if (!write)
+                reg_expect(address, sweep_reset_value(i), {what, ", register after the reset"});
+        end
+        note($sformatf("core reset sweep of %0d %ss: reg_ack before %0d, during %0d, after %0d",
+                       points, access, seen[0], seen[1], seen[2]));
+    endtask
+
+    // Register reset at a delay after reg_req rises. An access still
+    // unanswered at the reset is abandoned, or held through it and then
+    // served as a new access.
+    task automatic access_across_register_reset(input bit write, input bit hold, input logic [7:0] address,
+                                                input logic [31:0] wdata, input real delay,
+                                                output logic [31:0] rdata, output bit answered);
+        logic [31:0] data;
+        bit          seen;
+        bit          ok;
+        int          waited;
+        seen   = 1'b0;
+        data   = 32'd0;
+        waited = 0;
+        bus_acquire();
+        reg_raise(write, address, wdata);
+        fork
+            begin
+                #(delay);
+                rst_reg_n = 1'b0;
+                #(REG_RESET_NS);
+                rst_reg_n = 1'b1;
+            end
+            begin
+                do begin
+                    reg_edge();
+                    waited++;
+                end while (reg_ack !== 1'b1 && rst_reg_n && waited < reg_timeout);
+                if (reg_ack === 1'b1 && rst_reg_n) begin
+                    seen = 1'b1;
+                    data = reg_rdata;
+                    reg_finish();
+                end else if (!hold)
+                    reg_req = 1'b0;
+            end
+        join
+        if (!seen && hold) begin
+            reg_wait_ack(data, ok);
+            if (ok)
+                reg_finish();
+            else
+                reg_req = 1'b0;
+        end
+        bus_release();
+        rdata    = data;
+        answered = seen;
+    endtask
+
+    task automatic sweep_register_reset(input bit write, input real step, input int points);
+        logic [31:0] value [0:SWEEP_REGISTERS-1];
+        logic [31:0] data;
+        logic [31:0] written;
+        logic [7:0]  address;
+        string       what;
+        real         delay;
+        bit          hold;
+        bit          answered;
+        int          target;
+        int          other;
+        int          count_answered = 0;
+        int          count_held     = 0;
+        int          count_applied  = 0;
+        int          count_dropped  = 0;
+        string       access         = write ? "write" : "read";
+        string       manner;
+
+        // Known starting values
+        for (int r = 0; r < SWEEP_REGISTERS; r++) begin
+            value[r] = sweep_pattern(r, 1'b0);
+            reg_write_word(sweep_address(r), value[r]);
+        end
+
+        for (int i = 0; i < 2 * points; i++) begin
+            delay   = 0.6 + step * (i / 2);
+            hold    = i[0];
+            target  = (i / 2) % SWEEP_REGISTERS;
+            other   = (target + 1) % SWEEP_REGISTERS;
+            address = sweep_address(target);
+            written = (value[target] === sweep_pattern(target, 1'b0)) ? sweep_pattern(target, 1'b1) : sweep_pattern(target, 1'b0);
+            manner  = hold ? "held" : "abandoned";
+            what    = $sformatf("%s %s of %02h, register reset %.1f ns after reg_req", manner, access, address, delay);
+
+            access_across_register_reset(write, hold, address, written, delay, data, answered);
+            if (!write && (answered || hold) && data !== value[target])
+                fail($sformatf("%s: returns %08h, expected %08h", what, data, value[target]));
+
+            // A held access is the first after the reset, else a read of
+            // another register is.
+            if (!hold)
+                reg_expect_now(sweep_address(other), value[other], {what, ", first access after the reset"});
+
+            reg_read_word(address, data);
+            if (!write) begin
+                if (data !== value[target])
+                    fail($sformatf("%s: register reads %08h, expected %08h", what, data, value[target]));
+            end else if (answered || hold) begin
+                if (data !== written)
+                    fail($sformatf("%s: reads back %08h, expected %08h", what, data, written));
+            end else if (data !== written && data !== value[target])
+                fail($sformatf("%s: reads back %08h, expected %08h or %08h", what, data, value[target], written));
+
+            // Tally
+            if (answered)
+                count_answered++;
+            else if (hold)
+                count_held++;
+            else if (write && data === written)
+                count_applied++;
+            else
+                count_dropped++;
+            if (write && data === written)
+                value[target] = written;
+        end
+        reg_expect(ADDR_FLAGS, 32'h0, "FLAGS after the register reset sweep");
+        note($sformatf("register reset sweep of %0d %ss: answered %0d, held %0d, abandoned and applied %0d, abandoned %0d",
+                       2 * points, access, count_answered, count_held, count_applied, count_dropped));
+    endtask
+
+    // ======================================================================
     // Run: core reset in mid-traffic
     // ======================================================================
 
@@ -1211,6 +1461,14 @@ module bonito_tb;
         reg_expect(ADDR_RANGE_START, 32'h0, "RANGE_START after third core reset");
         stream_cut = 1'b1;
         wait_stream();
+        group_end();
+
+        group_begin("core reset sweep, writes");
+        sweep_core_reset(1'b1, 1.0, 251);
+        group_end();
+
+        group_begin("core reset sweep, reads");
+        sweep_core_reset(1'b0, 1.0, 251);
         group_end();
 
         // Code reload and a new frame
@@ -1359,6 +1617,14 @@ module bonito_tb;
         bus_release();
         reg_expect(ADDR_CODE_ADDR, code_address + 1, "CODE_ADDR after a held write");
         group_end();
+
+        group_begin("register reset sweep, writes");
+        sweep_register_reset(1'b1, 2.0, 126);
+        group_end();
+
+        group_begin("register reset sweep, reads");
+        sweep_register_reset(1'b0, 2.0, 126);
+        group_end();
     endtask
 
     // ======================================================================
@@ -1423,6 +1689,35 @@ module bonito_tb;
         if (frames_checked != 2)
             fail($sformatf("%0d frames checked, expected 2", frames_checked));
         expect_counts(32'h0, 2, 0);
+        group_end();
+
+        // Everything but the last beat is taken, so that the beat on the
+        // map is all that keeps the block from being idle.
+        group_begin("config with one beat offered");
+        ready_mode = READY_LOW;
+        queue_frame(slot_of(CASE_WRAP, 1), 1'b1, GAP_NONE, "wrap/1 last beat held");
+        stop_after_last_pair();
+        ready_credit = beats - 1;
+        ready_mode   = READY_COUNT;
+        wait (beat_count == beats - 1);
+        wait_core(300);
+        if (map_valid !== 1'b1 || beat_count != beats - 1)
+            fail($sformatf("map_valid %b after %0d beats, expected the last beat offered", map_valid, beat_count));
+        reg_read_word(ADDR_STATUS, data);
+        if (data[4:0] !== 5'b10000)
+            fail($sformatf("STATUS %08h with the last beat offered, expected BACK_BUSY only", data));
+        reg_write_word(ADDR_RANGE_START, 32'h0000_0123);
+        reg_expect_masked(ADDR_RANGE_START, 32'hFFFF_FFFF, config_word(CASE_WRAP, 0) & RANGE_MASK, "RANGE_START written with the last beat offered");
+        reg_expect(ADDR_FLAGS, FLAG_CONFIG, "FLAGS after a write with the last beat offered");
+        clear_flags();
+        if (map_valid !== 1'b1)
+            fail("last beat withdrawn before it was taken");
+        ready_mode = READY_HIGH;
+        drain(100);
+        wait_idle("after the last beat");
+        reg_write_word(ADDR_RANGE_START, 32'h0000_0123);
+        reg_expect(ADDR_RANGE_START, 32'h0000_0123, "RANGE_START written once the map is empty");
+        expect_counts(32'h0, 3, 0);
         group_end();
     endtask
 
