@@ -11,6 +11,7 @@ LOGS     := $(BUILD)/logs
 VIEWS    := $(BUILD)/views
 
 export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
 KIT_LIB  := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 RTL_LIST  := rtl/files.f
@@ -40,13 +41,13 @@ all: finish views
 # A stamp holds the sha256 of a stage's own inputs and is replaced only
 # when that content changes, so a fresh checkout with new file dates does
 # not redo a stage. Outputs of the stage before are ordinary prerequisites.
-COMMON_INPUTS    := flow/setup.tcl $(FUNC_SDC) $(LAYOUT_HOOKS)
+COMMON_INPUTS    := flow/setup.tcl $(FUNC_SDC)
 SYNTH_INPUTS     := $(RTL_LIST) $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk
 FLOORPLAN_INPUTS := $(COMMON_INPUTS) flow/floorplan.tcl flow/scan.tcl flow/pins.tcl flow/pdn.tcl
 PLACE_INPUTS     := $(COMMON_INPUTS) flow/place.tcl flow/scan.tcl
 CTS_INPUTS       := $(COMMON_INPUTS) flow/cts.tcl
 ROUTE_INPUTS     := $(COMMON_INPUTS) flow/route.tcl flow/scale_spef.py
-ECO_INPUTS       := $(COMMON_INPUTS) flow/eco.tcl flow/scale_spef.py
+ECO_INPUTS       := $(COMMON_INPUTS) flow/eco.tcl flow/scale_spef.py $(LAYOUT_HOOKS)
 FINISH_INPUTS    := $(COMMON_INPUTS) flow/finish.tcl flow/merge_gds.py
 VIEWS_INPUTS     := $(COMMON_INPUTS) flow/views.tcl flow/scale_spef.py
 
@@ -114,7 +115,7 @@ $(BUILD)/6_final.gds: $(BUILD)/7_eco.odb $(BUILD)/stamps/finish.sha256
 	@echo "fill, GDS and netlist -> $@"
 	@$(call run_stage,6_finish,$(LAYOUT_RUN) flow/finish.tcl)
 	@$(call run_stage,6_gds,klayout -b -r flow/merge_gds.py \
-	    -rd def=$(BUILD)/6_final.def -rd gds=$@ -rd kit=$(KIT_LIB))
+	    -rd def=$(BUILD)/6_final.def -rd gds=$@ -rd kit=$(KIT_LIB) -rd flow_home=$(FLOW_HOME))
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v: $(BUILD)/6_final.gds
 
 # --------------------------------------------------------------------------

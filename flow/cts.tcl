@@ -38,44 +38,6 @@ estimate_parasitics -placement
 # SRAM clock order
 # --------------------------------------------------------------------------
 
-# Flops whose D pin an SRAM output drives, with their clock pins
-proc capture_clock_pins {macro} {
-    set pins {}
-    foreach dout [get_pins [get_full_name $macro]/A_DOUT*] {
-        foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $dout] -filter "direction == input"] {
-            set clock_pin [get_pins -quiet [get_full_name [get_cells -of_objects $load]]/CLK]
-            if {[llength $clock_pin] > 0 && [get_full_name $clock_pin] ni $pins} {
-                lappend pins [get_full_name $clock_pin]
-            }
-        }
-    }
-    return $pins
-}
-
-# Lead of each SRAM clock over its earliest capture flop, at the slow
-# corner (latest edges) and the fast corner (earliest edges), one line a
-# macro: name, slow lead, fast lead, capture clock pins
-proc sram_clock_leads {} {
-    set leads {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![[$inst getMaster] isBlock]} {
-            continue
-        }
-        set macro [get_cells [$inst getName]]
-        set pins [capture_clock_pins $macro]
-        if {[llength $pins] == 0} {
-            continue
-        }
-        set clock_pin [get_pins [get_full_name $macro]/A_CLK]
-        set slow [tcl::mathfunc::min {*}[lmap pin $pins {get_property [get_pins $pin] arrival_max_rise}]]
-        set fast [tcl::mathfunc::min {*}[lmap pin $pins {get_property [get_pins $pin] arrival_min_rise}]]
-        lappend leads [list [get_full_name $macro] \
-            [expr {$slow - [get_property $clock_pin arrival_max_rise]}] \
-            [expr {$fast - [get_property $clock_pin arrival_min_rise]}] $pins]
-    }
-    return $leads
-}
-
 # An SRAM clocked after a capture flop loses that time from its read,
 # which leaves only about 1.2 ns. Each capture flop that is not at least
 # the margin behind its macro at both corners gets a buffer in front of
@@ -113,14 +75,37 @@ for {set pass 0} {$pass < 4 && [order_sram_clocks] > 0} {incr pass} {
 }
 
 # --------------------------------------------------------------------------
+# Scan enable delay
+# --------------------------------------------------------------------------
+
+# The scan enable's input delay counts from the ideal clock edge, so its
+# hold at the flops needs about the clock tree's insertion delay. Delay
+# cells go in at the root of its tree, ahead of every branch, until the
+# fast corner holds with the repair's margin; the hold repair would
+# otherwise pad the branches one by one.
+set port_buffer [[lindex [[[[ord::get_db_block] findBTerm scan_en] getNet] getITerms] 0] getInst]
+set enable_net  [[$port_buffer findITerm X] getNet]
+proc enable_hold {} {
+    return [get_property [lindex [find_timing_paths -from [get_ports scan_en] -path_delay min -corner fast] 0] slack]
+}
+set enable_delays 0
+while {[enable_hold] < 0.15 && $enable_delays < 8} {
+    insert_buffer -net [$enable_net getName] -buffer_cell sg13g2_dlygate4sd3_1 \
+        -buffer_name scan_enable_delay -net_name scan_enable_delayed
+    incr enable_delays
+    detailed_placement
+    estimate_parasitics -placement
+}
+utl::report [format "Scan enable: %d delay cells at the root, hold %.3f ns at the fast corner" $enable_delays [enable_hold]]
+
+# --------------------------------------------------------------------------
 # Repair at both corners
 # --------------------------------------------------------------------------
 
 # Hold into the SRAMs needs a margin beyond the 0.05 ns uncertainty, since
 # their fast-corner hold checks move most between the estimate and the
-# extracted wires. The scan enable and the test-mode reset paths start at
-# an ideal edge, so their hold is met by delay at the root of their
-# fan-out trees, where it serves every flop at once.
+# extracted wires. The test-mode paths into the reset pins also start at
+# an ideal edge, and the repair pads them.
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.1
 detailed_placement
@@ -143,15 +128,7 @@ estimate_parasitics -placement
 report_stage_timing cts
 report_clock_skew > $reports/cts_skew.rpt
 
-set report [open $reports/cts_sram_clock.rpt w]
-puts $report [format "%-44s %12s %12s" macro "lead slow ns" "lead fast ns"]
-set least_lead 1e9
-foreach lead [sram_clock_leads] {
-    lassign $lead macro slow fast
-    puts $report [format "%-44s %12.3f %12.3f" $macro $slow $fast]
-    set least_lead [expr {min($least_lead, $slow, $fast)}]
-}
-close $report
+set least_lead [report_sram_clocks $reports/cts_sram_clock.rpt]
 
 write_db  $results/4_cts.odb
 write_def $results/4_cts.def

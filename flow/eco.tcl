@@ -68,5 +68,6 @@ extract_corners $results/parasitics/7_eco
 report_stage_timing eco
 check_antennas -report_file $reports/eco_antennas.rpt
 
-append_status eco [format "extracted, RC +11%%/-11%%; %s; router violations %d" \
-    [expr {$repaired ? "repaired" : "route unchanged"}] [report_markers $reports/eco_drc.rpt]]
+set least_lead [report_sram_clocks $reports/eco_sram_clock.rpt]
+append_status eco [format "extracted, RC +11%%/-11%%; %s; router violations %d; least SRAM clock lead %.3f ns" \
+    [expr {$repaired ? "repaired" : "route unchanged"}] [report_markers $reports/eco_drc.rpt] $least_lead]

@@ -126,8 +126,8 @@ if {$bank_count < 7} {
     set row4_macros [concat $code_store $row4_macros]
 }
 
-# The router needs room to reach the SRAM pins along one long edge, so
-# that edge gets the wide halo and the others a narrow one.
+# The router needs room to reach the SRAM pins along their long edge, so
+# the long edges get the wide halo and the short ones a narrow one.
 set pin_halo      11.34
 set back_halo     3.78
 set north_strip   [expr {0.05 * $die_height}]
@@ -281,8 +281,8 @@ if {$bank_count == 7} {
 }
 
 # Halos as distances from the edges (left, bottom, right, top). Both long
-# edges get the pin halo, since the row cutter took a halo that differed
-# between them from the wrong edge of a mirrored macro.
+# edges get the pin halo, since the row cutter read a halo that differed
+# between them from the opposite edge.
 set pin_dbu  [expr {round($pin_halo * $dbu)}]
 set back_dbu [expr {round($back_halo * $dbu)}]
 foreach inst [concat $code_store $partial_sums $banks] {

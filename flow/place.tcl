@@ -119,13 +119,23 @@ odb::dbBlockage_destroy $channel_keepout
 # --------------------------------------------------------------------------
 
 set chains [stitch_scan_chains]
-global_connect
 set report [open $reports/scan_chains.rpt w]
 puts $report [format "%2s  %-8s  %5s  %s  %s" "" clock flops head tail]
 foreach line $chains {
     puts $report $line
 }
 close $report
+
+# --------------------------------------------------------------------------
+# Scan enable tree
+# --------------------------------------------------------------------------
+
+# The port buffer of scan_en drives the enable net of every scan flop.
+set port_buffer [[lindex [[[$block findBTerm $scan_enable_port] getNet] getITerms] 0] getInst]
+set enable_net [[$port_buffer findITerm X] getNet]
+utl::report "Scan enable: [flatten_fanout_tree $enable_net] placement buffers taken out"
+build_enable_tree $enable_net
+global_connect
 
 # --------------------------------------------------------------------------
 # Repair and legalize

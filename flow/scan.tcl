@@ -298,3 +298,121 @@ proc stitch_scan_chains {} {
     }
     return $report
 }
+
+# --------------------------------------------------------------------------
+# Scan enable tree
+# --------------------------------------------------------------------------
+
+# Cuts a list of {x y item} entries in two at the median of its wider
+# side, again and again, until no piece holds more than size entries.
+proc split_by_place {entries size} {
+    if {[llength $entries] <= $size} {
+        return [list $entries]
+    }
+    set xs [lmap entry $entries {lindex $entry 0}]
+    set ys [lmap entry $entries {lindex $entry 1}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $entries]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $size] \
+                   [split_by_place [lrange $sorted $half end] $size]]
+}
+
+# Takes the buffers and inverter pairs that timing-driven placement hung on
+# a net back out, and joins their loads to the net itself. Every load of
+# the scan enable sits behind an even number of inverters, which the
+# count below confirms.
+proc flatten_fanout_tree {net} {
+    set block [ord::get_db_block]
+    set removed {}
+    set stack [list [list $net 0]]
+    set loads {}
+    while {[llength $stack] > 0} {
+        lassign [lindex $stack end] current inverted
+        set stack [lrange $stack 0 end-1]
+        foreach iterm [$current getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+                set parity [expr {$inverted ^ [string match sg13g2_inv_* $master]}]
+                lappend removed $inst
+                lappend stack [list [[$inst findITerm [expr {[string match sg13g2_inv_* $master] ? "Y" : "X"}]] getNet] $parity]
+            } else {
+                if {$inverted} {
+                    utl::error FLW 12 "Scan: [$inst getName] takes the scan enable inverted"
+                }
+                lappend loads $iterm
+            }
+        }
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    foreach inst $removed {
+        set outputs {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend outputs [$iterm getNet]
+            }
+        }
+        odb::dbInst_destroy $inst
+        foreach output $outputs {
+            if {[llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0} {
+                odb::dbNet_destroy $output
+            }
+        }
+    }
+    return [llength $removed]
+}
+
+# The scan enable reaches every flop. Its net gets a tree of its own,
+# built level by level from the flops up: each group of at most eight
+# neighbouring loads gets a buffer at its centre, whose input is a load of
+# the level above. The levels are even, so every flop sees about the same
+# delay, and the hold repair can then add the delay that the ideal input
+# edge asks for at the root alone.
+proc build_enable_tree {net} {
+    set block [ord::get_db_block]
+    set cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend loads [list $x $y $iterm]
+        }
+    }
+    set level 0
+    set count 0
+    while {[llength $loads] > 8} {
+        set master [[ord::get_db] findMaster [lindex $cells [expr {min($level, 2)}]]]
+        set next {}
+        foreach group [split_by_place $loads 8] {
+            set name "scan_enable_tree_${level}_[incr count]"
+            set buffer [odb::dbInst_create $block $master $name]
+            set branch [odb::dbNet_create $block ${name}_net]
+            set xs [lmap entry $group {lindex $entry 0}]
+            set ys [lmap entry $group {lindex $entry 1}]
+            set x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}]
+            set y [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
+            foreach entry $group {
+                set iterm [lindex $entry 2]
+                $iterm disconnect
+                $iterm connect $branch
+            }
+            [$buffer findITerm X] connect $branch
+            [$buffer findITerm A] connect $net
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            lappend next [list $x $y [$buffer findITerm A]]
+        }
+        set loads $next
+        incr level
+    }
+    utl::report "Scan enable tree: $count buffers in $level levels"
+    return $count
+}

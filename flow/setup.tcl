@@ -142,6 +142,17 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dlhq_1 sg13g2_d
 
 # Setup and hold at each corner, the ten worst setup paths and the
 # electrical limits, into reports/STAGE_timing.rpt.
+# Worst setup slack between registers and SRAMs at the slow corner, which
+# leaves out the port paths that ideal clocks misjudge before the tree
+proc flop_setup_slack {} {
+    set worst 1e9
+    foreach path [find_timing_paths -from [all_registers] -to [all_registers] -path_delay max -corner slow \
+                      -group_path_count 1 -sort_by_slack] {
+        set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    return $worst
+}
+
 proc report_stage_timing {stage} {
     set file $::reports/${stage}_timing.rpt
     set report [open $file w]
@@ -151,6 +162,7 @@ proc report_stage_timing {stage} {
         puts $report [format "%-24s %10.3f ns" "hold WNS, $corner" [worst_slack -min -corner $corner]]
         puts $report [format "%-24s %10.3f ns" "hold TNS, $corner" [total_negative_slack -min -corner $corner]]
     }
+    puts $report [format "%-24s %10.3f ns" "setup WNS, reg to reg" [flop_setup_slack]]
     puts $report ""
 
     set paths {}
@@ -168,9 +180,66 @@ proc report_stage_timing {stage} {
     close $report
 
     report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+    report_checks -path_delay max -corner slow -group_path_count 1 -format end >> $file
     report_checks -path_delay max -corner slow -format full_clock_expanded >> $file
     report_checks -path_delay min -corner fast -format full_clock_expanded >> $file
     report_design_area >> $file
+}
+
+# --------------------------------------------------------------------------
+# SRAM clock order
+# --------------------------------------------------------------------------
+
+# Flops whose D pin an SRAM output drives, with their clock pins
+proc capture_clock_pins {macro} {
+    set pins {}
+    foreach dout [get_pins [get_full_name $macro]/A_DOUT*] {
+        foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $dout] -filter "direction == input"] {
+            set clock_pin [get_pins -quiet [get_full_name [get_cells -of_objects $load]]/CLK]
+            if {[llength $clock_pin] > 0 && [get_full_name $clock_pin] ni $pins} {
+                lappend pins [get_full_name $clock_pin]
+            }
+        }
+    }
+    return $pins
+}
+
+# Lead of each SRAM clock over its earliest capture flop, at the slow
+# corner (latest edges) and the fast corner (earliest edges), one line a
+# macro: name, slow lead, fast lead, capture clock pins
+proc sram_clock_leads {} {
+    set leads {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set macro [get_cells [$inst getName]]
+        set pins [capture_clock_pins $macro]
+        if {[llength $pins] == 0} {
+            continue
+        }
+        set clock_pin [get_pins [get_full_name $macro]/A_CLK]
+        set slow [tcl::mathfunc::min {*}[lmap pin $pins {get_property [get_pins $pin] arrival_max_rise}]]
+        set fast [tcl::mathfunc::min {*}[lmap pin $pins {get_property [get_pins $pin] arrival_min_rise}]]
+        lappend leads [list [get_full_name $macro] \
+            [expr {$slow - [get_property $clock_pin arrival_max_rise]}] \
+            [expr {$fast - [get_property $clock_pin arrival_min_rise]}] $pins]
+    }
+    return $leads
+}
+
+# Writes the leads to a report and returns the least of them.
+proc report_sram_clocks {file} {
+    set report [open $file w]
+    puts $report [format "%-44s %12s %12s" macro "lead slow ns" "lead fast ns"]
+    set least 1e9
+    foreach lead [sram_clock_leads] {
+        lassign $lead macro slow fast
+        puts $report [format "%-44s %12.3f %12.3f" $macro $slow $fast]
+        set least [expr {min($least, $slow, $fast)}]
+    }
+    close $report
+    return $least
 }
 
 # --------------------------------------------------------------------------
@@ -226,6 +295,9 @@ proc append_status {stage notes {timed 1}} {
         lappend timing [format "%s setup %.3f/%.1f hold %.3f" $corner \
             [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
             [worst_slack -min -corner $corner]]
+    }
+    if {$timed} {
+        lappend timing [format "reg to reg setup %.3f" [flop_setup_slack]]
     }
     lappend timing [format "%d cells, utilization %.1f%%" $cells [expr {100.0 * $cell_area / ($core_area - $macro_area)}]]
     set line [format "%s %s: %s" [clock format [clock seconds] -format %H:%M] $stage [join $timing "; "]]

@@ -81,3 +81,5 @@ foreach edge {west east south north top} {
     }
 }
 close $channel
+
+append_status views "abstract, netlist, constraints, pin list; Liberty and SPEF of slow, typ and fast" 0

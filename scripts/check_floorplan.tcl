@@ -19,8 +19,8 @@ proc pass {message} {
     puts "ok    $message"
 }
 
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 foreach sram {RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
     read_lef $kit/sg13g2_sram/lef/$sram.lef
 }
@@ -300,19 +300,19 @@ foreach net_name {VDD VSS} {
     }
 }
 
+# Signal routes are read from the DEF's NETS section, one statement a net,
+# since the wire API here gives no shapes. A routed segment names its layer
+# after ROUTED, FIXED or NEW.
 set signal_faults 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-        continue
-    }
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        continue
-    }
-    foreach shape [$wire getShapes] {
-        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > 5} {
+set channel [open $def_file r]
+set def_text [read $channel]
+close $channel
+set nets_start [string first "\nNETS " $def_text]
+set nets_end   [string first "\nEND NETS" $def_text]
+if {$nets_start >= 0 && $nets_end > $nets_start} {
+    foreach statement [split [string range $def_text $nets_start $nets_end] ";"] {
+        if {[regexp {(?:ROUTED|FIXED|NEW)\s+(TopMetal\d)} $statement]} {
             incr signal_faults
-            break
         }
     }
 }
@@ -345,8 +345,18 @@ if {$supply_faults == 0} {
 # Scan chains
 # --------------------------------------------------------------------------
 
-proc is_buffer {inst} {
-    return [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]
+# Cells that pass the scan data on: buffers and delay cells, and the
+# inverters of the pairs that repair inserts. Returns 0 for none, 1 for a
+# buffer and -1 for an inverter.
+proc pass_kind {inst} {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+        return 1
+    }
+    if {[regexp {^sg13g2_inv_} $master]} {
+        return -1
+    }
+    return 0
 }
 
 proc output_net {inst} {
@@ -358,8 +368,9 @@ proc output_net {inst} {
     return NULL
 }
 
-# Scan data inputs reached from a net, through buffers
-proc scan_loads {net} {
+# Scan data inputs reached from a net through buffers and inverters, each
+# with the number of inversions on the way modulo two
+proc scan_loads {net {inverted 0}} {
     set loads {}
     if {$net eq "NULL"} {
         return $loads
@@ -369,30 +380,33 @@ proc scan_loads {net} {
         if {[$iterm isOutputSignal]} {
             continue
         }
+        set kind [pass_kind $inst]
         if {[[$iterm getMTerm] getName] eq "SCD"} {
-            lappend loads $inst
-        } elseif {[is_buffer $inst]} {
-            lappend loads {*}[scan_loads [output_net $inst]]
+            lappend loads [list $inst $inverted]
+        } elseif {$kind != 0} {
+            lappend loads {*}[scan_loads [output_net $inst] [expr {$kind < 0 ? !$inverted : $inverted}]]
         }
     }
     return $loads
 }
 
-# Output ports reached from a net, through buffers
-proc ports_reached {net} {
+# Output ports reached from a net through buffers and inverters, with the
+# inversions as above
+proc ports_reached {net {inverted 0}} {
     set ports {}
     if {$net eq "NULL"} {
         return $ports
     }
     foreach bterm [$net getBTerms] {
         if {[$bterm getIoType] eq "OUTPUT"} {
-            lappend ports [$bterm getName]
+            lappend ports [list [$bterm getName] $inverted]
         }
     }
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {![$iterm isOutputSignal] && [is_buffer $inst]} {
-            lappend ports {*}[ports_reached [output_net $inst]]
+        set kind [pass_kind $inst]
+        if {![$iterm isOutputSignal] && $kind != 0} {
+            lappend ports {*}[ports_reached [output_net $inst] [expr {$kind < 0 ? !$inverted : $inverted}]]
         }
     }
     return $ports
@@ -450,11 +464,15 @@ for {set index 0} {$index < 16} {incr index} {
         incr chain_faults
         continue
     }
-    set flop [lindex $heads 0]
+    lassign [lindex $heads 0] flop inverted
     set length 0
     set clocks {}
     set end ""
     while {1} {
+        if {$inverted} {
+            fail "chain $index reaches [$flop getName] inverted"
+            incr chain_faults
+        }
         if {[dict exists $chained [$flop getName]]} {
             fail "chain $index runs into [$flop getName] a second time"
             incr chain_faults
@@ -474,9 +492,9 @@ for {set index 0} {$index < 16} {incr index} {
             incr chain_faults
             break
         }
-        set flop [lindex $next 0]
+        lassign [lindex $next 0] flop inverted
     }
-    if {"scan_out\[$index\]" ni $end} {
+    if {[list "scan_out\[$index\]" 0] ni $end} {
         fail "chain $index from scan_in\[$index\] ends at '$end' after [$flop getName]"
         incr chain_faults
     }
