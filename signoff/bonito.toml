@@ -3,17 +3,18 @@
 # Sign-off configuration of the base revision
 # ==========================================================================
 
-include = "signoff/bonito.limits.toml"
+include = ["signoff/bonito.limits.toml", "signoff/bonito.power.toml"]
 name = "bonito-$variant"
 design = "design.json"
 
 [vars]
 variant = "base"
+layout = "build/bonito/base"
 
 [files]
-synth = "build/bonito/$variant/1_synth.v"
-def = "build/bonito/$variant/6_final.def"
-gds = "build/bonito/$variant/6_final.gds"
+synth = "$layout/1_synth.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 # --------------------------------------------------------------------------
 # Modes
@@ -39,6 +40,73 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# --------------------------------------------------------------------------
+# Port budgets of the modes that the specification leaves open
+# --------------------------------------------------------------------------
+
+# The scan ports carry the budget of their chain's interface in func, and
+# the functional ports keep their func budgets in shift.
+
+[[timing.port]]
+name = "scan_in[0]"
+modes = ["func"]
+input_ns = [0.0, 9.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_out[0]"
+modes = ["func"]
+output_ns = [0.0, 9.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 3.3]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 3.8]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "smp_*"
+modes = ["shift"]
+input_ns = [0.0, 3.3]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "map_*"
+modes = ["shift"]
+input_ns = [0.0, 3.8]
+output_ns = [0.0, 3.8]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 9.0]
+output_ns = [0.0, 9.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# --------------------------------------------------------------------------
+# Structure
+# --------------------------------------------------------------------------
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register holds bits 31 to 28 of a write, and the port keeps the full 32-bit data width of the register bus"
 
 # --------------------------------------------------------------------------
 # Crossings

@@ -1,0 +1,29 @@
+.. ==========================================================================
+.. README.rst
+.. Table of the layout and sign-off runs
+.. ==========================================================================
+
+==================
+Bonito-RDP runs
+==================
+
+Each row is one run that decided something, with its record beside this
+table. WNS is the slow corner setup slack in func and hold the fast corner
+hold slack, both on extracted parasitics after routing. Area is the
+placed standard-cell area without fill.
+
++------+-------+-----------------+-----------+----------+-----------+-----------+-----------+-------------+
+| Run  | GATES | Stage reached   | WNS (ns)  | TNS (ns) | Hold (ns) | Overflow  | DRC       | Area (um2)  |
++======+=======+=================+===========+==========+===========+===========+===========+=============+
+| R01  | 48/40 | synthesis       | met       | 0        |           |           |           | 833,936 /   |
+|      |       |                 |           |          |           |           |           | 702,724     |
++------+-------+-----------------+-----------+----------+-----------+-----------+-----------+-------------+
+| R02  | 48    | GDS             | -2.04     | n/a      | -1.60     | 3,868     | 0 router  | n/a         |
++------+-------+-----------------+-----------+----------+-----------+-----------+-----------+-------------+
+| R03  | 40    | GDS             | +0.318    | 0        | +0.050    | 0         | 0 router  | 856,714     |
++------+-------+-----------------+-----------+----------+-----------+-----------+-----------+-------------+
+| R04  | 40    | sign-off, FAIL  | +0.856    | 0        | +0.055    | 0         | 0         | 856,714     |
++------+-------+-----------------+-----------+----------+-----------+-----------+-----------+-------------+
+| R05  | 40    | lvs, sdc,       |           |          |           |           |           |             |
+|      |       | structure: PASS |           |          |           |           |           |             |
++------+-------+-----------------+-----------+----------+-----------+-----------+-----------+-------------+
