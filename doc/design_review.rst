@@ -29,7 +29,7 @@ covers it. Run names are the testbench's ``+test`` values.
 |       |          | with scan flops at 63.5 um2 the base  | the measured scan-inserted cell area  | runs, utilization check     |
 |       |          | would start at 68% utilization        |                                       |                             |
 +-------+----------+---------------------------------------+---------------------------------------+-----------------------------+
-| DR-3  | high     | The east column could not hold the    | Column of about 360 um, bank mux and  | placement and global route  |
+| DR-3  | high     | The east column could not hold the    | Column of about 460 um, bank mux and  | placement and global route  |
 |       |          | FFT and every bus from channel A      | FFT input stage in channel A, tracks  | runs with congestion map    |
 |       |          |                                       | reserved                              |                             |
 +-------+----------+---------------------------------------+---------------------------------------+-----------------------------+
@@ -52,15 +52,15 @@ covers it. Run names are the testbench's ``+test`` values.
 |       |          | one-beat output turned the reader's   | output buffer of four beats or more,  |                             |
 |       |          | margin negative                       | pulse-0 writer waits for the reader   |                             |
 +-------+----------+---------------------------------------+---------------------------------------+-----------------------------+
-| DR-9  | medium   | At 56 gates a seventh bank fitted in  | Seventh bank joins row 4, code store  | not applicable at 48 gates  |
+| DR-9  | medium   | At 56 gates a seventh bank fitted in  | Seventh bank joins row 4, code store  | not applicable at 40 gates  |
 |       |          | no macro row                          | moves to the main band                |                             |
 +-------+----------+---------------------------------------+---------------------------------------+-----------------------------+
 | DR-10 | medium   | The plan's utilization and the        | Definition stated; own script         | floorplan check in CI       |
 |       |          | sign-off figure differ by the macros  | measures it; both figures reported    |                             |
 +-------+----------+---------------------------------------+---------------------------------------+-----------------------------+
-| R2-1  | high     | A reset of one side cleared the held  | Held address, data, direction and     | ``reset_core``,             |
-|       |          | read data or address while the other  | read data have no reset and are not   | ``reset_reg``               |
-|       |          | side still used it                    | loaded during reset                   |                             |
+| R2-1  | high     | A reset of one side cleared the held  | Held address, data, direction and     | reset sweeps in             |
+|       |          | read data or address while the other  | read data have no reset and are not   | ``reset_core`` and          |
+|       |          | side still used it                    | loaded during reset                   | ``reset_reg``               |
 +-------+----------+---------------------------------------+---------------------------------------+-----------------------------+
 | R2-2  | medium   | A core reset during a code read can   | Code undefined after every core       | ``reset_core`` reloads the  |
 |       |          | disturb the code memory, and nothing  | reset; software reloads it before     | code; see section 2         |

@@ -19,7 +19,9 @@ range-Doppler map. Samples arrive at 240 Msps as two complex 6-bit samples
 per 120 MHz core cycle, so a pulse lasts 2,048 core cycles and a frame of 32
 pulses lasts 65,536. Frames start every 73,728 cycles or later.
 
-The block is one flat level, ``bonito``, in IHP SG13G2. ``GATES`` is 48. The
+The block is one flat level, ``bonito``, in IHP SG13G2. ``GATES`` is 40,
+the value of the allowed 40, 48 and 56 whose synthesized size came nearest
+the planned 33,000 cells (run record R01). The
 SoC places eight copies, two range windows for each of four receive
 channels. The ports, registers and arithmetic are specified in Bonito-RDP
 interface, which is the reference for verification. This
@@ -91,7 +93,7 @@ The banks of the partial-sum buffer swap when the block-7 drain of a pulse
 ends, which is ``GATES`` cycles after the pulse's last pair. The derotator
 then reads the completed bank gate by gate. It spends four cycles on each
 block sum, one per hypothesis, so a gate takes 32 cycles and a pulse
-``32 GATES`` cycles, which is 1,536 cycles at 48 gates against 2,048 cycles
+``32 GATES`` cycles, which is 1,280 cycles at 40 gates against 2,048 cycles
 per pulse. Starting on the swap rather than on ``smp_pulse`` keeps the
 derotator off the bank that the drain is still writing.
 
@@ -116,16 +118,17 @@ frame f. With input back to back, the derotator reaches gate g of the next
 frame no earlier than ``2,048 + 32 g`` cycles after it wrote gate g of pulse
 31, while the FFT has finished that gate after ``64 (g + 1)`` cycles plus
 its pipeline and the cycles lost to the writer. The margin is therefore
-about ``1,984 - 32 g`` cycles less up to 36 lost cycles, or about 430 cycles
-for the last gate at 48 gates. A reader at one point a cycle would need 128
+about ``1,984 - 32 g`` cycles less up to 36 lost cycles, or about 700 cycles
+for the last gate at 40 gates. A reader at one point a cycle would need 128
 cycles a gate and fail, which is why the FFT takes two points a cycle, with
 no idle cycle between transforms, into an output buffer of at least four
 beats.
 
 The latency from a frame start to its last map beat is the frame's 65,536
-cycles, the block-7 drain and derotation of pulse 31, and the readout of the
-last gate. At 48 gates it is about 65,536 + 48 + 1,536 + ... which the
-workload run measures as ``frame_cycles`` (section 8).
+cycles, the block-7 drain and derotation of pulse 31, and the readout of
+all gates, about 65,536 + 40 + 32 x 40 + 64 x 40 cycles plus the pipelines.
+The workload run measures it as ``frame_cycles``, 68,242 cycles at 40
+gates against the limit of 73,728.
 
 3. Clocks, resets and modes
 ===========================
@@ -197,7 +200,7 @@ park the BIST port and tie ``A_DLY`` high.
 +----------------+---------------------------------+-------+------------------+
 | partial sums   | RM_IHPSG13_1P_512x32_c2_bm_bist | 2     | 416.6 x 191.3    |
 +----------------+---------------------------------+-------+------------------+
-| corner turn    | RM_IHPSG13_1P_512x64_c2_bm_bist | 6     | 784.5 x 191.3    |
+| corner turn    | RM_IHPSG13_1P_512x64_c2_bm_bist | 5     | 784.5 x 191.3    |
 +----------------+---------------------------------+-------+------------------+
 
 The read access at the slow corner is about 6.4 ns, which leaves about
@@ -229,3 +232,113 @@ first and last flop of each port path stand next to the pins.
 
 The exceptions in the constraints are only those of the table above and the
 scan ports in functional use, each with its reason beside it.
+
+6. Floorplan
+============
+
+6.1 Outline
+-----------
+
+The outline is 1.6 times as wide as it is tall. Utilization is the
+standard-cell area of the scan-inserted netlist over the core area that the
+macros leave, with halos counted as free area, and the base starts at 50%.
+The core is therefore the macro area plus twice the cell area. The table
+gives the figures at RTL freeze.
+
++-------------------------------------+-----------------------------+
+| Figure                              | Value                       |
++=====================================+=============================+
+| macro area, eight SRAMs             | 938,079 um2                 |
++-------------------------------------+-----------------------------+
+| cell area, flops as scan flops      | 791,824 um2                 |
++-------------------------------------+-----------------------------+
+| core                                | 2,021.28 x 1,254.96 um      |
++-------------------------------------+-----------------------------+
+| die                                 | 2,044.32 x 1,277.64 um,     |
+|                                     | 2.612 mm2                   |
++-------------------------------------+-----------------------------+
+| utilization at the floorplan        | 49.5%                       |
++-------------------------------------+-----------------------------+
+| utilization after tree and repair   | 53.6%                       |
++-------------------------------------+-----------------------------+
+
+The sign-off command's ``utilisation_pct`` counts the macros as used area
+and reads about 71% for the same layout. The project's floorplan check
+measures the figure defined here.
+
+6.2 Macro rows
+--------------
+
+The macros take about 5,000 um of row length against a core width of about
+2,020 um, so they stand in four rows, unrotated, flush with the west side.
+Every SRAM has its pins on one long edge, which faces the logic that uses
+them.
+
++--------------------+--------------------------------+---------------------------------+
+| Row, north to      | Macros                         | Orientation                     |
+| south              |                                |                                 |
++====================+================================+=================================+
+| 1                  | corner-turn banks 0 and 1      | R0, pins down into channel A    |
++--------------------+--------------------------------+---------------------------------+
+| 2                  | corner-turn banks 2 and 3      | MX, pins up into channel A      |
++--------------------+--------------------------------+---------------------------------+
+| 3                  | corner-turn bank 4             | R0, pins down into the main     |
+|                    |                                | band                            |
++--------------------+--------------------------------+---------------------------------+
+| 4                  | code store, then the two       | MX, pins up into the main band  |
+|                    | partial-sum banks, on the      |                                 |
+|                    | south edge                     |                                 |
++--------------------+--------------------------------+---------------------------------+
+
+Macros of one row abut with a gap of 1.92 um, which carries no pin and is
+closed to routing below Metal5. Channel A, between rows 1 and 2, is sized
+from the distinct nets on the pins of the four banks that face it, at 3.2
+free horizontal tracks a micron on Metal3 and Metal5 with a third left to
+the channel's own cells, which gives 158.76 um. The main band between rows
+3 and 4 holds the correlator bank and is 234.90 um tall. The column east of
+the rows holds the derotator, the FFT and the map output beside the map
+pins, and carries every bus between channel A and the main band on its
+vertical tracks. No macro or halo lies in the northern 5% of the outline.
+
+Each SRAM's read-capture flops are held in a strip along its pin edge, so
+that the 1.2 ns left after the read access is spent on the flop and not on
+wire.
+
+6.3 Pins
+--------
+
+Every pin has a fixed coordinate that follows from the macro rows and the
+die width, never from the height. The samples enter on the west edge
+centred on the main band, the map leaves on the east edge between rows 2
+and 3, and the clocks, resets, register port and scan ports sit on the
+south edge east of row 4. The north edge carries no pin.
+
+7. Clock tree, scan and power
+=============================
+
+7.1 Clock trees
+---------------
+
+Each clock enters on the south edge. The trees keep to the kit's fanout
+limit of 8 and clock every SRAM ahead of its capture flops, since the read
+path is the tightest in the block. At the slow corner the ``clk_core`` tree
+has a mean insertion delay of 1.77 ns, and the registers at the ports lie
+within 70 ps of the mean.
+
+7.2 Scan
+--------
+
+Scan flops are swapped in after the floorplan and stitched by location
+after a first global placement, into the 16 chains of section 3.4: chain 0
+holds the 75 ``clk_reg`` flops, and chains 1 to 15 hold 450 or 451
+``clk_core`` flops each. ``scan_en`` has its own buffer tree.
+
+7.3 Power grid
+--------------
+
+The grid uses Metal1 rails, TopMetal1 straps 3 um wide running north and
+south every 50.4 um for each net, and Metal5 straps over each macro row,
+which join the SRAMs' Metal4 supply stripes. The TopMetal1 straps are the
+block's supply pins. The SoC's TopMetal2 straps over the block are fixed in
+the integration notes, and their crossings with the TopMetal1 straps feed
+the static IR-drop analysis.

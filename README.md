@@ -7,7 +7,7 @@ code's eight blocks with four phasor hypotheses, corner-turns 32 pulses
 through SRAM and transforms each gate with a 32-point FFT. It is one flat
 block in IHP SG13G2 at 120 MHz, with nine SRAM macros.
 
-![Placed layout](runs/placed.png)
+![Routed layout of the base revision](runs/routed.png)
 
 ## Status
 
