@@ -26,8 +26,8 @@ export THREADS
 export RESULTS_DIR := $(BUILD)
 export REPORTS_DIR := $(BUILD)/reports
 export SDC_FILE    := $(FUNC_SDC)
-export STATUS_FILE := build/reports/flow_status.txt
-export PDN_SUMMARY := build/reports/pdn_summary.txt
+export STATUS_FILE := $(BUILD)/reports/flow_status.txt
+export PDN_SUMMARY := $(BUILD)/reports/pdn_summary.txt
 
 .PHONY: all synth floorplan place cts route eco finish views ci-flow check-floorplan pictures equiv clean FORCE
 .DELETE_ON_ERROR:
@@ -74,7 +74,7 @@ FORCE:
 # --------------------------------------------------------------------------
 
 # run_stage(log, command): runs a stage into its log, shows the end on failure
-run_stage = mkdir -p $(LOGS) && { $(2) > $(LOGS)/$(1).log 2>&1 || { tail -25 $(LOGS)/$(1).log; exit 1; }; }
+run_stage = mkdir -p $(LOGS) $(REPORTS_DIR) && { $(2) > $(LOGS)/$(1).log 2>&1 || { tail -25 $(LOGS)/$(1).log; exit 1; }; }
 
 synth: $(BUILD)/1_synth.v
 $(BUILD)/1_synth.v: $(BUILD)/stamps/synth.sha256
