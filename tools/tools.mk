@@ -41,21 +41,29 @@ LAYOUT_HOOKS := $(wildcard tools/hooks/*.tcl)
 # --------------------------------------------------------------------------
 
 EQUIV_DIR := $(BUILD)/equiv
-EQUIV_JOB := tools/equiv_place.yaml
+EQUIV_JOB := tools/equiv.yaml
 
 # Two clocks make the glitch and crossing rule unusable (control_rule off),
 # and scan is held off (scan_en 0). The scan outputs, which the RTL ties
 # low, leave both designs. eqcheck refuses paths through links and inputs
 # in its working folder, so it runs in the real folder with the inputs one
 # level down.
-equiv: $(BUILD)/3_place.v
-	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/inputs
+# run_equiv(netlist, folder): proves the netlist equal to the RTL
+define run_equiv
+	@rm -rf $(2) && mkdir -p $(2)/inputs
 	gatesyn ref --top bonito --lib $(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	    $(addprefix --lib ,$(SRAM_LIBS_SLOW)) --remove-port scan_out \
-	    -o $(EQUIV_DIR)/inputs/reference.v $(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1
+	    -o $(2)/inputs/reference.v $(RTL_FILES) > $(2)/reference.log 2>&1
 	perl -0pe 's/\n\s*scan_out,//; s/,\s*\n\s*scan_out\);/);/; s/output \[15:0\] scan_out;/wire [15:0] scan_out;/' \
-	    $(BUILD)/3_place.v > $(EQUIV_DIR)/inputs/place.v
-	cp -r $(BUILD)/stages $(EQUIV_DIR)/inputs/stages
-	sed -e 's#@KIT@#$(KIT_LIB)#g' $(EQUIV_JOB) > $(EQUIV_DIR)/job.yaml
-	cd $$(realpath $(EQUIV_DIR)) && eqcheck --config job.yaml > check.log 2>&1; \
+	    $(1) > $(2)/inputs/netlist.v
+	cp -r $(BUILD)/stages $(2)/inputs/stages
+	sed -e 's#@KIT@#$(KIT_LIB)#g' $(EQUIV_JOB) > $(2)/job.yaml
+	cd $$(realpath $(2)) && eqcheck --config job.yaml > check.log 2>&1; \
 	    status=$$?; tail -5 check.log; exit $$status
+endef
+
+equiv: $(BUILD)/3_place.v
+	$(call run_equiv,$(BUILD)/3_place.v,$(EQUIV_DIR))
+
+equiv-final: $(BUILD)/6_final.v
+	$(call run_equiv,$(BUILD)/6_final.v,$(BUILD)/equiv_final)
