@@ -18,7 +18,7 @@ model-test:
 	python3 -m unittest discover -s model
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/bench
 
 # --------------------------------------------------------------------------
 # Constraints on the placed design
