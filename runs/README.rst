@@ -27,3 +27,7 @@ placed standard-cell area without fill.
 | R05  | 40    | lvs, sdc,       |           |          |           |           |           |             |
 |      |       | structure: PASS |           |          |           |           |           |             |
 +------+-------+-----------------+-----------+----------+-----------+-----------+-----------+-------------+
+| R07  | 40    | sign-off, FAIL  | +0.802    | 0        | +0.059    | 0         | 0         | 856,999     |
+|      |       | on a stale      |           |          |           |           |           |             |
+|      |       | pending row     |           |          |           |           |           |             |
++------+-------+-----------------+-----------+----------+-----------+-----------+-----------+-------------+
