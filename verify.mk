@@ -41,7 +41,7 @@ signoff: finish views
 	signoff run $(SIGNOFF_CONFIG)
 	$(MAKE) --no-print-directory own-checks
 
-own-checks: xcheck scan-shift port-clocks final-floorplan
+own-checks: xcheck scan-shift port-clocks final-floorplan equiv-final
 
 # --------------------------------------------------------------------------
 # Own checks
