@@ -8,7 +8,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF_CONFIG := signoff/bonito.toml
 SIGNOFF_OUT    := build/signoff
 
-.PHONY: ci model-test bench early signoff own-checks xcheck scan-chains scan-shift port-clocks final-floorplan
+.PHONY: ci model-test bench early signoff power-sources own-checks xcheck scan-chains scan-shift port-clocks final-floorplan
 
 # --------------------------------------------------------------------------
 # Model and testbench
@@ -37,9 +37,13 @@ ci: model-test bench ci-flow scan-chains equiv early
 # Sign-off of the base revision
 # --------------------------------------------------------------------------
 
-signoff: finish views
-	signoff run $(SIGNOFF_CONFIG)
+signoff: finish views power-sources
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(REVISION)
 	$(MAKE) --no-print-directory own-checks
+
+# feed points of the IR-drop analysis, from the revision's TopMetal1 straps
+power-sources: $(BUILD)/6_final.def
+	python3 scripts/power_sources.py $(BUILD)/6_final.def signoff/$(REVISION).power.toml
 
 own-checks: xcheck scan-shift port-clocks final-floorplan equiv-final
 

@@ -3,18 +3,17 @@
 # Sign-off configuration of the base revision
 # ==========================================================================
 
-include = ["signoff/bonito.limits.toml", "signoff/bonito.power.toml"]
+include = ["signoff/bonito.limits.toml", "signoff/$variant.toml", "signoff/$variant.power.toml"]
 name = "bonito-$variant"
 design = "design.json"
 
 [vars]
 variant = "base"
-layout = "build/bonito/base"
 
 [files]
-synth = "$layout/1_synth.v"
-def = "$layout/6_final.def"
-gds = "$layout/6_final.gds"
+synth = "build/bonito/base/1_synth.v"
+def = "build/bonito/$variant/6_final.def"
+gds = "build/bonito/$variant/6_final.gds"
 
 # --------------------------------------------------------------------------
 # Modes

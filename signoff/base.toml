@@ -1,0 +1,4 @@
+# ==========================================================================
+# base.toml
+# Sign-off settings of the base revision alone
+# ==========================================================================
