@@ -20,12 +20,13 @@ every copy.
 ========
 
 ``make views`` writes the hand-off views of the base revision into
-``build/bonito/base/views``. The table lists them.
+``build/bonito/base/views``, and ``make finish`` the layout as
+``build/bonito/base/6_final.gds``. The table lists the views.
 
 +------------------------------+--------------------------------------------------+
 | View                         | Content                                          |
 +==============================+==================================================+
-| ``bonito.gds``               | layout, with pin labels                          |
+| ``6_final.gds``              | layout, with pin labels, in the stage folder     |
 +------------------------------+--------------------------------------------------+
 | ``bonito.lef``               | abstract: outline, pins, obstructions, straps    |
 +------------------------------+--------------------------------------------------+
@@ -35,12 +36,16 @@ every copy.
 +------------------------------+--------------------------------------------------+
 | ``bonito.v``                 | routed netlist                                   |
 +------------------------------+--------------------------------------------------+
-| ``bonito_slow.spef``,        | extracted parasitics                             |
+| ``bonito_slow.spef``,        | extracted parasitics of each corner              |
+| ``bonito_typ.spef``,         |                                                  |
 | ``bonito_fast.spef``         |                                                  |
 +------------------------------+--------------------------------------------------+
 | ``bonito.sdc``               | the functional constraints                       |
 +------------------------------+--------------------------------------------------+
-| ``bonito_pins.csv``          | pin name, edge, layer and centre in um           |
+| ``views_input.sdc``          | the constraints that the timing models were      |
+|                              | written from, without driving cells              |
++------------------------------+--------------------------------------------------+
+| ``bonito_pins.tsv``          | port, direction, edge, layer and centre in um    |
 +------------------------------+--------------------------------------------------+
 
 3. Pins
