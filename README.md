@@ -11,42 +11,48 @@ block in IHP SG13G2 at 120 MHz, with nine SRAM macros.
 
 ## Status
 
-The base revision is laid out at full size (40 gates, eight SRAMs) and
-reaches GDS. The latest whole sign-off run (R04 in `runs/`) passed every
-check but four: structure (four unread register-data bits, now listed),
-sdc (port budgets of the modes that the limits leave open, now listed),
-lvs (cell labels lost in the GDS merge, now fixed) and record (no recorded
-figures yet). Runs of those checks alone on the fixed files pass. The
-design is **not signed off** until one whole run from a clean build gives
-SIGNOFF PASS; see `signoff/pending` for what is open. The RTL is frozen
-at commit a8e15b4. The reduced revision is not started.
+The base revision is **signed off**: `make signoff` in a clean checkout
+(run R08 in `runs/`) rebuilt the design from RTL to GDS and views, and the
+sign-off command gave `SIGNOFF PASS bonito-base: 30 passed`, with every
+own check passing after it. The window is 40 gates, so the block has
+eight SRAMs (run record R01 gives the choice). The RTL is frozen at commit
+a8e15b4. The reduced revision, with the north edge moved south by 5%, is
+not signed off: its layout scripts are being added (see `runs/`).
 
 ## Targets and results
 
-Figures come from the sign-off run R04 on the routed base layout, unless
-the run column names another.
+The figures come from the sign-off run R08 unless the run column names
+another. Utilization follows the specification's definition (cells over
+the core left by the macros).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock, slow corner setup | 8.333 ns, 0.25 ns uncertainty | +0.856 ns slack (func), +1.853 ns (shift) | R04 |
-| register clock, setup | 20 ns, 0.6 ns uncertainty | met, within the figures above | R04 |
-| hold, fast and slow corner | 0.05 ns uncertainty | +0.055 ns (fast), +0.213 ns (slow) | R04 |
-| sample input delay | 3.3 ns | met | R04 |
-| map output delay | 3.8 ns | met | R04 |
-| register port delay | 9 ns in and out | met | R04 |
-| scan shift | 25 MHz, 10 ns ports | met; 16 chains shifted bit for bit | R04, scan-shift |
-| port registers against mean clock | 300 ps | 70 ps | R04 |
-| static IR drop per rail | 2% | 0.042% VDD, 0.039% VSS | R04 |
-| utilization, cells over core less macros | 50% base | 53.6% after tree and repair (49.5% at floorplan) | R04 |
-| utilization, sign-off definition | none | 70.8% | R04 |
-| cells | about 33,000 | 45,833 synthesized, 52,914 placed with tree and repair | R01, R04 |
+| core clock setup, slow corner | 8.333 ns, 0.25 ns uncertainty | +0.802 ns (func), +1.306 ns (shift) | R08 |
+| register clock setup | 20 ns, 0.6 ns uncertainty | met, inside the figures above | R08 |
+| hold, fast and slow corner | 0.05 ns uncertainty | +0.059 ns (fast), +0.243 ns (slow) | R08 |
+| sample input delay | 3.3 ns | met | R08 |
+| map output delay | 3.8 ns | met | R08 |
+| register port delay | 9 ns in and out | met | R08 |
+| scan shift | 25 MHz, 10 ns ports | met; all 16 chains shift bit for bit | R08 |
+| port registers against mean clock | 300 ps | 75 ps | R08 |
+| static IR drop per rail | 2% | 0.050% VDD, 0.047% VSS | R08 |
+| utilization | 50% base | 49.5% at floorplan, 53.6% after tree and repair | R08 |
+| utilization, sign-off's measure (macros counted) | none | 70.8% | R08 |
+| cells | about 33,000 | 45,833 synthesized, 53,105 placed with tree and repair | R01, R08 |
 | SRAM macros | nine at 48 gates | eight at 40 gates | R01 |
-| outline | 1.6:1 | 2,044.32 x 1,277.64 um, 2.612 mm2 | R04 |
-| frame latency `frame_cycles` | 73,728 cycles | 68,242 cycles | R04 |
-| DRC, LVS, antennas | clean | DRC 0, antennas 0; LVS clean on the fixed GDS | R04, R05 |
-| power at the workload | none | 35.3 mW (typical corner) | R04 |
-| line and branch coverage | 90% | 99.7% lines, 95.9% branches | R04 |
-| mutants | 26 of 30, 14 of 20 | 100% and 95% | R04 |
+| outline | 1.6:1 | 2,044.32 x 1,277.64 um, 2.612 mm2 | R06, R08 |
+| `frame_cycles` | 73,728 cycles | 68,242 cycles | R08 |
+| DRC, LVS, antennas, routing | clean | 0 markers, LVS 12 of 12, 0 antenna faults | R08 |
+| equivalence, routed netlist to RTL | proved | proved | R08 |
+| power at the workload | none | 35.5 mW, typical corner | R08 |
+| line and branch coverage | 90% | 99.7% lines, 95.9% branches | R08 |
+| mutants caught | 26 of 30 and 14 of 20 | 100% and 95% | R08 |
+
+The table leaves two points to the run records: the placement-stage
+estimate of the final flow is -0.87 ns on register paths before repair,
+where the earlier floorplan of R03 met the -0.42 ns goal at that stage;
+and one control mutant survives that no test at the ports can reach
+(R06).
 
 ## Layout of the repository
 
@@ -70,13 +76,17 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the model's tests, the testbench, coverage-independent mutant
-check and lock check of the sign-off command, the flow through placement
-with its constraint and floorplan checks, the equivalence proof of the
+It runs the model's tests, the lock, design, testbench, coverage and
+mutant checks of the sign-off command, the flow through placement with its
+constraint, floorplan and scan-chain checks, the equivalence proof of the
 placed netlist against the RTL, and the early sign-off of the placed
-design. `make` builds the base revision from RTL to GDS, `make views` the
-hand-off views, and `make signoff` rebuilds everything and runs the whole
-sign-off and the project's own checks.
+design. `make` builds the base revision from RTL to GDS and the hand-off views
+(`doc/integration.rst` lists them), and `make signoff` rebuilds everything
+and runs the whole sign-off and then the project's own checks: the
+four-state reset check, the scan-shift simulation of every chain, the
+port-clock report, the floorplan check of the final layout and the
+equivalence proof of the routed netlist. The block is one flat level, so
+there is no timing across a hierarchy to check and no script for it.
 
 Required tools, all installed on the build machine: the `signoff` command,
 which is the project's sign-off, the synthesis, layout, simulation and
