@@ -31,3 +31,6 @@ placed standard-cell area without fill.
 |      |       | on a stale      |           |          |           |           |           |             |
 |      |       | pending row     |           |          |           |           |           |             |
 +------+-------+-----------------+-----------+----------+-----------+-----------+-----------+-------------+
+| R08  | 40    | sign-off, PASS, | +0.802    | 0        | +0.059    | 0         | 0         | 856,999     |
+|      |       | clean build     |           |          |           |           |           |             |
++------+-------+-----------------+-----------+----------+-----------+-----------+-----------+-------------+
