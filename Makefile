@@ -168,3 +168,4 @@ clean:
 	rm -rf $(BUILD)
 
 -include verify.mk
+-include flow/reduced.mk

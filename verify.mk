@@ -8,7 +8,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF_CONFIG := signoff/bonito.toml
 SIGNOFF_OUT    := build/signoff
 
-.PHONY: ci model-test bench early signoff power-sources own-checks xcheck scan-chains scan-shift port-clocks final-floorplan
+.PHONY: ci model-test bench early signoff power-sources reduced-signoff own-checks xcheck scan-chains scan-shift port-clocks final-floorplan
 
 # --------------------------------------------------------------------------
 # Model and testbench
@@ -44,6 +44,16 @@ signoff: finish views power-sources
 # feed points of the IR-drop analysis, from the revision's TopMetal1 straps
 power-sources: $(BUILD)/6_final.def
 	python3 scripts/power_sources.py $(BUILD)/6_final.def signoff/$(REVISION).power.toml
+
+# --------------------------------------------------------------------------
+# Sign-off of the reduced revision
+# --------------------------------------------------------------------------
+
+reduced-signoff: reduced-views reduced-base-final reduced-check-pins
+	python3 scripts/power_sources.py build/bonito/reduced/6_final.def signoff/reduced.power.toml
+	signoff run $(SIGNOFF_CONFIG) -D variant=reduced
+	python3 scripts/scan_chains.py build/bonito/reduced/6_final.v
+	$(MAKE) --no-print-directory reduced-equiv
 
 own-checks: xcheck scan-shift port-clocks final-floorplan equiv-final
 
