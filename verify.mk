@@ -49,7 +49,7 @@ power-sources: $(BUILD)/6_final.def
 # Sign-off of the reduced revision
 # --------------------------------------------------------------------------
 
-reduced-signoff: reduced-views reduced-base-final reduced-check-pins
+reduced-signoff: reduced-views reduced-base-final reduced-base-place reduced-check-pins
 	python3 scripts/power_sources.py build/bonito/reduced/6_final.def signoff/reduced.power.toml
 	signoff run $(SIGNOFF_CONFIG) -D variant=reduced
 	python3 scripts/scan_chains.py build/bonito/reduced/6_final.v

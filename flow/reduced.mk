@@ -13,9 +13,10 @@ REDUCED_LOGS := $(REDUCED)/logs
 BASE_LAYOUT  := build/$(DESIGN)/base
 BASE_PLACE   := $(BASE_LAYOUT)/3_place.odb
 BASE_FINAL   := $(BASE_LAYOUT)/6_final.def
+BASE_STITCHED := $(BASE_LAYOUT)/3_place.def
 
 .PHONY: reduced-place reduced-cts reduced-route reduced-eco reduced-finish reduced-views \
-        reduced-base-final reduced-power-sources reduced-check-pins
+        reduced-base-final reduced-base-place reduced-power-sources reduced-check-pins
 
 ifeq ($(REVISION),reduced)
 reduced-place reduced-cts reduced-route reduced-eco reduced-finish reduced-views:
@@ -42,6 +43,7 @@ $(REDUCED)/stamps/eco.sha256:    STAMP_INPUTS = $(COMMON_INPUTS) flow/reduced_ec
 $(REDUCED)/stamps/finish.sha256: STAMP_INPUTS = $(FINISH_INPUTS)
 $(REDUCED)/stamps/views.sha256:  STAMP_INPUTS = $(VIEWS_INPUTS)
 $(REDUCED)/stamps/base.sha256:   STAMP_INPUTS = $(BASE_FINAL)
+$(REDUCED)/stamps/stitched.sha256: STAMP_INPUTS = $(BASE_STITCHED)
 $(REDUCED)/stamps/%.sha256:      STAMP_TOOLS  = $(LAYOUT_VERSION) threads $(THREADS)
 
 $(REDUCED)/stamps/%.sha256: FORCE
@@ -113,6 +115,15 @@ reduced-base-final: $(REDUCED)/base_final.def
 $(REDUCED)/base_final.def: $(REDUCED)/stamps/base.sha256
 	@mkdir -p $(@D)
 	cp $(BASE_FINAL) $@
+
+# The frozen logic is the base's scan-stitched placed netlist, which the
+# reduced revision starts from. The base's own repair after its clock
+# tree rewrote some gates into others of the same logic, which the frozen
+# rule does not accept between two layouts.
+reduced-base-place: $(REDUCED)/base_place.def
+$(REDUCED)/base_place.def: $(REDUCED)/stamps/stitched.sha256
+	@mkdir -p $(@D)
+	cp $(BASE_STITCHED) $@
 
 reduced-power-sources: $(REDUCED)/reduced.power.toml
 $(REDUCED)/reduced.power.toml: $(REDUCED)/6_final.def scripts/power_sources.py

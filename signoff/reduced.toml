@@ -3,12 +3,10 @@
 # Sign-off settings of the reduced revision
 # ==========================================================================
 
-# The reduced revision starts from the base's scan-stitched netlist and its
-# macro and pin placement, and only its outline, cells and wires change.
-# The start is a copy of the base's final layout, made by make
-# reduced-base-final.
+# The reduced revision starts from the base's scan-stitched netlist and
+# its macro and pin placement, and only its outline, cells and wires
+# change, so that placed netlist is the start. make reduced-base-place
+# copies it.
 [frozen]
-start  = "build/bonito/reduced/base_final.def"
+start  = "build/bonito/reduced/base_place.def"
 keep   = ["logic", "pins", "pin_order"]
-except = ["VDD", "VSS"]
-reason = "the supply pins are the TopMetal1 straps of the grid, which end at the lower north edge of the reduced core"
