@@ -48,6 +48,10 @@ every copy.
 | ``bonito_pins.tsv``          | port, direction, edge, layer and centre in um    |
 +------------------------------+--------------------------------------------------+
 
+The reduced revision's views have the same names, in
+``build/bonito/reduced/views`` and ``build/bonito/reduced/6_final.gds``,
+made by ``make reduced-views``.
+
 3. Pins
 =======
 

@@ -342,3 +342,20 @@ which join the SRAMs' Metal4 supply stripes. The TopMetal1 straps are the
 block's supply pins. The SoC's TopMetal2 straps over the block are fixed in
 the integration notes, and their crossings with the TopMetal1 straps feed
 the static IR-drop analysis.
+
+8. Reduced revision
+===================
+
+The reduced revision is the same level with the north edge moved south by
+64.26 um, 17 rows and just over 5% of the base height, which leaves a die
+of 2,044.32 x 1,213.38 um. RTL, constraints and clock targets are those of
+the base. The revision starts from the base's scan-stitched placed
+netlist, so the scan chains keep their order, and from the base's macro
+and pin positions, which the northern strip of the base never held. Only
+the standard cells are placed again, and the clock trees, routing and
+repair are redone. At the plan's measure the cells fill about 54% of the
+reduced core that the macros leave at the start and 58.6% after repair.
+Its sign-off uses the same limits, with a frozen comparison of logic, pins
+and pin order against the base's placed netlist, and the project's pin
+comparison holds the west, east and south edges to the base's final
+layout.
