@@ -34,3 +34,6 @@ placed standard-cell area without fill.
 | R08  | 40    | sign-off, PASS, | +0.802    | 0        | +0.059    | 0         | 0         | 856,999     |
 |      |       | clean build     |           |          |           |           |           |             |
 +------+-------+-----------------+-----------+----------+-----------+-----------+-----------+-------------+
+| R09  | 40,   | sign-off, PASS  | +0.734    | 0        | +0.068    | 1         | 0         | 861,060     |
+|      | reduc.|                 |           |          |           |           |           |             |
++------+-------+-----------------+-----------+----------+-----------+-----------+-----------+-------------+

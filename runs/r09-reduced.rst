@@ -59,8 +59,24 @@ supply exception is dropped. ``signoff run --only frozen`` then passed 3
 of 3 items. The run was stopped in its DRC step to start the whole run
 below.
 
-3. Open points
-==============
+3. Whole sign-off
+=================
+
+The whole run with ``--record`` on the same layout, with the new start of
+the frozen comparison, passed every check::
+
+    PASS  slack        39 of 39 items passed
+    PASS  frozen       3 of 3 items passed, 560 s
+    PASS  lvs          12 of 12 items passed, 1273 s
+    SIGNOFF PASS bonito-reduced: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Setup slack was +0.734 ns at the slow corner, hold +0.068 ns at the fast
+corner, and the workload drew 36.1 mW. The record check was not
+applicable in this run, since the run wrote the revision's figures to
+``runs/signoff.csv`` for the first time.
+
+4. Open points
+===============
 
 Global routing ends one track over the adjusted capacity at the top of the
 east lane, where detailed routing is clean; small changes of the settings
