@@ -76,3 +76,7 @@ load_ff = 20
 [[goal]]
 figure = "bench_frame_cycles"
 max = 73728
+
+[[goal]]
+figure = "die_area_um2"
+max = 2612000
