@@ -28,9 +28,10 @@ set_max_fanout 8 [current_design]
 # Mode
 # --------------------------------------------------------------------------
 
-# The tester holds both pins high while it shifts: every flop takes its scan
-# input, every clock gate is open and the resets bypass their synchronizers.
-set_case_analysis 1 [get_ports scan_en]
+# The tester holds test_mode high for the whole test, so every clock gate is
+# open and the resets bypass their synchronizers. scan_en stays free, so the
+# shift cycles, the capture cycles and the transitions between them are all
+# timed at the shift clock.
 set_case_analysis 1 [get_ports test_mode]
 
 # --------------------------------------------------------------------------
@@ -61,6 +62,15 @@ set_input_delay  {*}$core_edge -max 10.0 $core_chain_in
 set_input_delay  {*}$core_edge -min 0.0  $core_chain_in
 set_output_delay {*}$core_edge -max 10.0 $core_chain_out
 set_output_delay {*}$core_edge -min 0.0  $core_chain_out
+
+# Scan enable
+
+# scan_en reaches the flops of both clocks, so it carries the scan ports'
+# budget against each clock's mean arrival.
+set_input_delay  {*}$core_edge -max 10.0 [get_ports scan_en]
+set_input_delay  {*}$core_edge -min 0.0  [get_ports scan_en]
+set_input_delay  {*}$reg_edge  -max 10.0 [get_ports scan_en] -add_delay
+set_input_delay  {*}$reg_edge  -min 0.0  [get_ports scan_en] -add_delay
 
 # --------------------------------------------------------------------------
 # Functional ports, held to their functional budgets
@@ -97,3 +107,9 @@ set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_cl
 set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
+
+# Each clock's flops take scan_en against their own clock's budget above.
+# The same edge seen from the other clock is a second name for that one
+# transition, so it is not a crossing and is not timed.
+set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_reg]
+set_false_path -from [get_clocks clk_reg] -through [get_ports scan_en] -to [get_clocks clk_core]
