@@ -167,5 +167,6 @@ runs/routed.png: $(BUILD)/6_final.def flow/picture.tcl
 clean:
 	rm -rf $(BUILD)
 
--include verify.mk
 -include flow/reduced.mk
+-include verify.mk
+-include views.mk

@@ -8,7 +8,9 @@ export FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF_CONFIG := signoff/bonito.toml
 SIGNOFF_OUT    := build/signoff
 
-.PHONY: ci model-test bench early signoff power-sources reduced-signoff own-checks xcheck scan-chains scan-shift port-clocks final-floorplan
+.PHONY: ci model-test bench early signoff signoff-base-layout signoff-reduced-layout signoff-base signoff-reduced power-sources \
+        own-checks reduced-own-checks xcheck scan-chains scan-shift reduced-scan-shift clock-report reduced-clock-report \
+        final-floorplan reduced-floorplan
 
 # --------------------------------------------------------------------------
 # Model and testbench
@@ -34,32 +36,65 @@ early: $(BUILD)/3_place.def
 ci: model-test bench ci-flow scan-chains equiv early
 
 # --------------------------------------------------------------------------
-# Sign-off of the base revision
+# Sign-off of both revisions
 # --------------------------------------------------------------------------
 
-signoff: finish views power-sources
-	signoff run $(SIGNOFF_CONFIG) -D variant=$(REVISION)
-	$(MAKE) --no-print-directory own-checks
+# make signoff lays out the base and then the reduced revision, runs the
+# whole sign-off on each and then each revision's own checks. One failing
+# part fails the target, but every part still runs. SIGNOFF_FLAGS passes
+# --record or --release to both sign-off runs. The wall time of each part
+# goes to build/signoff_times.txt.
+SIGNOFF_FLAGS ?=
+TIMES := build/signoff_times.txt
+
+# timed(label, command): runs a command and appends its wall time
+timed = start=$$(date +%s); $(2); status=$$?; \
+        echo "$(1) $$(( $$(date +%s) - start )) s exit $$status" >> $(TIMES); exit $$status
+
+signoff:
+	@mkdir -p build && echo "make signoff $$(date -u +%FT%TZ) $$(git rev-parse --short HEAD 2>/dev/null)" > $(TIMES)
+	@status=0; \
+	for part in signoff-base-layout signoff-reduced-layout signoff-base signoff-reduced \
+	            own-checks reduced-own-checks; do \
+	    $(MAKE) --no-print-directory $$part || status=1; \
+	done; \
+	cat $(TIMES); \
+	if [ $$status -ne 0 ]; then echo "make signoff: a part failed"; exit 1; fi
+
+signoff-base-layout:
+	@$(call timed,base-layout,$(MAKE) --no-print-directory finish views power-sources)
+
+signoff-reduced-layout:
+	@$(call timed,reduced-layout,$(MAKE) --no-print-directory reduced-views reduced-base-final reduced-base-place reduced-power-sources)
+
+signoff-base:
+	@$(call timed,base-signoff,signoff run $(SIGNOFF_CONFIG) -D variant=base $(SIGNOFF_FLAGS))
+
+signoff-reduced:
+	@$(call timed,reduced-signoff,signoff run $(SIGNOFF_CONFIG) -D variant=reduced $(SIGNOFF_FLAGS))
 
 # feed points of the IR-drop analysis, from the revision's TopMetal1 straps
 power-sources: $(BUILD)/6_final.def
 	python3 scripts/power_sources.py $(BUILD)/6_final.def signoff/$(REVISION).power.toml
 
 # --------------------------------------------------------------------------
-# Sign-off of the reduced revision
-# --------------------------------------------------------------------------
-
-reduced-signoff: reduced-views reduced-base-final reduced-base-place reduced-check-pins
-	python3 scripts/power_sources.py build/bonito/reduced/6_final.def signoff/reduced.power.toml
-	signoff run $(SIGNOFF_CONFIG) -D variant=reduced
-	python3 scripts/scan_chains.py build/bonito/reduced/6_final.v
-	$(MAKE) --no-print-directory reduced-equiv
-
-own-checks: xcheck scan-shift port-clocks final-floorplan equiv-final
-
-# --------------------------------------------------------------------------
 # Own checks
 # --------------------------------------------------------------------------
+
+# Each revision's checks all run, and any failure fails the list.
+BASE_CHECKS    := xcheck scan-shift final-floorplan equiv-final views-check clock-report
+REDUCED_CHECKS := reduced-scan-shift reduced-floorplan reduced-check-pins reduced-equiv equiv-revisions \
+                  reduced-views-check reduced-clock-report
+
+own-checks:
+	@status=0; for check in $(BASE_CHECKS); do \
+	    ( $(call timed,base-$$check,$(MAKE) --no-print-directory $$check) ) || status=1; \
+	done; exit $$status
+
+reduced-own-checks:
+	@status=0; for check in $(REDUCED_CHECKS); do \
+	    ( $(call timed,$$check,$(MAKE) --no-print-directory $$check) ) || status=1; \
+	done; exit $$status
 
 xcheck:
 	env XCHECK_DIR=$(BUILD)/xcheck tools/run_xcheck.sh
@@ -70,9 +105,21 @@ scan-chains: $(BUILD)/3_place.v
 scan-shift: $(BUILD)/6_final.v
 	env SCAN_DIR=$(BUILD)/scan tools/run_scan_shift.sh $(BUILD)/6_final.v
 
-port-clocks: $(BUILD)/6_final.def
-	env CLOCK_DEF=$(BUILD)/6_final.def CLOCK_DIR=$(BUILD)/port_clocks THREADS=$(THREADS) \
-	    openroad -no_splash -exit scripts/port_clocks.tcl
+reduced-scan-shift: $(REDUCED)/6_final.v
+	env SCAN_DIR=$(REDUCED)/scan tools/run_scan_shift.sh $(REDUCED)/6_final.v
+
+# insertion delay and skew of each clock, for the integration notes
+clock-report: $(BUILD)/6_final.def
+	env CLOCK_DEF=$(BUILD)/6_final.def CLOCK_DIR=$(BUILD)/clock_report THREADS=$(THREADS) \
+	    openroad -no_splash -exit scripts/clock_report.tcl
+
+reduced-clock-report: $(REDUCED)/6_final.def
+	env CLOCK_DEF=$(REDUCED)/6_final.def CLOCK_DIR=$(REDUCED)/clock_report THREADS=$(THREADS) \
+	    openroad -no_splash -exit scripts/clock_report.tcl
 
 final-floorplan: $(BUILD)/6_final.def
 	env CHECK_DEF=$(BUILD)/6_final.def openroad -no_splash -exit scripts/check_floorplan.tcl
+
+reduced-floorplan: $(REDUCED)/6_final.def $(REDUCED)/base_final.def
+	env CHECK_DEF=$(REDUCED)/6_final.def CHECK_BASE_DEF=$(REDUCED)/base_final.def \
+	    openroad -no_splash -exit scripts/check_floorplan.tcl

@@ -125,9 +125,9 @@ $(REDUCED)/base_place.def: $(REDUCED)/stamps/stitched.sha256
 	@mkdir -p $(@D)
 	cp $(BASE_STITCHED) $@
 
-reduced-power-sources: $(REDUCED)/reduced.power.toml
-$(REDUCED)/reduced.power.toml: $(REDUCED)/6_final.def scripts/power_sources.py
-	python3 scripts/power_sources.py $(REDUCED)/6_final.def $@
+# feed points of the IR-drop analysis, from the revision's TopMetal1 straps
+reduced-power-sources: $(REDUCED)/6_final.def
+	python3 scripts/power_sources.py $(REDUCED)/6_final.def signoff/reduced.power.toml
 
 reduced-check-pins: $(REDUCED)/base_final.def $(REDUCED)/6_final.def
 	python3 scripts/compare_pins.py $(REDUCED)/base_final.def $(REDUCED)/6_final.def

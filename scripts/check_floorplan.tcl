@@ -4,7 +4,9 @@
 # ==========================================================================
 
 # Run from the project root: openroad -exit scripts/check_floorplan.tcl,
-# with CHECK_DEF naming the placed or routed DEF.
+# with CHECK_DEF naming the placed or routed DEF. For the reduced revision,
+# CHECK_BASE_DEF also names the base's final DEF, and the layout is held to
+# the base's outline less the northern strip, its macros and its pins.
 
 set kit      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set def_file $::env(CHECK_DEF)
@@ -36,6 +38,39 @@ set strip_bottom [expr {$die_top - 0.05 * ($die_top - [$die yMin])}]
 
 proc um {value} {
     return [format %.2f [expr {$value / double($::dbu)}]]
+}
+
+# The reduced revision's strip is 17 rows of 3.78 um, the fewest whole rows
+# that reach 5% of the base's height.
+set reduced [info exists ::env(CHECK_BASE_DEF)]
+set strip_um 64.26
+
+# Base outline and macro placements, read from the base's DEF text
+if {$reduced} {
+    set base_def $::env(CHECK_BASE_DEF)
+    if {![file exists $base_def]} {
+        puts "check_floorplan: no base DEF $base_def"
+        exit 1
+    }
+    set base_units ""
+    set base_die {}
+    set base_macros [dict create]
+    set def_orients {N R0 S R180 W R90 E R270 FN MY FS MX FW MYR90 FE MXR90}
+    set channel [open $base_def r]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^UNITS DISTANCE MICRONS\s+(\d+)} $line -> value]} {
+            set base_units $value
+        } elseif {[regexp {^DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)} $line -> x0 y0 x1 y1]} {
+            set base_die [list $x0 $y0 $x1 $y1]
+        } elseif {[regexp {^\s*-\s+(\S+)\s+(RM_IHPSG13_\S+)\s+\+\s*(?:FIXED|PLACED|FIRM)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)} $line -> name master x y orient]} {
+            dict set base_macros $name [list $master $x $y [dict get $def_orients $orient]]
+        }
+    }
+    close $channel
+    if {$base_units ne $dbu || [llength $base_die] != 4 || [dict size $base_macros] == 0} {
+        puts "check_floorplan: $base_def has no outline or macros in the units of $def_file"
+        exit 1
+    }
 }
 
 # --------------------------------------------------------------------------
@@ -72,7 +107,7 @@ foreach inst [$block getInsts] {
     set halo_box [list [expr {[$box xMin] - $left}] [expr {[$box yMin] - $bottom}] \
                        [expr {[$box xMax] + $right}] [expr {[$box yMax] + $top}]]
     lappend halo_boxes $halo_box
-    if {[lindex $halo_box 3] > $strip_bottom} {
+    if {!$reduced && [lindex $halo_box 3] > $strip_bottom} {
         fail "[$inst getName] or its halo reaches into the northern 5% (top at [um [lindex $halo_box 3]], strip from [um $strip_bottom])"
         incr strip_faults
     }
@@ -92,8 +127,34 @@ foreach inst $macros {
 set macro_count [expr {$bank_count + 3}]
 if {$bank_count < 5 || $bank_count > 7} {
     fail "$bank_count corner-turn banks, 5 to 7 expected"
-} elseif {$strip_faults == 0} {
+} elseif {$strip_faults == 0 && !$reduced} {
     pass "$macro_count macros, none with its halo in the northern 5% of the outline"
+}
+
+# The reduced revision keeps every macro where the base has it
+if {$reduced} {
+    set moved 0
+    dict for {name placement} $base_macros {
+        lassign $placement master x y orient
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            fail "$name of the base is missing"
+            incr moved
+            continue
+        }
+        lassign [$inst getLocation] here_x here_y
+        if {[[$inst getMaster] getName] ne $master || $here_x != $x || $here_y != $y || [$inst getOrient] ne $orient} {
+            fail "$name is [[$inst getMaster] getName] at ([um $here_x], [um $here_y]) [$inst getOrient], the base has $master at ([um $x], [um $y]) $orient"
+            incr moved
+        }
+    }
+    if {[llength $macros] != [dict size $base_macros]} {
+        fail "[llength $macros] macros, the base has [dict size $base_macros]"
+        incr moved
+    }
+    if {$moved == 0} {
+        pass "$macro_count macros at the base's places and orientations"
+    }
 }
 
 # Rows of section 9: banks 0 and 1 in row 1, 2 and 3 in row 2, 4 and 5 in
@@ -201,12 +262,29 @@ set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
 set aspect [expr {double([$die dx]) / [$die dy]}]
 set least_utilization 45.0
 set most_utilization  56.0
-if {$utilization < $least_utilization || $utilization > $most_utilization} {
+if {$reduced} {
+    puts [format "NOTE  utilization %.1f%%: cell area %.0f um2 over a core of %.0f um2 less %.0f um2 of macros" \
+        $utilization [expr {$cell_area / $dbu / $dbu}] [expr {$core_area / $dbu / $dbu}] [expr {$macro_area / $dbu / $dbu}]]
+} elseif {$utilization < $least_utilization || $utilization > $most_utilization} {
     fail [format "utilization %.1f%% outside %.0f%% to %.0f%%" $utilization $least_utilization $most_utilization]
 } else {
     pass [format "utilization %.1f%% (cells over core less macros, halos free)" $utilization]
 }
-if {abs($aspect - 1.6) > 0.03} {
+
+# The base has the planned aspect. The reduced revision has the base's width
+# and the base's height less the strip, on the same origin.
+if {$reduced} {
+    lassign $base_die base_x0 base_y0 base_x1 base_y1
+    set strip [expr {round($strip_um * $dbu)}]
+    if {[$die xMin] != $base_x0 || [$die yMin] != $base_y0 || [$die xMax] != $base_x1 || [$die yMax] != $base_y1 - $strip} {
+        fail "outline ([um [$die xMin]] [um [$die yMin]]) ([um [$die xMax]] [um [$die yMax]]), the base's less $strip_um um is ([um $base_x0] [um $base_y0]) ([um $base_x1] [um [expr {$base_y1 - $strip}]])"
+    } elseif {$strip < 0.05 * ($base_y1 - $base_y0)} {
+        fail "the strip of $strip_um um is less than 5% of the base's height"
+    } else {
+        pass [format "outline %s x %s um, the base's less %s um (%.2f%%) on the north" [um [$die dx]] [um [$die dy]] \
+            $strip_um [expr {100.0 * $strip / ($base_y1 - $base_y0)}]]
+    }
+} elseif {abs($aspect - 1.6) > 0.03} {
     fail [format "outline aspect %.3f, 1.6 planned" $aspect]
 } else {
     pass [format "outline %s x %s um, aspect %.3f" [um [$die dx]] [um [$die dy]] $aspect]
@@ -260,6 +338,16 @@ foreach bterm [$block getBTerms] {
 }
 if {$pin_faults == 0} {
     pass "smp_* west, map_* east, all other pins south, none in the northern 5%"
+}
+
+# Every pin of the reduced revision keeps the base's layer, place and order
+if {$reduced} {
+    if {[catch {exec python3 scripts/compare_pins.py $base_def $def_file} result]} {
+        puts $result
+        fail "pins differ from the base"
+    } else {
+        pass [lindex [split $result \n] end]
+    }
 }
 
 # --------------------------------------------------------------------------

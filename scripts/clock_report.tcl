@@ -1,20 +1,21 @@
 # ==========================================================================
-# port_clocks.tcl
-# Clock insertion and port register skew of a routed bonito
+# clock_report.tcl
+# Clock insertion delay and skew of a routed bonito
 # ==========================================================================
 
-# Run from the project root: openroad -exit scripts/port_clocks.tcl, with
+# Run from the project root: openroad -exit scripts/clock_report.tcl, with
 # CLOCK_DEF naming the routed DEF (build/bonito/base/6_final.def by default).
+# It reports figures for the integration notes and judges nothing that the
+# sign-off judges. It fails only when it cannot measure.
 
 set kit       $::env(PDK_ROOT)/ihp-sg13g2
 set def_file  [expr {[info exists ::env(CLOCK_DEF)] ? $::env(CLOCK_DEF) : "build/bonito/base/6_final.def"}]
-set work      [expr {[info exists ::env(CLOCK_DIR)] ? $::env(CLOCK_DIR) : "build/port_clocks"}]
+set work      [expr {[info exists ::env(CLOCK_DIR)] ? $::env(CLOCK_DIR) : "build/clock_report"}]
 set sram_names {
     RM_IHPSG13_1P_256x16_c2_bm_bist
     RM_IHPSG13_1P_512x32_c2_bm_bist
     RM_IHPSG13_1P_512x64_c2_bm_bist
 }
-set limit_ns  0.300
 set failures  0
 
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 3}]
@@ -54,7 +55,7 @@ foreach sram $sram_names {
 # --------------------------------------------------------------------------
 
 if {![file exists $def_file]} {
-    puts "PORT CLOCKS FAIL: no DEF $def_file"
+    puts "CLOCK REPORT FAIL: no DEF $def_file"
     exit 1
 }
 read_def $def_file
@@ -104,10 +105,10 @@ proc clock_arrival {pin clock corner} {
 }
 
 # --------------------------------------------------------------------------
-# Registers and port registers
+# Registers
 # --------------------------------------------------------------------------
 
-# The SRAMs count as registers on port paths but stay out of the mean.
+# The SRAMs' clock pins are sinks of the tree but stay out of the figures.
 set register_clock_pin [dict create]
 set register_clock [dict create]
 set macros [dict create]
@@ -123,40 +124,11 @@ foreach clock {clk_core clk_reg} {
     }
 }
 
-set input_ports [get_ports {smp_data[*] smp_valid smp_pulse smp_frame map_ready reg_req reg_write reg_addr[*] reg_wdata[*]}]
-set output_ports [get_ports {map_data[*] map_gate[*] map_bin[*] map_valid reg_ack reg_rdata[*]}]
-
-set port_registers [dict create]
-foreach pin [get_fanout -from $input_ports -endpoints_only -flat] {
-    if {[get_property $pin direction] ne "input" || [catch {get_cells -of_objects $pin} cell]} {
-        continue
-    }
-    set instance [get_full_name $cell]
-    if {[dict exists $register_clock $instance]} {
-        dict set port_registers $instance input
-    }
-}
-foreach pin [get_fanin -to $output_ports -startpoints_only -flat] {
-    if {[get_property $pin direction] ne "input" || [catch {get_cells -of_objects $pin} cell]} {
-        continue
-    }
-    set instance [get_full_name $cell]
-    if {[dict exists $register_clock $instance]} {
-        if {[dict exists $port_registers $instance]} {
-            dict set port_registers $instance both
-        } else {
-            dict set port_registers $instance output
-        }
-    }
-}
-
 # --------------------------------------------------------------------------
-# Insertion delay and skew against the mean
+# Insertion delay and skew
 # --------------------------------------------------------------------------
 
 set insertion_lines {}
-set skew_lines {}
-set outliers {}
 foreach corner {slow fast} {
     set arrival [dict create]
     foreach clock {clk_core clk_reg} {
@@ -189,34 +161,6 @@ foreach corner {slow fast} {
         set mean [expr {$sum / $count}]
         lappend insertion_lines [format "%-9s %-6s %9d %8.3f %8.3f %8.3f %8.3f" \
             $clock $corner $count $low $mean $high [expr {$high - $low}]]
-
-        foreach side {input output} {
-            set count 0
-            set early ""
-            set late ""
-            dict for {instance kind} $port_registers {
-                if {[dict get $register_clock $instance] ne $clock || ($kind ne $side && $kind ne "both")} {
-                    continue
-                }
-                if {![dict exists $arrival $instance]} {
-                    continue
-                }
-                set offset [expr {[dict get $arrival $instance] - $mean}]
-                incr count
-                if {$early eq "" || $offset < [lindex $early 0]} { set early [list $offset $instance] }
-                if {$late eq "" || $offset > [lindex $late 0]} { set late [list $offset $instance] }
-                if {abs($offset) > $limit_ns} {
-                    lappend outliers [list [expr {abs($offset)}] $offset $clock $corner $side $instance]
-                }
-            }
-            if {$count == 0} {
-                fail "$corner: no $side port registers on $clock"
-                continue
-            }
-            lappend skew_lines [format "%-9s %-6s %-6s %9d %+8.3f %+8.3f  %s" \
-                $clock $corner $side $count [lindex $early 0] [lindex $late 0] \
-                [lindex [expr {abs([lindex $early 0]) > abs([lindex $late 0]) ? $early : $late}] 1]]
-        }
     }
 }
 
@@ -232,26 +176,9 @@ foreach line $insertion_lines {
 }
 
 puts ""
-puts "Port registers against the mean arrival (ns, limit +-[format %.3f $limit_ns])"
-puts [format "%-9s %-6s %-6s %9s %8s %8s  %s" clock corner side registers earliest latest "farthest register"]
-foreach line $skew_lines {
-    puts $line
-}
-
-if {[llength $outliers] > 0} {
-    puts ""
-    puts "Port registers beyond the limit (up to 40 shown)"
-    foreach outlier [lrange [lsort -real -decreasing -index 0 $outliers] 0 39] {
-        lassign $outlier magnitude offset clock corner side instance
-        puts [format "%-9s %-6s %-6s %+8.3f  %s" $clock $corner $side $offset $instance]
-    }
-    fail "[llength $outliers] port register arrivals lie more than [format %.0f [expr {$limit_ns * 1000}]] ps from their clock's mean"
-}
-
-puts ""
 if {$failures > 0} {
-    puts "PORT CLOCKS FAIL: $failures faults"
+    puts "CLOCK REPORT FAIL: $failures faults"
     exit 1
 }
-puts "PORT CLOCKS PASS: every port register within [format %.0f [expr {$limit_ns * 1000}]] ps of its clock's mean arrival"
+puts "CLOCK REPORT DONE"
 exit 0

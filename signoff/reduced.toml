@@ -10,3 +10,9 @@
 [frozen]
 start  = "build/bonito/reduced/base_place.def"
 keep   = ["logic", "pins", "pin_order"]
+
+# The reduced outline is the base's width and the base's height less the
+# northern strip of 64.26 um: 2,044.32 x 1,213.38 um.
+[[goal]]
+figure = "die_area_um2"
+max = 2480537.0016
