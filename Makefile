@@ -49,7 +49,7 @@ CTS_INPUTS       := $(COMMON_INPUTS) flow/cts.tcl
 ROUTE_INPUTS     := $(COMMON_INPUTS) flow/route.tcl flow/scale_spef.py
 ECO_INPUTS       := $(COMMON_INPUTS) flow/eco.tcl flow/scale_spef.py $(LAYOUT_HOOKS)
 FINISH_INPUTS    := $(COMMON_INPUTS) flow/finish.tcl flow/merge_gds.py
-VIEWS_INPUTS     := $(COMMON_INPUTS) flow/views.tcl flow/scale_spef.py
+VIEWS_INPUTS     := $(COMMON_INPUTS) constraints/shift.sdc flow/views.tcl flow/scale_spef.py
 
 $(BUILD)/stamps/synth.sha256:     STAMP_INPUTS = $(SYNTH_INPUTS)
 $(BUILD)/stamps/synth.sha256:     STAMP_TOOLS  = $(SYNTH_VERSION)
@@ -123,16 +123,18 @@ $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v: $(BUILD)/6_final.g
 # --------------------------------------------------------------------------
 
 # The views' constraints are the functional ones without set_driving_cell,
-# whose cell a timing model would count into every arc. Each corner's
-# model is written in a session that loads that corner alone.
+# whose cell a timing model would count into every arc, and without the
+# derates, which the integrator's timing applies to the model's arcs. Each
+# corner's model is written in a session that loads that corner alone.
 VIEW_CORNERS := slow typ fast
-VIEW_FILES   := $(VIEWS)/bonito.lef $(VIEWS)/bonito.v $(VIEWS)/bonito.sdc $(VIEWS)/bonito_pins.tsv \
+VIEW_FILES   := $(VIEWS)/bonito.lef $(VIEWS)/bonito.v $(VIEWS)/bonito.sdc $(VIEWS)/bonito_func.sdc $(VIEWS)/bonito_shift.sdc \
+                $(VIEWS)/bonito_pins.tsv \
                 $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/bonito_$(corner).lib $(VIEWS)/bonito_$(corner).spef)
 
 views: $(VIEWS)/bonito_pins.tsv
 $(VIEWS)/bonito_pins.tsv: $(BUILD)/6_final.gds $(BUILD)/stamps/views.sha256
 	@mkdir -p $(VIEWS)
-	grep -v '^ *set_driving_cell' $(FUNC_SDC) > $(VIEWS)/views_input.sdc
+	grep -v -e '^ *set_driving_cell' -e '^ *set_timing_derate' $(FUNC_SDC) > $(VIEWS)/views_input.sdc
 	@for corner in $(VIEW_CORNERS); do \
 	    echo "views, $$corner -> $(VIEWS)/bonito_$$corner.lib"; \
 	    $(call run_stage,8_views_$$corner,env CORNERS=$$corner VIEW_SDC=$(VIEWS)/views_input.sdc \

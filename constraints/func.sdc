@@ -99,18 +99,16 @@ set_output_delay {*}$core_edge -min 0.0 $core_chain_out
 # Scan enable and test mode in the layout flow
 
 # The flow has one mode, at the functional periods, so it gets the shift
-# mode's scan_en budget. Hold is the shift mode's, 0 ns after each clock's
-# mean arrival. Shift allows 10 ns of its 40 ns period outside the block,
-# which leaves the tree 30 ns, so the setup bound is a 30 ns path delay in
-# place of the functional period. The tree is thus built for shift and
-# never for a functional budget, which shift mode signs off on its own.
-# test_mode is static in both modes and takes the same bounds.
+# mode's scan_en budget. Hold is the shift mode's, 0 ns after the mean
+# arrival of clk_core. Shift allows 10 ns of its 40 ns period outside the
+# block, which leaves the tree 30 ns, so the setup bound is a 30 ns path
+# delay in place of the functional period. The tree is thus built for
+# shift and never for a functional budget, which shift mode signs off on
+# its own. test_mode is static in both modes and takes the same bounds.
 if {![info exists ::env(SIGNOFF_MODE)]} {
     set test_ports [get_ports {scan_en test_mode}]
     set_input_delay {*}$core_edge -max 0.0 $test_ports
     set_input_delay {*}$core_edge -min 0.0 $test_ports
-    set_input_delay {*}$reg_edge  -max 0.0 $test_ports -add_delay
-    set_input_delay {*}$reg_edge  -min 0.0 $test_ports -add_delay
     set_max_delay 30.0 -from $test_ports
 }
 
@@ -132,10 +130,3 @@ set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk_core] -to [get_c
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
 
-# Each clock's flops take scan_en and test_mode against their own clock's
-# budget above. The same edge seen from the other clock is a second name for
-# that one transition, so it is not a crossing and is not timed.
-if {![info exists ::env(SIGNOFF_MODE)]} {
-    set_false_path -from [get_clocks clk_core] -through [get_ports {scan_en test_mode}] -to [get_clocks clk_reg]
-    set_false_path -from [get_clocks clk_reg] -through [get_ports {scan_en test_mode}] -to [get_clocks clk_core]
-}

@@ -65,12 +65,10 @@ set_output_delay {*}$core_edge -min 0.0  $core_chain_out
 
 # Scan enable
 
-# scan_en reaches the flops of both clocks, so it carries the scan ports'
-# budget against each clock's mean arrival.
+# scan_en carries the scan ports' budget against the mean arrival of
+# clk_core, whose flops are all but the 75 of chain 0.
 set_input_delay  {*}$core_edge -max 10.0 [get_ports scan_en]
 set_input_delay  {*}$core_edge -min 0.0  [get_ports scan_en]
-set_input_delay  {*}$reg_edge  -max 10.0 [get_ports scan_en] -add_delay
-set_input_delay  {*}$reg_edge  -min 0.0  [get_ports scan_en] -add_delay
 
 # --------------------------------------------------------------------------
 # Functional ports, held to their functional budgets
@@ -102,14 +100,14 @@ set_max_delay 8.333 -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n
 set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
 
 # The chains never mix the clocks. The functional request and acknowledge
-# crossings remain in the netlist and keep their functional bound.
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
-set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
-
-# Each clock's flops take scan_en against their own clock's budget above.
-# The same edge seen from the other clock is a second name for that one
-# transition, so it is not a crossing and is not timed.
-set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_reg]
-set_false_path -from [get_clocks clk_reg] -through [get_ports scan_en] -to [get_clocks clk_core]
+# crossings remain in the netlist and keep their functional bound, which
+# runs between the two clocks' registers. The tester drives both clock pins
+# from one 25 MHz source in this mode, so scan_en, which is timed against
+# clk_core, reaches the clk_reg flops of chain 0 with setup and hold checks
+# at the shift clock.
+set core_registers [all_registers -clock clk_core]
+set reg_registers  [all_registers -clock clk_reg]
+set_max_delay 8.333 -ignore_clock_latency -from $reg_registers -to $core_registers
+set_max_delay 8.333 -ignore_clock_latency -from $core_registers -to $reg_registers
+set_false_path -hold -from $reg_registers -to $core_registers
+set_false_path -hold -from $core_registers -to $reg_registers

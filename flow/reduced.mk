@@ -94,7 +94,7 @@ REDUCED_VIEWS := $(REDUCED)/views
 reduced-views: $(REDUCED_VIEWS)/bonito_pins.tsv
 $(REDUCED_VIEWS)/bonito_pins.tsv: $(REDUCED)/6_final.gds $(REDUCED)/stamps/views.sha256
 	@mkdir -p $(REDUCED_VIEWS)
-	grep -v '^ *set_driving_cell' $(FUNC_SDC) > $(REDUCED_VIEWS)/views_input.sdc
+	grep -v -e '^ *set_driving_cell' -e '^ *set_timing_derate' $(FUNC_SDC) > $(REDUCED_VIEWS)/views_input.sdc
 	@for corner in $(VIEW_CORNERS); do \
 	    echo "views, $$corner -> $(REDUCED_VIEWS)/bonito_$$corner.lib"; \
 	    $(call reduced_stage,8_views_$$corner,$(REDUCED_ENV) CORNERS=$$corner VIEW_SDC=$(REDUCED_VIEWS)/views_input.sdc \

@@ -39,6 +39,11 @@ write_abstract_lef -bloat_occupied_layers $views/bonito.lef
 write_verilog $views/bonito.v
 file copy -force $::env(VIEW_SDC) $views/bonito.sdc
 
+# constraints of each mode, byte for byte
+foreach mode {func shift} {
+    file copy -force constraints/$mode.sdc $views/bonito_$mode.sdc
+}
+
 # --------------------------------------------------------------------------
 # Pin list
 # --------------------------------------------------------------------------

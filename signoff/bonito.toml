@@ -45,7 +45,8 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 # --------------------------------------------------------------------------
 
 # The scan ports carry the budget of their chain's interface in func, and
-# the functional ports keep their func budgets in shift.
+# the functional ports keep their func budgets in shift. scan_en is held in
+# func and has the scan ports' budget in shift.
 
 [[timing.port]]
 name = "scan_in[0]"
@@ -72,6 +73,13 @@ load_ff = 20
 name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 3.8]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
