@@ -67,3 +67,17 @@ equiv: $(BUILD)/3_place.v
 
 equiv-final: $(BUILD)/6_final.v
 	$(call run_equiv,$(BUILD)/6_final.v,$(BUILD)/equiv_final)
+
+# --------------------------------------------------------------------------
+# Size of each unit
+# --------------------------------------------------------------------------
+
+# The specification's table of cells by unit comes from this synthesis,
+# which keeps the units as modules.
+.PHONY: unit-sizes
+unit-sizes:
+	@mkdir -p $(BUILD)/units
+	env SYNTH_DIR=$(BUILD)/units RTL_FILE_LIST=$(RTL_LIST) SYNTH_SDC=$(FUNC_SDC) THREADS=$(THREADS) \
+	    gatesyn tools/synth_units.tcl > $(BUILD)/units/synth.log 2>&1 || { tail -20 $(BUILD)/units/synth.log; exit 1; }
+	python3 scripts/unit_cells.py $(BUILD)/units/units.v --expand u_back \
+	    --liberty $(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
