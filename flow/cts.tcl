@@ -78,11 +78,10 @@ for {set pass 0} {$pass < 4 && [order_sram_clocks] > 0} {incr pass} {
 # Scan enable delay
 # --------------------------------------------------------------------------
 
-# The scan enable's input delay counts from the ideal clock edge, so its
-# hold at the flops needs about the clock tree's insertion delay. Delay
-# cells go in at the root of its tree, ahead of every branch, until the
-# fast corner holds with the repair's margin; the hold repair would
-# otherwise pad the branches one by one.
+# The scan enable's input delay counts from the mean clock arrival, so its
+# tree holds on its own at the flops. Should the fast corner fall under
+# the repair's margin, delay cells go in at the root of the tree, ahead of
+# every branch, since the hold repair would pad the branches one by one.
 set port_buffer [[lindex [[[[ord::get_db_block] findBTerm scan_en] getNet] getITerms] 0] getInst]
 set enable_net  [[$port_buffer findITerm X] getNet]
 proc enable_hold {} {
@@ -97,6 +96,22 @@ while {[enable_hold] < 0.15 && $enable_delays < 8} {
     estimate_parasitics -placement
 }
 utl::report [format "Scan enable: %d delay cells at the root, hold %.3f ns at the fast corner" $enable_delays [enable_hold]]
+
+# --------------------------------------------------------------------------
+# Port nets
+# --------------------------------------------------------------------------
+
+# A repair that takes out a buffer hangs its loads on the buffer's input
+# net, which at an input port leaves logic on the port with no buffer
+# between. The signal ports' own nets therefore stay as they are.
+set port_nets {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] eq "SIGNAL" && [$bterm getName] ni {clk_core clk_reg}} {
+        lappend port_nets [[$bterm getNet] getName]
+    }
+}
+set_dont_touch [get_nets $port_nets]
+utl::report "Port nets held: [llength $port_nets]"
 
 # --------------------------------------------------------------------------
 # Repair at both corners

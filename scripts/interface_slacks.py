@@ -17,6 +17,8 @@ import csv
 import os
 import sys
 
+csv.field_size_limit(sys.maxsize)
+
 SLOW = "slow_1p08V_125C"
 FAST = "fast_1p32V_m40C"
 
