@@ -13,9 +13,12 @@ Bonito-RDP design review
 The plan was reviewed against the requirements before design work, with
 concrete cases worked through it: area and pin counts against the
 floorplan, timing budgets, clock and power plans, and the design's own
-hazards. A second reading added cases R2-1 to R2-3. The table gives each
+hazards. A second reading added cases R2-1 to R2-3. Findings F-1 to F-5
+concern the implementation, its sign-off configuration and its documents,
+and were entered after the base revision's sign-off. The table gives each
 failing case, its severity, the fix and the testbench run or flow run that
-covers it. Run names are the testbench's ``+test`` values.
+covers it. Names in code font are the testbench's ``+test`` values, and R
+with a number names a run record.
 
 +-------+----------+---------------------------------------+---------------------------------------+-----------------------------+
 | No.   | Severity | Failing case                          | Fix                                   | Covered by                  |
@@ -70,11 +73,75 @@ covers it. Run names are the testbench's ``+test`` values.
 |       |          | could halt the block-7 drain and lose | later stops and aborts leave its      |                             |
 |       |          | a complete frame                      | drain and bank swap running           |                             |
 +-------+----------+---------------------------------------+---------------------------------------+-----------------------------+
+| F-1   | medium   | Sign-off held ``scan_en`` at 0 in     | Shift mode holds only ``test_mode``   | run R10, figures in section |
+|       |          | func and at 1 in shift, so the change | by case analysis and gives            | 2                           |
+|       |          | between shift and capture was never   | ``scan_en`` an input budget of 10 ns  |                             |
+|       |          | timed. The flow timed ``scan_en``     | of the 40 ns period against the mean  |                             |
+|       |          | against ``clk_core`` with the sample  | arrival of ``clk_core``, for setup    |                             |
+|       |          | budget of 3.3 ns from the port's      | and hold. The flow builds the tree    |                             |
+|       |          | clock edge, so hold needed delay      | for that hold requirement and a 30 ns |                             |
+|       |          | cells at its root, and repair built a | setup bound                           |                             |
+|       |          | tree of 26 buffer levels (1,236       |                                       |                             |
+|       |          | cells, 9,226 um2)                     |                                       |                             |
++-------+----------+---------------------------------------+---------------------------------------+-----------------------------+
+| F-2   | low      | The port-clock script                 | The script, now                       | clocks check of the         |
+|       |          | (``scripts/port_clocks.tcl``) judged  | ``scripts/clock_report.tcl``, only    | sign-off, R08 and R09       |
+|       |          | the skew of the port registers again, | reports the insertion delay and skew  |                             |
+|       |          | which the sign-off already judges     | of each clock at each corner. The     |                             |
+|       |          |                                       | README row takes the sign-off's       |                             |
+|       |          |                                       | figure                                |                             |
++-------+----------+---------------------------------------+---------------------------------------+-----------------------------+
+| F-3   | low      | The README gave the register clock    | The README gives the worst slack of   | sign-off reports of R08 and |
+|       |          | and the interface budgets as met,     | each interface from the sign-off      | R09                         |
+|       |          | with no figure                        | report, for both revisions            |                             |
++-------+----------+---------------------------------------+---------------------------------------+-----------------------------+
+| F-4   | low      | The size was given as the estimate of | The specification restates the size   | synthesis of R08 and the    |
+|       |          | about 33,000 cells, and the README    | per unit as measured at 40 gates, and | unit count of a synthesis   |
+|       |          | gave nine SRAMs, where 40 gates give  | the README gives eight SRAMs          | with the units kept;        |
+|       |          | 45,833 cells and eight SRAMs          |                                       | specification, section 2.6  |
++-------+----------+---------------------------------------+---------------------------------------+-----------------------------+
+| F-5   | medium   | The integration notes gave the whole  | The notes share the limit: 0.5% of    | IR check of the sign-off,   |
+|       |          | 2% static drop to the block, although | VDD for the block and 1.5% for the    | R08 and R09; integration    |
+|       |          | the drops of the block's grid and the | SoC's grid down to the TopMetal2      | notes, section 4.3          |
+|       |          | SoC's grid add                        | straps, with the block's measured     |                             |
+|       |          |                                       | drop against its share                |                             |
++-------+----------+---------------------------------------+---------------------------------------+-----------------------------+
 
-2. Open points
+2. Scan enable tree
+===================
+
+The table gives the ``scan_en`` tree of each final layout, counted from the
+port through its buffers and inverters by ``scripts/port_tree.tcl``, and
+the timing of ``scan_en`` in shift mode, before and after the fix of F-1.
+Run R10 gives the rest of the figures and the cause of each change.
+
++---------------------------------+-----------+-----------+-----------+-----------+
+| Figure                          | R08, base | R09,      | R10, base | R10,      |
+|                                 |           | reduced   |           | reduced   |
++=================================+===========+===========+===========+===========+
+| levels of the tree              | 26        | 24        | 20        | 23        |
++---------------------------------+-----------+-----------+-----------+-----------+
+| cells of the tree               | 1,236     | 1,248     | 1,155     | 1,146     |
++---------------------------------+-----------+-----------+-----------+-----------+
+| delay cells in the tree         | 54        | 29        | 0         | 0         |
++---------------------------------+-----------+-----------+-----------+-----------+
+| area of the tree (um2)          | 9,226     | 8,998     | 7,777     | 7,735     |
++---------------------------------+-----------+-----------+-----------+-----------+
+| ``scan_en`` setup slack, shift, | not timed | not timed | +20.703   | +18.787   |
+| slow corner (ns)                |           |           |           |           |
++---------------------------------+-----------+-----------+-----------+-----------+
+| ``scan_en`` hold slack, shift,  | not timed | not timed | +0.431    | +0.430    |
+| fast corner (ns)                |           |           |           |           |
++---------------------------------+-----------+-----------+-----------+-----------+
+
+3. Open points
 ==============
 
 The testbench cannot disturb the code memory during a core reset, because
 it does not reach inside the design. R2-2 is therefore covered only by the
 rule in the interface document and by the reload that every run performs
 after a core reset.
+
+The sign-off judges the static drop against the whole 2% of the locked
+limits, so the block's share of F-5 is compared with the sign-off's figures
+in the integration notes and not by a check.

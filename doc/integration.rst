@@ -13,15 +13,52 @@ Bonito-RDP integration notes
 ``bonito`` is a hard block with its own power grid, clock trees and scan
 chains. The SoC places eight copies, two range windows for each of four
 receive channels. Each copy is configured through its own register port and
-needs no shared logic. The outline, pins and supply straps are the same in
-every copy.
+needs no shared logic. Two revisions exist, base and reduced, which differ
+only in the height of the outline. Within one revision every copy has the
+same outline, pins and supply straps.
 
-2. Views
-========
+Measured figures stand in the tables of sections 4.3, 5 and 7.1, each with
+the run that produced it: R08 for the base revision and R09 for the reduced
+revision. Every other value in these notes follows from the design and does
+not change when the layouts are rebuilt.
+
+2. Outline and views
+====================
+
+2.1 Outline
+-----------
+
+The origin of each revision is the south-west corner of its outline, and
+the abstract has no origin offset. The reduced outline is the base outline
+less its northern 64.26 um, so a reduced copy placed at the same origin as a
+base copy covers the same area apart from that strip. The table gives both
+outlines.
+
++-----------+-----------------------+-----------+-------------------------+
+| Revision  | Die (um)              | Area      | Core (um), inset from   |
+|           |                       | (mm2)     | the die edges           |
++===========+=======================+===========+=========================+
+| base      | 2,044.32 x 1,277.64   | 2.612     | 2,021.28 x 1,254.96,    |
+|           |                       |           | 11.52 west and east,    |
+|           |                       |           | 11.34 south and north   |
++-----------+-----------------------+-----------+-------------------------+
+| reduced   | 2,044.32 x 1,213.38   | 2.481     | 2,021.28 x 1,190.70,    |
+|           |                       |           | same insets             |
++-----------+-----------------------+-----------+-------------------------+
+
+The north edge abuts the angle processor. It carries no pin, and no pin
+lies in the northern 5% of the west and east edges, so the reduced revision
+keeps every signal pin in place. The abstract obstructs Metal1 to TopMetal1
+over the whole outline. TopMetal2 above the block is free for the SoC.
+
+2.2 Views
+---------
 
 ``make views`` writes the hand-off views of the base revision into
 ``build/bonito/base/views``, and ``make finish`` the layout as
-``build/bonito/base/6_final.gds``. The table lists the views.
+``build/bonito/base/6_final.gds``. ``make reduced-views`` writes the same
+views of the reduced revision into ``build/bonito/reduced/views``, with the
+layout in ``build/bonito/reduced/6_final.gds``. The table lists the views.
 
 +------------------------------+--------------------------------------------------+
 | View                         | Content                                          |
@@ -48,49 +85,329 @@ every copy.
 | ``bonito_pins.tsv``          | port, direction, edge, layer and centre in um    |
 +------------------------------+--------------------------------------------------+
 
-The reduced revision's views have the same names, in
-``build/bonito/reduced/views`` and ``build/bonito/reduced/6_final.gds``,
-made by ``make reduced-views``.
-
 3. Pins
 =======
 
-Every pin has a fixed coordinate, written by the pin script from the macro
-rows and the die width and never from the die height. The samples enter on
-the west edge beside the main band, the map leaves on the east edge, and
-the clocks, resets, register port and scan ports sit on the south edge east
-of the southern macro row. The north edge carries no pin, and no pin lies
-in the northern 5% of the west and east edges, so the reduced revision
-keeps every pin in place and in order. Signal pins are on Metal2 (south)
-and Metal3 (west and east).
+The pin table ``views/bonito_pins.tsv`` in each revision's build folder
+gives every pin with its centre in the block's own coordinates. Every
+signal pin has a fixed coordinate, written by the pin script from the macro
+rows and the die width and never from the die height, so both revisions
+have the same signal pins in the same places and order. The table also
+lists the supply straps of section 4.1 with the edge ``top``. The signal
+pins are grouped by edge as below.
+
++-------+--------+-------+---------------------------------+--------------------------+
+| Edge  | Layer  | Pins  | Ports                           | Span of the centres (um) |
++=======+========+=======+=================================+==========================+
+| west  | Metal3 | 27    | ``smp_data``, ``smp_valid``,    | y 263.76 to 372.96,      |
+|       |        |       | ``smp_pulse``, ``smp_frame``    | pitch 4.2                |
++-------+--------+-------+---------------------------------+--------------------------+
+| east  | Metal3 | 45    | ``map_data``, ``map_gate``,     | y 540.12 to 724.92,      |
+|       |        |       | ``map_bin``, ``map_valid``,     | pitch 4.2                |
+|       |        |       | ``map_ready``                   |                          |
++-------+--------+-------+---------------------------------+--------------------------+
+| south | Metal2 | 113   | clocks, resets, register port,  | x 1,137.12 to 1,997.28   |
+|       |        |       | ``scan_en``, ``test_mode``,     |                          |
+|       |        |       | ``scan_in``, ``scan_out``       |                          |
++-------+--------+-------+---------------------------------+--------------------------+
+| north | none   | 0     | abuts the angle processor       |                          |
++-------+--------+-------+---------------------------------+--------------------------+
 
 4. Power
 ========
 
-The block's supply pins are its TopMetal1 straps, which run north and
-south over the whole core. TopMetal2 is left to the SoC. The SoC's
-TopMetal2 straps cross the block from west to east, in VDD and VSS pairs
-repeated every 100.8 um, and connect to every TopMetal1 strap of their net
-that they cross. The static IR-drop analysis feeds the grid at exactly
-those crossings. Of the 2% drop allowed per rail, the block takes the whole
-figure at its own straps, since the SoC's drop down to the TopMetal2 straps
-is budgeted in the SoC.
+4.1 Supply pins
+---------------
 
-5. Clocks and resets
-====================
+The block's supply pins are its TopMetal1 straps, which run north and south
+over the whole core. Each strap is a pin of its net in the abstract.
+Inside the block the SRAM supplies ``VDD!``, ``VDDARRAY!`` and ``VSS!`` are
+joined to ``VDD`` and ``VSS``, so the block has exactly two supply nets.
+The straps of the two nets alternate every 25.2 um, as the table gives.
 
-``clk_core`` and ``clk_reg`` are asynchronous, and each reset is released
-through a synchronizer inside the block, so the SoC needs no reset
-sequencing. The timing models give the clock insertion delay of each
-port. In shift mode the tester drives both clocks at 25 MHz with
-``scan_en`` and ``test_mode`` high, and the 16 chains run from
-``scan_in[i]`` to ``scan_out[i]``, chain 0 on ``clk_reg`` and chains 1 to 15
-on ``clk_core``.
++-------+--------+-------+-------+------------------------+-------------------------------+
+| Net   | Straps | Width | Pitch | Centres, west to east  | Extent above the south edge   |
+|       |        | (um)  | (um)  | (um)                   | (um)                          |
++=======+========+=======+=======+========================+===============================+
+| VSS   | 40     | 3.0   | 50.4  | 24.12 to 1,989.72      | about 11.1 to 1,266.5 (base), |
+|       |        |       |       |                        | 11.1 to 1,202.3 (reduced)     |
++-------+--------+-------+-------+------------------------+-------------------------------+
+| VDD   | 40     | 3.0   | 50.4  | 49.32 to 2,014.92      | the same                      |
++-------+--------+-------+-------+------------------------+-------------------------------+
 
-6. Software
+4.2 TopMetal2 straps of the SoC
+-------------------------------
+
+The SoC's TopMetal2 straps cross every copy from west to east, in VDD and
+VSS pairs, and the SoC connects each of them to every TopMetal1 strap of its
+net that it crosses. The static IR-drop analysis of the block assumes
+exactly these crossings as its supply points, with the strap heights below
+measured from the copy's south edge. The width of the TopMetal2 straps is
+the SoC's choice.
+
++-------+---------------+-------------+------------------------+------------------------+
+| Net   | First strap   | Pitch       | Straps and supply      | Straps and supply      |
+|       | centre (um)   | (um)        | points, base           | points, reduced        |
++=======+===============+=============+========================+========================+
+| VDD   | 25.2          | 100.8       | 13, at 25.2 to         | 12, at 25.2 to         |
+|       |               |             | 1,234.8, 520 points    | 1,134.0, 480 points    |
++-------+---------------+-------------+------------------------+------------------------+
+| VSS   | 75.6          | 100.8       | 12, at 75.6 to         | 12, at 75.6 to         |
+|       |               |             | 1,184.4, 480 points    | 1,184.4, 480 points    |
++-------+---------------+-------------+------------------------+------------------------+
+
+``scripts/power_sources.py`` derives the supply points from a layout's DEF
+and writes them into the sign-off configuration of the revision. A SoC grid
+with other heights or another pitch needs a new analysis with its own
+points.
+
+4.3 Static IR drop
+------------------
+
+The requirements allow 2% static drop per rail, and the drops of the SoC's
+grid and of the block add, so the limit is shared between the two levels.
+The block takes 0.5% of VDD for its own grid, from the TopMetal2 crossings
+down to the cells, and leaves 1.5% to the SoC for its path from the supply
+down to the TopMetal2 straps over each copy. The SoC's share is the larger
+because its grid carries eight copies over far longer runs, while the block
+feeds its cells from supply points on a grid of 50.4 by 100.8 um for each
+net. The block's share is well above its measured drop, which leaves room
+for activity that the workload does not show, such as scan shift with every
+clock gate open.
+
++-------------------------------------------+-------+-------------+
+| Level                                     | Share | At 1.2 V    |
++===========================================+=======+=============+
+| SoC, supply to the TopMetal2 straps       | 1.5%  | 18 mV       |
++-------------------------------------------+-------+-------------+
+| block, TopMetal2 crossings to the cells   | 0.5%  | 6 mV        |
++-------------------------------------------+-------+-------------+
+| total per rail                            | 2%    | 24 mV       |
++-------------------------------------------+-------+-------------+
+
+The sign-off analysis is static, at the typical corner, with the power of
+the workload run and ideal supplies at the points of section 4.2. Its
+figures for each rail are listed below. The sign-off itself still judges
+the whole 2%, so the block's share is compared here.
+
++-----------+-----+------------------+------------------+-------------+-------------+
+| Revision  | Run | Drop, VDD        | Drop, VSS        | Left of the | Power at    |
+|           |     |                  |                  | block share | workload    |
++===========+=====+==================+==================+=============+=============+
+| base      | R08 | 0.050% (0.60 mV) | 0.047% (0.57 mV) | 0.45%       | 35.5 mW     |
++-----------+-----+------------------+------------------+-------------+-------------+
+| reduced   | R09 | 0.044% (0.53 mV) | 0.033% (0.40 mV) | 0.46%       | 36.1 mW     |
++-----------+-----+------------------+------------------+-------------+-------------+
+
+The SoC's remainder is 1.5% of VDD on each rail whatever the block's
+measured figure. The unused part of the block's share stays with the
+block, since its figure changes with every rebuild.
+
+5. Clocks
+=========
+
+``clk_core`` (120 MHz) and ``clk_reg`` (50 MHz) are asynchronous to each
+other. The only paths between them are the register handshake levels and
+the held access, which the block synchronizes, so the SoC needs no phase
+relation between the two pins and balances each clock on its own. Both
+pins are on the south edge.
+
+The port budgets of the specification (3.3 ns on the samples, 3.8 ns on
+the map, 9 ns on the register port) count from each clock's mean arrival at
+the block's registers. The SoC therefore treats each copy's clock pin as a
+sink with the insertion delay below, and balances to it the flops that
+launch samples and register requests and those that capture the map and
+the register replies. The timing models carry the clock tree paths of each
+pin, so an SoC timing run with the models sees the insertion delay without
+further input.
+
+The table gives the insertion delay as the sign-off's mean arrival at the
+registers, which counts from the input of the ``sg13g2_buf_4`` assumed to
+drive the pin. The skew is the spread between the shortest and the longest
+clock tree path of the timing model for a rising edge at the pin, which
+the models give from the pin itself. The last column is the largest
+distance of a register at a port from the mean arrival.
+
++-----------+-----+--------------+--------+-----------+-----------+------------------+
+| Revision  | Run | Clock        | Corner | Insertion | Skew (ns) | Port registers   |
+|           |     |              |        | (ns)      |           | from mean (ns)   |
++===========+=====+==============+========+===========+===========+==================+
+| base      | R08 | ``clk_core`` | slow   | 2.098     | 0.351     | 0.075            |
+|           |     |              +--------+-----------+-----------+------------------+
+|           |     |              | fast   | 0.866     | 0.150     | 0.034            |
+|           |     +--------------+--------+-----------+-----------+------------------+
+|           |     | ``clk_reg``  | slow   | 0.482     | 0.015     | 0.003            |
+|           |     |              +--------+-----------+-----------+------------------+
+|           |     |              | fast   | 0.201     | 0.009     | 0.002            |
++-----------+-----+--------------+--------+-----------+-----------+------------------+
+| reduced   | R09 | ``clk_core`` | slow   | 1.921     | 0.438     | 0.079            |
+|           |     |              +--------+-----------+-----------+------------------+
+|           |     |              | fast   | 0.795     | 0.189     | 0.045            |
+|           |     +--------------+--------+-----------+-----------+------------------+
+|           |     | ``clk_reg``  | slow   | 0.488     | 0.022     | 0.005            |
+|           |     |              +--------+-----------+-----------+------------------+
+|           |     |              | fast   | 0.208     | 0.013     | 0.003            |
++-----------+-----+--------------+--------+-----------+-----------+------------------+
+
+The two revisions differ in ``clk_core`` insertion, so a SoC that mixes
+them balances each copy to the figure of its own revision.
+
+6. Resets
+=========
+
+``rst_core_n`` and ``rst_reg_n`` are active low and asserted
+asynchronously. Each is released through a two-stage synchronizer in its
+own domain, so the SoC needs no reset sequencing and may release them in
+any order. The assertion reaches every flop within one core period of the
+pin. What a reset of one domain alone does is specified in Bonito-RDP
+interface, section 5.2. In test mode both pins go straight to the flops,
+and the tester holds them released while it shifts.
+
+7. Scan
+=======
+
+7.1 Chains
+----------
+
+Every flop is a scan flop on one of 16 chains, from ``scan_in[i]`` to
+``scan_out[i]``. No chain mixes the clocks, so no lockup latch is needed.
+``scripts/scan_chains.py`` traces the chains in a routed netlist and prints
+their lengths, which the table gives.
+
++--------------------+--------------+-----------------+-----------------+
+| Chains             | Clock        | Flops, base     | Flops, reduced  |
+|                    |              | (R08)           | (R09)           |
++====================+==============+=================+=================+
+| 0                  | ``clk_reg``  | 75              | 75              |
++--------------------+--------------+-----------------+-----------------+
+| 1, 2, 4, 5, 7, 8,  | ``clk_core`` | 450 each        | 450 each        |
+| 10, 11, 13, 14     |              |                 |                 |
++--------------------+--------------+-----------------+-----------------+
+| 3, 6, 9, 12, 15    | ``clk_core`` | 451 each        | 451 each        |
++--------------------+--------------+-----------------+-----------------+
+| all                |              | 6,830           | 6,830           |
++--------------------+--------------+-----------------+-----------------+
+
+A load or unload therefore takes 451 shift cycles, 18.04 us at the shift
+frequency of 25 MHz.
+
+7.2 Timing in shift mode
+------------------------
+
+In shift mode the tester drives both clock pins at 25 MHz (40 ns).
+``test_mode`` is static. It is high for the whole test and low in
+functional use, which the sign-off holds by case analysis, so it is not
+timed and must settle before the first shift clock. ``scan_en`` is timed at
+the shift clock on both edges, so the changes from shift to capture and
+back are timed like the shift itself.
+
++---------------------+----------------------------------------------------+
+| Port                | Requirement at the pin, after the clock edge as it |
+|                     | arrives on average at the block's registers        |
++=====================+====================================================+
+| ``scan_en``         | changes no earlier than 0 ns and no later than     |
+|                     | 10 ns, on both edges, against the mean arrival of  |
+|                     | ``clk_core``                                       |
++---------------------+----------------------------------------------------+
+| ``scan_in[0]``,     | 0 ns to 10 ns against ``clk_reg``                  |
+| ``scan_out[0]``     |                                                    |
++---------------------+----------------------------------------------------+
+| ``scan_in[15:1]``,  | 0 ns to 10 ns against ``clk_core``                 |
+| ``scan_out[15:1]``  |                                                    |
++---------------------+----------------------------------------------------+
+| ``test_mode``       | static, held high for the whole test               |
++---------------------+----------------------------------------------------+
+
+The block meets setup for a ``scan_en`` change 10 ns after the mean
+arrival and hold for one at the mean arrival. ``scan_en`` also reaches the
+75 ``clk_reg`` flops of chain 0. The shift constraints assume that both
+clock pins see the same tester edge in this mode, and time those flops
+against ``clk_reg`` from the same ``scan_en`` window. If the tester drives
+the two clocks from different edges, the SoC must time that offset too.
+
+The layouts of runs R08 and R09 were signed off with ``scan_en`` held
+constant in each mode, so they do not show this requirement met. The
+layouts rebuilt after finding F-1 of the design review show it (runs R10
+and R11).
+
+7.3 Drive and load
+------------------
+
+The sign-off assumes an ``sg13g2_buf_4`` driving every input and 20 fF on
+every output, in both modes. The timing models are tables over the input
+transition and the output load, so an SoC timing run with its real drivers
+and loads gives the block's side of every interface path. A weaker driver
+or a longer wire at an input slows the transition at the pin and delays
+the first stage inside the block, and a load above 20 fF slows the block's
+output cells. Where the SoC's drivers or loads differ, the SoC must time
+the interface paths again with the models. A path that then misses its
+budget inside the block needs new port constraints and a new sign-off of
+the block, since the block's margins were shown only at the assumed drive
+and load.
+
+8. Software
 ===========
 
 After every assertion of ``rst_core_n`` the code memory content is
-undefined, so the driver loads all 256 code words before it sets
-``CTRL.RUN``. Configuration is accepted only while ``STATUS.IDLE`` reads 1.
-There is no interrupt, so the driver polls ``STATUS`` and ``FLAGS``.
+undefined and every register holds its reset value, so the driver loads all
+256 code words and the configuration before it sets ``CTRL.RUN``.
+Configuration is accepted only while ``STATUS.IDLE`` reads 1, and a write
+at any other time sets ``FLAGS.CONFIG``. There is no interrupt, so the
+driver polls ``STATUS`` and ``FLAGS``.
+
+9. Eight copies
+===============
+
+9.1 Orientations
+----------------
+
+The floorplan assumes that the north edge faces the angle processor, the
+samples arrive from the west and the map leaves to the east. The SoC may
+use the orientations N and FN, as the table shows, and no other without
+the checks of section 9.2. The abstract carries no symmetry statement, so
+the SoC gives each copy its orientation as a fixed placement.
+
++--------------------+----------+-----------------------------------------------------+
+| Orientation        | Use      | Effect                                              |
++====================+==========+=====================================================+
+| N (R0)             | allowed  | as built and as the pin table gives it              |
++--------------------+----------+-----------------------------------------------------+
+| FN (MY)            | allowed  | mirrored about the north-south axis. The sample     |
+|                    |          | pins move to the east edge and the map pins to the  |
+|                    |          | west edge, so the SoC's sample and map routing must |
+|                    |          | swap sides. A pin at x in the table lies at         |
+|                    |          | 2,044.32 - x. The south pins then span x 47.04 to   |
+|                    |          | 907.20 and the north edge stays free.               |
++--------------------+----------+-----------------------------------------------------+
+| S (R180), FS (MX)  | checks   | the pin-free edge faces south and the south pins    |
+|                    | needed   | face north                                          |
++--------------------+----------+-----------------------------------------------------+
+| W, E, FW, FE       | checks   | the south pins lie on a side edge, and the          |
+| (R90, R270, MX90,  | needed   | TopMetal1 straps run east and west, parallel to     |
+| MY90)              |          | west-east TopMetal2 straps, which then cross none   |
++--------------------+----------+-----------------------------------------------------+
+
+In FN the TopMetal1 straps keep their pitch and alternate as before, with
+a VDD strap first from the west at 29.40 um. The strap heights of section
+4.2 are unchanged, so the IR-drop analysis holds for FN copies too.
+
+9.2 Checks for other orientations
+---------------------------------
+
+A rotated or north-south mirrored copy breaks the floorplan's pin-side
+rules and the north abutment, and the SoC must then check the following:
+
+- The pin-free edge abuts the angle processor. In the reduced revision the
+  strip given up lies at the block's north edge, so the angle processor
+  grows into the space it leaves only where the north edge faces it.
+- The pin sides. The sample and map pins must still face the SoC logic
+  that drives and reads them within the budgets of section 5, and the
+  south pins must be reachable from the clock, reset, register and test
+  routing.
+- The TopMetal2 crossings. The SoC's TopMetal2 straps must run across the
+  block's TopMetal1 straps at the heights of section 4.2 in the block's own
+  coordinates, or the IR-drop analysis must be run again with the points
+  that the SoC's grid gives.
+- Clock balancing. The insertion delays of section 5 do not depend on the
+  orientation, but the clock pins move, so the SoC's trees to each copy are
+  balanced for that copy's pin positions.

@@ -130,6 +130,75 @@ all gates, about 65,536 + 40 + 32 x 40 + 64 x 40 cycles plus the pipelines.
 The workload run measures it as ``frame_cycles``, 68,242 cycles at 40
 gates against the limit of 73,728.
 
+2.6 Size
+--------
+
+The requirements give about 33,000 cells and nine SRAMs as an estimate
+for 48 gates. At ``GATES`` = 40 the synthesized netlist holds 45,600
+standard cells and eight SRAMs: one 256x16 code store, two 512x32
+partial-sum banks and five 512x64 corner-turn banks. This is the planned
+size of the block. The design is neither padded nor cut to approach the
+estimate, and every unit holds only the logic that its function needs.
+
+The synthesized netlist is flat and names most of its cells by number, so
+it cannot be split by unit. The split below comes from a second synthesis
+of the same RTL, constraints and settings with the units kept as modules
+(``make unit-sizes``), which optimizes across the module borders like the
+first and then returns each cell to its unit. It gives 45,583 cells,
+0.04% fewer than the flat netlist. Both figures are those of the RTL and
+constraints of runs R10 and R11. The plan's estimate at 48 gates stands
+beside each unit.
+
++-----------------------------------+--------+-------+-----------+-------------+
+| Unit                              | Cells  | Share | Registers | Plan at 48  |
+|                                   |        |       |           | gates       |
++===================================+========+=======+===========+=============+
+| Correlator bank                   | 16,501 | 36.2% | 2,560     | 13,500      |
++-----------------------------------+--------+-------+-----------+-------------+
+| Doppler FFT                       | 16,502 | 36.2% | 1,931     | 9,000       |
++-----------------------------------+--------+-------+-----------+-------------+
+| Derotator                         | 7,604  | 16.7% | 1,120     | 4,000       |
++-----------------------------------+--------+-------+-----------+-------------+
+| Corner turn, five SRAMs aside     | 850    | 1.9%  | 440       | 1,100       |
++-----------------------------------+--------+-------+-----------+-------------+
+| Registers and sequencer           | 1,419  | 3.1%  | 200       | 2,500       |
++-----------------------------------+--------+-------+-----------+-------------+
+| Map output                        | 796    | 1.7%  | 180       | 200         |
++-----------------------------------+--------+-------+-----------+-------------+
+| Sample and code broadcast         | 597    | 1.3%  | 227       | 600         |
++-----------------------------------+--------+-------+-----------+-------------+
+| Partial-sum buffer, code store,   | 516    | 1.1%  | 168       | 700         |
+| three SRAMs aside                 |        |       |           |             |
++-----------------------------------+--------+-------+-----------+-------------+
+| Top level, clock gates and reset  | 798    | 1.8%  | 4         |             |
+| synchronizers                     |        |       |           |             |
++-----------------------------------+--------+-------+-----------+-------------+
+| Total                             | 45,583 | 100%  | 6,830     | 31,600      |
++-----------------------------------+--------+-------+-----------+-------------+
+
+The correlator bank is 40 copies of 407 cells, with 221 buffers and
+gates that fan the samples and controls out to them. Each gate holds 64
+flops (two 16-bit accumulators and a 32-bit hold register) and adds two
+samples into each accumulator every cycle. The kit has no full-adder cell,
+so each of these adds is built of simple gates. Every range gate adds one
+such copy, which is why the number of gates moves the block's size most.
+
+The FFT takes two points a cycle, because a reader at one point a cycle
+misses the frame (section 2.5), so each of its five stages holds a complex
+butterfly. Stage 0 applies any twiddle with three multipliers of 17 or 18
+by 16 bits (5,674 cells in the synthesis of R08), stage 1 applies its
+constant twiddles through a shared shift-and-add network (5,209 cells in
+R08), and the delay commutators of the stages hold about 1,000 of the
+1,931 flops.
+
+The derotator keeps the 32-entry phasor table in flops, as the requirements
+ask, which is 768 of its registers and a 24-bit read multiplexer of 32
+inputs. Its complex multiply is four 16 x 12 multipliers, followed by two
+32-bit profile accumulators and the rounding shift.
+
+The corner turn is small in cells because its storage is in the five
+512x64 SRAMs, which take 750,512 um2 of the 938,079 um2 of macro area.
+
 3. Clocks, resets and modes
 ===========================
 

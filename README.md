@@ -5,7 +5,7 @@ PMCW radar SoC. It correlates each pulse of 4,096 binary chips with the
 code for a window of 40 range gates, corrects fine Doppler across the
 code's eight blocks with four phasor hypotheses, corner-turns 32 pulses
 through SRAM and transforms each gate with a 32-point FFT. It is one flat
-block in IHP SG13G2 at 120 MHz, with nine SRAM macros.
+block in IHP SG13G2 at 120 MHz, with eight SRAM macros at 40 gates.
 
 ![Routed layout of the base revision](runs/routed.png)
 
