@@ -10,7 +10,8 @@ Bonito-RDP runs
 Each row is one run that decided something, with its record beside this
 table. WNS is the slow corner setup slack in func and hold the fast corner
 hold slack, both on extracted parasitics after routing. Area is the
-placed standard-cell area without fill.
+placed standard-cell area without fill. Where a row holds both
+revisions, the figure before the slash is the base's.
 
 +------+-------+-----------------+-----------+----------+-----------+-----------+-----------+-------------+
 | Run  | GATES | Stage reached   | WNS (ns)  | TNS (ns) | Hold (ns) | Overflow  | DRC       | Area (um2)  |
@@ -36,4 +37,7 @@ placed standard-cell area without fill.
 +------+-------+-----------------+-----------+----------+-----------+-----------+-----------+-------------+
 | R09  | 40,   | sign-off, PASS  | +0.734    | 0        | +0.068    | 1         | 0         | 861,060     |
 |      | reduc.|                 |           |          |           |           |           |             |
++------+-------+-----------------+-----------+----------+-----------+-----------+-----------+-------------+
+| R10  | 40,   | GDS, timing     | +0.828 /  | 0        | +0.088 /  | 1 / 4     | 0 router  | 854,624 /   |
+|      | both  | sign-off PASS   | +0.647    |          | +0.089    |           |           | 860,771     |
 +------+-------+-----------------+-----------+----------+-----------+-----------+-----------+-------------+
