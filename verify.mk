@@ -82,7 +82,7 @@ power-sources: $(BUILD)/6_final.def
 # --------------------------------------------------------------------------
 
 # Each revision's checks all run, and any failure fails the list.
-BASE_CHECKS    := xcheck scan-shift final-floorplan equiv-final views-check clock-report
+BASE_CHECKS    := xcheck scan-shift final-floorplan equiv-final mutant-proof views-check clock-report
 REDUCED_CHECKS := reduced-scan-shift reduced-floorplan reduced-check-pins reduced-equiv equiv-revisions \
                   reduced-views-check reduced-clock-report
 

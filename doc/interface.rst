@@ -72,8 +72,9 @@ rising edge of the clock named in the table.
 | ``scan_out``      | out | 16    |          | scan chain outputs                            |
 +-------------------+-----+-------+----------+-----------------------------------------------+
 
-In functional use ``scan_en`` and ``test_mode`` are held low. Scan is
-described in the specification.
+In functional use, resets included, ``scan_en`` and ``test_mode`` must be
+a known 0, whereas ``reg_req`` may be unknown while ``rst_reg_n`` is low.
+Scan is described in the specification.
 
 3. Sample input
 ===============

@@ -20,7 +20,10 @@ ends with ``BENCH PASS`` or ``BENCH FAIL`` as its last line.
 
 ``clk_core`` takes its period from ``+period_ns`` (8.333 ns by default).
 ``clk_reg`` runs at 20 ns with an offset of 3.1 ns, so the two clocks sweep
-through every phase during a run. Every input is driven from time 0. Both
+through every phase during a run. Within a few accesses, however, the
+clocks meet at five phases only, 1.67 ns apart. Two sweeps therefore
+stretch one low phase of ``clk_reg`` so that its next rising edge falls a
+chosen time after a rising edge of ``clk_core``. Every input is driven from time 0. Both
 resets start released and are asserted at 60 ns, because flops on a clock
 that is gated off during reset see their asynchronous reset only on a
 falling edge in a two-state simulator. Outputs are judged from 200 ns into
@@ -145,7 +148,8 @@ specification it covers.
 |                | with an access on the first edge     | section 5.1, code reloaded and a new |                   |
 |                | after the release. Then the core     | frame exact, ``FRAMES`` = 1          |                   |
 |                | reset sweeps of section 5 while      |                                      |                   |
-|                | stopped                              |                                      |                   |
+|                | stopped, the last at 16 ``clk_reg``  |                                      |                   |
+|                | offsets                              |                                      |                   |
 +----------------+--------------------------------------+--------------------------------------+-------------------+
 | ``reset_reg``  | register resets in mid-frame: odd    | ``reg_ack`` low in reset, first      | DR-1, R2-1,       |
 |                | count with a read abandoned, even    | access served, ``CTRL`` and          | section 5.2       |
@@ -166,10 +170,13 @@ specification it covers.
 |                |                                      | rejected, and once the beat is taken |                   |
 |                |                                      | the write is applied                 |                   |
 +----------------+--------------------------------------+--------------------------------------+-------------------+
-| ``sync``       | frame strobes during priming, then   | ``FLAGS.PRIME`` or ``FLAGS.SYNC``    | DR-5, section 3.2 |
-|                | early, late and missing pulse        | after each, no beat of an aborted    |                   |
+| ``sync``       | frame strobes during priming, then   | ``FLAGS.PRIME`` or ``FLAGS.SYNC``    | DR-5, sections    |
+|                | early, late and missing pulse        | after each, no beat of an aborted    | 3.2, 6.1          |
 |                | strobes, a frame strobe on pulse 2   | frame, the frame before exact, the   |                   |
-|                | and one on pair 1 of pulse 0         | frames after exact, ``FRAMES`` = 3   |                   |
+|                | and one on pair 1 of pulse 0. Last,  | frames after exact, ``FRAMES`` = 3.  |                   |
+|                | ``FLAGS`` clears and ``STATUS``      | ``SYNC`` kept when its event falls   |                   |
+|                | reads raised against an abort at     | in the cycle of the clear, and       |                   |
+|                | four ``clk_reg`` offsets (section 6) | cleared when the event comes first   |                   |
 +----------------+--------------------------------------+--------------------------------------+-------------------+
 | ``edges``      | wrap (2 frames back to back, gap     | 4 frames exact, each delivered whole | DR-7, sections    |
 |                | free), saturate and mixed, each      | after the stop, ``STATUS`` idle      | 6.2, 7            |
@@ -214,6 +221,9 @@ The sweeps are run with the parameters below.
 | register reset, reads  | 0.6 to 250.6, step 2 | 47.3       | 252, abandoned and held  |
 |                        |                      |            | at each delay            |
 +------------------------+----------------------+------------+--------------------------+
+| core reset, ``clk_reg``| 30.6 to 62.6, step 1,| 57.7       | 528, writes and reads    |
+| offsets                | at each of 16 offsets|            | alternating              |
++------------------------+----------------------+------------+--------------------------+
 
 5.1 Core reset
 --------------
@@ -243,6 +253,16 @@ reset answers a request that the reset should have held. The reset lasts
 longer than two ``clk_reg`` periods, so a reply after the release always
 comes from a serve after it.
 
+The free-running clocks present only a few phases to the core's serve of
+an access, and whether a reset between that serve and the next ``clk_reg``
+edge is seen depends on the phase. The last core reset sweep therefore
+places the rising edge of ``clk_reg`` before ``reg_req`` at 16 offsets,
+(k + 0.5) x 8.333 / 16 ns after a rising edge of ``clk_core`` for k = 0 to
+15, and at each offset runs the delays of 30.6 to 62.6 ns, which cover the
+serve and the first two ``clk_reg`` edges after it. The outcomes are
+judged as in the table above. With the design as it is, 204 of the 528
+accesses see ``reg_ack`` during the reset and 324 after it.
+
 5.2 Register reset
 ------------------
 
@@ -271,19 +291,108 @@ below.
 Each sweep prints how many accesses fell into each row, so a sweep that no
 longer reaches the reset window can be seen in the log.
 
-6. Four-state reset check
+6. Flag event and clear in one cycle
+====================================
+
+The interface specification keeps a ``FLAGS`` bit set when its event and
+its clear fall in the same ``clk_core`` cycle. The ``sync`` run places a
+``FLAGS.SYNC`` event against a clear as follows, with the block running
+and a frame held open after its pair 3. Before each access ``clk_reg`` is
+moved so that a rising edge falls at a fixed offset after a rising edge of
+``clk_core``, and ``reg_req`` is raised 1 ns after that edge. A pulse
+strobe on pair 4 is driven from the core edge ``step`` + 1 after
+``reg_req``, so that the abort, and with it the ``SYNC`` event, moves one
+core cycle later with each step.
+
+At each step two accesses are made in turn at the same offset and timing,
+so both are served in the same core cycle: a read of ``STATUS`` and a
+write of ``SYNC`` to ``FLAGS``. The read shows ``OPEN`` when it is served
+no later than the abort's cycle, and the first step at which it does is
+the step at which the clear shares that cycle with the event. The rules
+checked are given below.
+
++-----------------------------------+--------------------------------------+
+| ``STATUS`` read at the same step  | ``FLAGS.SYNC`` after the clear       |
++===================================+======================================+
+| ``OPEN`` (clear no later than the | set                                  |
+| event)                            |                                      |
++-----------------------------------+--------------------------------------+
+| not ``OPEN`` (event one or more   | clear                                |
+| cycles before the clear)          |                                      |
++-----------------------------------+--------------------------------------+
+
+The check fails as well when ``STATUS.OPEN`` does not change exactly once
+over the steps, so a sweep that misses the serve cycle cannot pass. Eight
+steps are run at each of the offsets 0.6, 2.9, 5.4 and 7.7 ns, chosen so
+that at the nominal periods every later ``clk_reg`` edge of the access
+stays 0.4 ns or more from a core edge. The event meets the clear at step
+2 for three offsets and at step 3 for 5.4 ns. The check relies on the
+abort leaving the open state in the cycle in which it raises ``SYNC``.
+
+The reference model covers the data path only and holds no flags.
+
+7. Four-state reset check
 =========================
 
-``tb/bonito_xcheck_tb.sv`` holds every input at its idle value, releases
-both resets and runs 400 core cycles and a read of ``ID`` in a four-state
-simulation. It fails when ``map_valid`` or ``reg_ack`` is unknown at any
-edge from the fourth edge of the reset on, when ``map_gate`` or
-``map_bin`` is unknown with ``map_valid`` high, or when ``reg_rdata`` is
-unknown with ``reg_ack`` high. ``tools/run_xcheck.sh`` runs it and exits
-non-zero on any failure. It was seen to fail with ``rst_core_n`` held
-unknown during the reset, where ``map_valid`` stays unknown.
+``tb/bonito_xcheck_tb.sv`` runs the block in a four-state simulation with
+the inputs unknown wherever the interface lets them float: ``reg_req``
+while ``rst_reg_n`` is low, ``reg_write``, ``reg_addr`` and ``reg_wdata``
+while ``reg_req`` is low, ``smp_valid`` while ``rst_core_n`` is low, and
+``smp_data``, ``smp_pulse`` and ``smp_frame`` while ``smp_valid`` is low.
+``scan_en`` and ``test_mode`` must be a known 0 in functional use and are
+held there. The bench releases both resets, runs 400 core cycles and reads
+``ID``, then repeats the read after a register reset alone with ``reg_req``
+unknown and after a core reset alone with ``smp_valid`` unknown. It fails
+when ``map_valid`` or ``reg_ack`` is unknown at any edge from the fourth
+edge of the first reset on, when ``map_gate`` or ``map_bin`` is unknown
+with ``map_valid`` high, when ``reg_rdata`` is unknown with ``reg_ack``
+high, or when a read of ``ID`` fails. ``tools/run_xcheck.sh`` runs it and
+exits non-zero on any failure.
 
-7. Checks seen to fail
+The check was seen to fail with ``rst_core_n`` held unknown during the
+reset, where ``map_valid`` stays unknown, and on a scratch copy of the RTL
+whose register-side acknowledge has no reset, where ``reg_ack`` is unknown
+from the fourth ``clk_reg`` edge of the reset. The former check, with
+``reg_req`` held low, passed on that copy, because a known low request
+clears the acknowledge on the first edge. An unknown ``reg_req`` after the
+release, ``test_mode`` unknown through the release or ``scan_en`` unknown
+during the reset does not fail it: the RTL's ``if`` statements take an
+unknown condition as false, so these inputs are left to the interface
+rule rather than to this check.
+
+8. Surviving control mutant
+===========================
+
+The sign-off's mutant check reports one survivor in control logic, the
+``~run_q`` term of ``idle`` in the register file stuck at 0. ``idle``
+feeds the acceptance of configuration writes, ``FLAGS.CONFIG`` and
+``STATUS.IDLE``, and each of these reaches a register or an output only
+in the cycle in which an access is served. The mutant's ``idle`` differs
+from the design's only while ``CTRL.RUN`` is 1 and the sequencer is
+stopped, which happens in the cycle after a write sets ``RUN``. The
+acknowledge of that write is then high, so no access can be served.
+
+``make mutant-proof`` writes the mutant at run time by editing a copy of
+the RTL in its build folder and proves it equal to the design from reset.
+Both designs keep the register port, the register file, the sequencer,
+the reset synchronizers and the clock gates, while the code store, the
+broadcast, the correlators, the partial-sum buffer and the back end are
+black boxes (the model check below also frees the clock-gate cells'
+outputs). A black box's outputs take any value in every cycle, and its
+inputs are compared in every cycle. The proof therefore covers any
+behaviour of the boxed modules, and the designs, equal at every box input
+and output, are equal as a whole. The equivalence tool, in its mode for
+two designs that both start from reset, gives no answer (exit 2, no
+relation between the registers found) after about two minutes, and this
+is not taken as a pass. The target then runs a model check of the design
+with the same boxes, which proves from reset, in about two seconds, that
+the mutant's ``idle`` equals the design's in every cycle in which an access
+is served. Hence the mutant changes no port and cannot be caught by any
+test at the ports. Both proofs were seen to fail on a mutant that also
+drops ``~back_busy``: the equivalence tool reports a difference (exit 1),
+and the model check finds a counterexample.
+
+9. Checks seen to fail
 ======================
 
 Each main check was run once against a faulty input, a changed model
@@ -306,7 +415,10 @@ in the table below.
 +----------------------------------------------+----------------+------------------------------------------+
 | core acknowledge with no reset, so that it   | ``reset_core`` | write of 0x33 with the reset 38.6 ns     |
 | stays high for one core cycle into a core    |                | after ``reg_req``, ``reg_ack`` on edge 3 |
-| reset                                        |                | of the reset (5 of 502 sweep accesses)   |
+| reset                                        |                | of the reset. Caught by 5 of 502 sweep   |
+|                                              |                | accesses before the offset sweep, and by |
+|                                              |                | 51 of 1,030 with it: 46 of its 528, at   |
+|                                              |                | 14 of the 16 offsets                     |
 +----------------------------------------------+----------------+------------------------------------------+
 | core read data cleared by the core reset     | ``reset_core`` | read answered in the reset returns 0     |
 |                                              |                | instead of the first pattern (34 sweep   |
@@ -327,49 +439,59 @@ in the table below.
 | ``rst_core_n`` unknown in the four-state     | reset check    | ``map_valid`` unknown, non-zero exit     |
 | reset check                                  |                |                                          |
 +----------------------------------------------+----------------+------------------------------------------+
+| register-side acknowledge with no reset      | reset check    | ``reg_ack`` unknown at 73.1 ns, the      |
+|                                              |                | fourth edge of the reset, non-zero exit  |
++----------------------------------------------+----------------+------------------------------------------+
+| ``FLAGS`` clear taking precedence over an    | ``sync``       | ``SYNC`` cleared though its event fell   |
+| event in the same cycle                      |                | in the cycle of the clear, at each of    |
+|                                              |                | the four offsets                         |
++----------------------------------------------+----------------+------------------------------------------+
+| ``idle`` without ``~run_q`` and              | mutant proof   | equivalence tool exit 1, model check     |
+| ``~back_busy``                               |                | counterexample, non-zero exit            |
++----------------------------------------------+----------------+------------------------------------------+
 
-8. Run times
-============
+10. Run times
+=============
 
 The table gives the time of each run in Verilator at ``GATES`` = 40, on
 one thread and without the build, as the sign-off bench check reports
-them. The workload run prints ``FIGURE frame_cycles 68242`` against the limit
-of 73,728. Every run also passes in the four-state simulator, and in
-Verilator from all-ones and from random start states.
+them. The offset sweep adds 0.22 ms to ``reset_core`` (1.44 ms before) and
+the flag sweep 0.07 ms to ``sync`` (1.84 ms before). The workload run
+prints ``FIGURE frame_cycles 68242`` against the limit of 73,728. Every
+run also passes in the four-state simulator, and in Verilator from
+all-ones and from three random start states.
 
 +----------------+-------------------+---------------+
 | Run            | Simulated (ms)    | Wall time (s) |
 +================+===================+===============+
-| ``workload``   |              1.89 |           1.6 |
+| ``workload``   |              1.89 |           1.3 |
 +----------------+-------------------+---------------+
-| ``worst``      |              1.91 |           2.0 |
+| ``worst``      |              1.91 |           1.6 |
 +----------------+-------------------+---------------+
-| ``stalls``     |              1.21 |           1.1 |
+| ``stalls``     |              1.21 |           1.0 |
 +----------------+-------------------+---------------+
-| ``overrun``    |              1.84 |           1.7 |
+| ``overrun``    |              1.84 |           1.4 |
 +----------------+-------------------+---------------+
-| ``reset_core`` |              1.44 |           1.6 |
+| ``reset_core`` |              1.66 |           1.2 |
 +----------------+-------------------+---------------+
-| ``reset_reg``  |              0.88 |           0.9 |
+| ``reset_reg``  |              0.88 |           0.8 |
 +----------------+-------------------+---------------+
-| ``config``     |              1.81 |           1.6 |
+| ``config``     |              1.81 |           1.3 |
 +----------------+-------------------+---------------+
-| ``sync``       |              1.84 |           1.5 |
+| ``sync``       |              1.91 |           1.4 |
 +----------------+-------------------+---------------+
-| ``edges``      |              2.39 |           2.1 |
+| ``edges``      |              2.39 |           1.9 |
 +----------------+-------------------+---------------+
 | ``regs``       |              0.17 |           0.2 |
 +----------------+-------------------+---------------+
-| total          |                   |          14.3 |
+| total          |                   |          12.2 |
 +----------------+-------------------+---------------+
 
-9. Not checked
-==============
+11. Not checked
+===============
 
 The following behaviour is not checked by these runs:
 
-* A ``FLAGS`` event and a clear in the same core cycle, which cannot be
-  placed from the ports.
 * The exact core cycle in which a register access is served. Reads are
   checked against the state before and after, not against that cycle.
 * ``STATUS.PRIMING``, since priming ends before a read can follow the
@@ -378,7 +500,8 @@ The following behaviour is not checked by these runs:
 * The ``CTRL.RUN`` term of ``STATUS.IDLE`` on its own. A write that sets
   ``RUN`` also starts the sequencer, and no other access can be served
   before it has left the stopped state, so the block is never seen
-  running and stopped at once.
+  running and stopped at once. Section 8 proves that the term changes no
+  port.
 * The result of a read that the core took just before a register reset,
   which has no reply, and whether an abandoned write was served. Either
   is accepted, but a value that mixes two accesses and a second
@@ -389,6 +512,11 @@ The following behaviour is not checked by these runs:
   served.
 * The content of the code memory after a core reset, which the
   specification leaves undefined. The code is always reloaded.
+* The code memory disturbed by a core reset during a code read (R2-2).
+  The bench drives the ports only and may not reach inside the design,
+  so it cannot disturb the memory or see it disturbed. R2-2 is covered by
+  the reload rule of the interface specification and by the reload that
+  every run performs after a core reset.
 * Two frames dropped in a row, and the 16-bit wrap of ``FRAMES``.
 * Map stalls longer than 16 cycles with frames 73,728 cycles apart, other
   than the forced overrun.

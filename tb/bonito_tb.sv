@@ -113,16 +113,47 @@ module bonito_tb;
     end
 
     // The register clock starts off the core grid so that the two phases
-    // sweep past each other through the run.
+    // sweep past each other through the run. A sweep can stretch one low
+    // phase by reg_stretch to move the next rising edge against clk_core.
+    real reg_stretch = 0.0;
+
     initial begin
         #3.1;
-        forever #10.0 clk_reg = ~clk_reg;
+        forever begin
+            #10.0 clk_reg = 1'b1;
+            #10.0 clk_reg = 1'b0;
+            if (reg_stretch > 0.0) begin
+                #(reg_stretch);
+                reg_stretch = 0.0;
+            end
+        end
     end
 
-    longint cycle = 0;
+    longint  cycle       = 0;
+    realtime core_rise   = 0.0;
+    realtime core_before = 0.0;
 
     always @(posedge clk_core)
         cycle <= cycle + 1;
+
+    always @(posedge clk_core) begin
+        core_before = core_rise;
+        core_rise   = $realtime;
+    end
+
+    // Places the next rising edge of clk_reg the given time after a rising
+    // edge of clk_core. The register port must be idle.
+    task automatic align_reg_clock(input real offset);
+        real period;
+        real phase;
+        @(posedge clk_reg);
+        period = core_rise - core_before;
+        phase  = $realtime + 20.0 - core_rise;
+        phase  = phase - period * $floor(phase / period);
+        reg_stretch = offset - phase;
+        if (reg_stretch < 0.0)
+            reg_stretch += period;
+    endtask
 
     // ======================================================================
     // Errors and reporting
@@ -356,6 +387,7 @@ module bonito_tb;
     int           items_queued      = 0;
     int           next_tag          = 0;
     longint       strobe_cycles [$];
+    longint       strike_cycle      = -1;
     event         last_pair_driven;
 
     stream_item_t current_item;
@@ -509,7 +541,12 @@ module bonito_tb;
         end
 
         if (!stream_active) begin
-            if (flood) begin
+            if (cycle == strike_cycle) begin
+                smp_valid <= 1'b1;
+                smp_pulse <= 1'b1;
+                smp_frame <= 1'b0;
+                smp_data  <= sample_store[0];
+            end else if (flood) begin
                 smp_valid <= 1'b1;
                 smp_pulse <= 1'b1;
                 smp_frame <= 1'b1;
@@ -1233,47 +1270,82 @@ module bonito_tb;
     // edge of the reset. A later reg_ack inside the reset answers a request
     // that the reset should have held. The reset lasts longer than two
     // clk_reg periods, so reg_ack after the release always comes from a
-    // serve after the reset.
-    task automatic sweep_core_reset(input bit write, input real step, input int points);
+    // serve after the reset. With offset zero or above, clk_reg is first
+    // moved to rise that long after clk_core, on the edge before reg_req.
+    task automatic core_reset_point(input bit write, input int index, input real delay, input real offset,
+                                    output int phase);
         logic [31:0] data;
         logic [31:0] expected;
         logic [7:0]  address;
         string       what;
-        real         delay;
-        int          phase;
         int          edges;
-        int          seen [0:2] = '{0, 0, 0};
         string       when [0:2] = '{"before", "during", "after"};
         string       access     = write ? "write" : "read";
         string       result     = write ? "reads back" : "returns";
 
+        address = sweep_address(index);
+        what    = $sformatf("%s of %02h, core reset %.1f ns after reg_req", access, address, delay);
+        if (offset >= 0.0)
+            what = $sformatf("%s, clk_reg %.2f ns after clk_core", what, offset);
+
+        if (!write)
+            reg_write_word(address, sweep_pattern(index, 1'b0));
+        if (offset >= 0.0)
+            align_reg_clock(offset);
+        access_across_core_reset(write, address, sweep_pattern(index, 1'b0), delay, data, phase, edges);
+        if (phase == 1 && edges > 2)
+            fail($sformatf("%s: reg_ack rose on clk_reg edge %0d of the reset", what, edges));
+
+        // Served before the reset: a write is lost and a read returns
+        // the old value. Served after it: the reverse.
+        if (write) begin
+            expected = (phase == 2) ? sweep_pattern(index, 1'b0) : sweep_reset_value(index);
+            reg_read_word(address, data);
+        end else
+            expected = (phase == 2) ? sweep_reset_value(index) : sweep_pattern(index, 1'b0);
+        if (data !== expected)
+            fail($sformatf("%s: %s %08h with reg_ack %s the reset, expected %08h",
+                           what, result, data, when[phase], expected));
+        if (!write)
+            reg_expect(address, sweep_reset_value(index), {what, ", register after the reset"});
+    endtask
+
+    task automatic sweep_core_reset(input bit write, input real step, input int points);
+        int    phase;
+        int    seen [0:2] = '{0, 0, 0};
+        string access     = write ? "write" : "read";
+
         for (int i = 0; i < points; i++) begin
-            delay   = 0.6 + step * i;
-            address = sweep_address(i);
-            what    = $sformatf("%s of %02h, core reset %.1f ns after reg_req", access, address, delay);
-
-            if (!write)
-                reg_write_word(address, sweep_pattern(i, 1'b0));
-            access_across_core_reset(write, address, sweep_pattern(i, 1'b0), delay, data, phase, edges);
+            core_reset_point(write, i, 0.6 + step * i, -1.0, phase);
             seen[phase]++;
-            if (phase == 1 && edges > 2)
-                fail($sformatf("%s: reg_ack rose on clk_reg edge %0d of the reset", what, edges));
-
-            // Served before the reset: a write is lost and a read returns
-            // the old value. Served after it: the reverse.
-            if (write) begin
-                expected = (phase == 2) ? sweep_pattern(i, 1'b0) : sweep_reset_value(i);
-                reg_read_word(address, data);
-            end else
-                expected = (phase == 2) ? sweep_reset_value(i) : sweep_pattern(i, 1'b0);
-            if (data !== expected)
-                fail($sformatf("%s: %s %08h with reg_ack %s the reset, expected %08h",
-                               what, result, data, when[phase], expected));
-            if (!write)
-                reg_expect(address, sweep_reset_value(i), {what, ", register after the reset"});
         end
         note($sformatf("core reset sweep of %0d %ss: reg_ack before %0d, during %0d, after %0d",
                        points, access, seen[0], seen[1], seen[2]));
+    endtask
+
+    // The free-running clocks meet the serve of an access at a few phases
+    // only. Here clk_reg is placed at each of the offsets across one core
+    // period before every access, and the delays cover the core's serve and
+    // the first acknowledge edges. Writes and reads alternate.
+    task automatic sweep_core_reset_phases(input int offsets, input real first, input int points);
+        real offset;
+        int  phase;
+        int  errors_before;
+        int  seen [0:2]   = '{0, 0, 0};
+        int  failing      = 0;
+
+        for (int k = 0; k < offsets; k++) begin
+            offset        = period_ns * (k + 0.5) / offsets;
+            errors_before = errors;
+            for (int i = 0; i < points; i++) begin
+                core_reset_point(i[0] == 1'b0, i, first + i, offset, phase);
+                seen[phase]++;
+            end
+            if (errors != errors_before)
+                failing++;
+        end
+        note($sformatf("core reset sweep of %0d accesses at %0d clk_reg offsets: reg_ack before %0d, during %0d, after %0d, offsets failing %0d",
+                       offsets * points, offsets, seen[0], seen[1], seen[2], failing));
     endtask
 
     // Register reset at a delay after reg_req rises. An access still
@@ -1469,6 +1541,10 @@ module bonito_tb;
 
         group_begin("core reset sweep, reads");
         sweep_core_reset(1'b0, 1.0, 251);
+        group_end();
+
+        group_begin("core reset sweep, clk_reg offsets");
+        sweep_core_reset_phases(16, 30.6, 33);
         group_end();
 
         // Code reload and a new frame
@@ -1732,8 +1808,87 @@ module bonito_tb;
         reg_expect_masked(ADDR_STATUS, 32'hF, {27'd0, STATE_WAITING}, {what, ", sequencer state"});
     endtask
 
+    // An access raised on the first clk_reg edge after the alignment, with
+    // a pulse strobe on pair 4 of the open frame driven from core edge
+    // step + 1 after reg_req. The strobe aborts the frame and sets
+    // FLAGS.SYNC in a core cycle that moves by one with each step.
+    task automatic access_against_abort(input bit write, input real offset, input int step, output logic [31:0] rdata);
+        bit ok;
+        queue_fault(slot_of(CASE_TARGETS, 0), FAULT_NONE, 0, 0, 3, "frame held open");
+        wait_stream();
+        wait_core(4);
+        align_reg_clock(offset);
+        bus_acquire();
+        reg_raise(write, write ? ADDR_FLAGS : ADDR_STATUS, FLAG_SYNC);
+        strike_cycle = cycle + step;
+        reg_wait_ack(rdata, ok);
+        if (ok)
+            reg_finish();
+        else
+            reg_req = 1'b0;
+        bus_release();
+        wait_core(70);
+    endtask
+
+    // For each step a STATUS read and a FLAGS clear are raised at the same
+    // phase and time against the abort, so both are served in the same core
+    // cycle. The read shows OPEN when it is served no later than the abort,
+    // and then SYNC must survive the clear, the step where the read first
+    // shows OPEN being the one in which clear and event share a cycle.
+    // Before that step the event comes first and the clear removes it.
+    task automatic sweep_flag_clear(input real offset, input int steps);
+        logic [31:0] data;
+        bit          open_seen [0:15];
+        bit          kept      [0:15];
+        int          first_open;
+        string       what;
+        string       outcome;
+
+        for (int step = 0; step < steps; step++) begin
+            access_against_abort(1'b0, offset, step, data);
+            open_seen[step] = data[3];
+            reg_read_word(ADDR_FLAGS, data);
+            if (data !== FLAG_SYNC)
+                fail($sformatf("FLAGS %08h after the abort of step %0d, expected SYNC alone", data, step));
+            reg_write_word(ADDR_FLAGS, 32'hF);
+
+            access_against_abort(1'b1, offset, step, data);
+            reg_read_word(ADDR_FLAGS, data);
+            kept[step] = data[1];
+            if ((data & ~FLAG_SYNC) !== 32'h0)
+                fail($sformatf("FLAGS %08h after the clear of step %0d, expected SYNC or nothing", data, step));
+            reg_write_word(ADDR_FLAGS, 32'hF);
+        end
+
+        first_open = -1;
+        for (int step = 0; step < steps; step++)
+            if (open_seen[step] && first_open < 0)
+                first_open = step;
+        what = $sformatf("clear against abort, clk_reg %.2f ns after clk_core", offset);
+        if (first_open <= 0) begin
+            fail($sformatf("%s: the steps do not straddle the serve cycle (first OPEN at step %0d)", what, first_open));
+            return;
+        end
+        for (int step = 0; step < steps; step++) begin
+            if (open_seen[step] != (step >= first_open))
+                fail($sformatf("%s: STATUS.OPEN %0d at step %0d, not monotonic", what, open_seen[step], step));
+            if (kept[step] != open_seen[step]) begin
+                if (step == first_open)
+                    fail($sformatf("%s: SYNC cleared though its event fell in the cycle of the clear (step %0d)", what, step));
+                else if (kept[step])
+                    fail($sformatf("%s: SYNC kept though the clear came after its event (step %0d)", what, step));
+                else
+                    fail($sformatf("%s: SYNC cleared though the clear came before its event (step %0d)", what, step));
+            end
+        end
+        outcome = kept[first_open] ? "kept" : "cleared";
+        note($sformatf("%s: event in the cycle of the clear at step %0d of %0d, SYNC %s there",
+                       what, first_open, steps, outcome));
+    endtask
+
     task automatic run_sync();
         logic [31:0] data;
+        real         flag_offsets [0:3] = '{0.6, 2.9, 5.4, 7.7};
         load_case(CASE_TARGETS);
         configure(CASE_TARGETS);
 
@@ -1797,6 +1952,13 @@ module bonito_tb;
         drain(20000);
         if (frames_checked != 3)
             fail($sformatf("%0d frames checked, expected 3", frames_checked));
+        expect_counts(32'h0, 3, 0);
+        group_end();
+
+        group_begin("FLAGS event and clear in one cycle");
+        foreach (flag_offsets[n])
+            sweep_flag_clear(flag_offsets[n], 8);
+        reg_expect_masked(ADDR_STATUS, 32'hF, {27'd0, STATE_WAITING}, "state after the clear sweeps");
         expect_counts(32'h0, 3, 0);
         group_end();
     endtask

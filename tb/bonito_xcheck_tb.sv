@@ -10,22 +10,25 @@ module bonito_xcheck_tb;
     localparam logic [23:0] ID_UPPER = 24'h52_4401;
 
     // ======================================================================
-    // Ports, every input at its idle value
+    // Ports
     // ======================================================================
 
+    // Inputs that the interface lets float are unknown while their reset
+    // is asserted or while nothing qualifies them. scan_en and test_mode
+    // must be a known 0 in functional use, so they are never unknown here.
     logic        clk_core    = 1'b0;
     logic        clk_reg     = 1'b0;
     logic        rst_core_n  = 1'b0;
     logic        rst_reg_n   = 1'b0;
-    logic [23:0] smp_data    = 24'd0;
-    logic        smp_valid   = 1'b0;
-    logic        smp_pulse   = 1'b0;
-    logic        smp_frame   = 1'b0;
+    logic [23:0] smp_data    = 'x;
+    logic        smp_valid   = 1'bx;
+    logic        smp_pulse   = 1'bx;
+    logic        smp_frame   = 1'bx;
     logic        map_ready   = 1'b1;
-    logic        reg_req     = 1'b0;
-    logic        reg_write   = 1'b0;
-    logic [7:0]  reg_addr    = 8'd0;
-    logic [31:0] reg_wdata   = 32'd0;
+    logic        reg_req     = 1'bx;
+    logic        reg_write   = 1'bx;
+    logic [7:0]  reg_addr    = 'x;
+    logic [31:0] reg_wdata   = 'x;
     logic        scan_en     = 1'b0;
     logic        test_mode   = 1'b0;
     logic [15:0] scan_in     = 16'd0;
@@ -114,44 +117,78 @@ module bonito_xcheck_tb;
     // Sequence
     // ======================================================================
 
-    initial begin : main
+    // ID read, driving 1 ns after each clk_reg edge
+    task automatic read_id(input string when);
         int waited;
-
-        // Outputs are judged from the fourth edge of each clock in reset.
-        repeat (4) @(posedge clk_reg);
-        armed = 1'b1;
-        repeat (6) @(posedge clk_reg);
-        #7.0;
-        rst_reg_n = 1'b1;
-        #5.3;
-        rst_core_n = 1'b1;
-
-        repeat (400) @(posedge clk_core);
-
-        // Read ID, driving 1 ns after the edge
         @(posedge clk_reg);
         #1.0;
-        reg_req  = 1'b1;
-        reg_addr = 8'h00;
-        waited   = 0;
+        reg_req   = 1'b1;
+        reg_write = 1'b0;
+        reg_addr  = 8'h00;
+        reg_wdata = 32'd0;
+        waited    = 0;
         while (reg_ack !== 1'b1 && waited < 200) begin
             @(posedge clk_reg);
             #1.0;
             waited++;
         end
         if (reg_ack !== 1'b1)
-            problem("no reg_ack for the ID read");
+            problem({"no reg_ack for the ID read ", when});
         else if (reg_rdata[31:8] !== ID_UPPER || !(reg_rdata[7:0] inside {8'd40, 8'd48, 8'd56}))
-            problem($sformatf("ID reads %08h", reg_rdata));
-        reg_req = 1'b0;
-        waited  = 0;
+            problem($sformatf("ID reads %08h %s", reg_rdata, when));
+        reg_req   = 1'b0;
+        reg_write = 1'bx;
+        reg_addr  = 'x;
+        reg_wdata = 'x;
+        waited    = 0;
         while (reg_ack !== 1'b0 && waited < 200) begin
             @(posedge clk_reg);
             #1.0;
             waited++;
         end
         if (reg_ack !== 1'b0)
-            problem("reg_ack stuck after the ID read");
+            problem({"reg_ack stuck after the ID read ", when});
+    endtask
+
+    initial begin : main
+        // Both resets from time 0. Outputs are judged from the fourth edge
+        // of each clock in reset.
+        repeat (4) @(posedge clk_reg);
+        armed = 1'b1;
+        repeat (6) @(posedge clk_reg);
+        #7.0;
+        rst_reg_n = 1'b1;
+        reg_req   = 1'b0;
+        #5.3;
+        rst_core_n = 1'b1;
+        smp_valid  = 1'b0;
+
+        repeat (400) @(posedge clk_core);
+        read_id("after both resets");
+
+        // Register reset alone, with the request and its fields unknown
+        @(posedge clk_reg);
+        #3.0;
+        rst_reg_n = 1'b0;
+        reg_req   = 1'bx;
+        repeat (8) @(posedge clk_reg);
+        #7.0;
+        rst_reg_n = 1'b1;
+        reg_req   = 1'b0;
+        repeat (10) @(posedge clk_reg);
+        read_id("after a register reset");
+
+        // Core reset alone, with the sample inputs unknown
+        @(posedge clk_core);
+        #2.0;
+        rst_core_n = 1'b0;
+        smp_valid  = 1'bx;
+        repeat (24) @(posedge clk_core);
+        #3.0;
+        rst_core_n = 1'b1;
+        smp_valid  = 1'b0;
+        repeat (400) @(posedge clk_core);
+        read_id("after a core reset");
 
         repeat (100) @(posedge clk_core);
 
