@@ -81,3 +81,43 @@ unit-sizes:
 	    gatesyn tools/synth_units.tcl > $(BUILD)/units/synth.log 2>&1 || { tail -20 $(BUILD)/units/synth.log; exit 1; }
 	python3 scripts/unit_cells.py $(BUILD)/units/units.v --expand u_back \
 	    --liberty $(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+# --------------------------------------------------------------------------
+# Proof of the surviving control mutant
+# --------------------------------------------------------------------------
+
+MUTANT_DIR   ?= $(BUILD)/mutant_proof
+MUTANT_BOXES := bonito_code_store bonito_broadcast bonito_correlator_bank bonito_psum_buffer bonito_back_end
+MUTANT_LIBS  := --lib $(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(addprefix --lib ,$(SRAM_LIBS_SLOW))
+MUTANT_RTL    = $(addprefix $(MUTANT_DIR)/rtl/,$(notdir $(RTL_FILES)))
+
+# The mutant drops ~run_q from idle in the register file. Both designs keep
+# the register port, register file, sequencer and resets, and the data
+# path modules stay black boxes, compared at their pins. eqcheck takes a
+# netlist as the second design, so the mutant is synthesized with its
+# registers kept. Where eqcheck gives no answer (exit 2), the model checker
+# proves from reset that the mutant's idle equals the design's in every
+# cycle that serves an access, the only cycles in which idle is used.
+.PHONY: mutant-proof
+mutant-proof:
+	@rm -rf $(MUTANT_DIR) && mkdir -p $(MUTANT_DIR)/rtl $(MUTANT_DIR)/inputs
+	cp $(RTL_FILES) $(MUTANT_DIR)/rtl/
+	sed -i 's/wire idle = ~run_q & seq_stopped/wire idle = seq_stopped/' $(MUTANT_DIR)/rtl/bonito_reg_file.v
+	! cmp -s rtl/bonito_reg_file.v $(MUTANT_DIR)/rtl/bonito_reg_file.v
+	gatesyn ref --top bonito $(MUTANT_LIBS) $(addprefix --blackbox ,$(MUTANT_BOXES)) --boxes-by-parameters \
+	    -o $(MUTANT_DIR)/inputs/reference.v $(RTL_FILES) > $(MUTANT_DIR)/reference.log 2>&1
+	gatesyn --top bonito $(MUTANT_LIBS) $(addprefix --blackbox ,$(MUTANT_BOXES)) --boxes-by-parameters \
+	    --registers keep --same-polarity --dont-use 'sg13g2_sdf*' --dont-use 'sg13g2_dl*' --dont-use sg13g2_lgcp_1 --threads 4 \
+	    --stages $(MUTANT_DIR)/inputs/stages -o $(MUTANT_DIR)/inputs/mutant.v $(MUTANT_RTL) > $(MUTANT_DIR)/synth.log 2>&1
+	sed -e 's#@KIT@#$(KIT_LIB)#g' tools/mutant_proof.yaml > $(MUTANT_DIR)/job.yaml
+	sed -e 's#@KIT@#$(KIT_LIB)#g' -e 's#@SOURCES@#$(notdir $(RTL_FILES))#' \
+	    -e 's#@BOXES@#$(addprefix --blackboxed-module ,$(MUTANT_BOXES))#' \
+	    scripts/mutant_proof.sby > $(MUTANT_DIR)/invariant.sby
+	printf '%s\n' $(abspath $(RTL_FILES) scripts/mutant_proof.sv) >> $(MUTANT_DIR)/invariant.sby
+	cd $$(realpath $(MUTANT_DIR)) && eqcheck --config job.yaml > check.log 2>&1; \
+	    status=$$?; tail -1 check.log; \
+	    if [ $$status -eq 2 ]; then \
+	        sby -f -d invariant invariant.sby > invariant.log 2>&1; \
+	        status=$$?; tail -1 invariant.log; \
+	    fi; \
+	    exit $$status
