@@ -103,7 +103,8 @@ utl::report [format "Scan enable: %d delay cells at the root, hold %.3f ns at th
 
 # A repair that takes out a buffer hangs its loads on the buffer's input
 # net, which at an input port leaves logic on the port with no buffer
-# between. The signal ports' own nets therefore stay as they are.
+# between. The signal ports' own nets therefore stay as they are during
+# repair, and are freed after it for the router's antenna repair.
 set port_nets {}
 foreach bterm [[ord::get_db_block] getBTerms] {
     if {[$bterm getSigType] eq "SIGNAL" && [$bterm getName] ni {clk_core clk_reg}} {
@@ -119,9 +120,14 @@ utl::report "Port nets held: [llength $port_nets]"
 
 # Hold into the SRAMs needs a margin beyond the 0.05 ns uncertainty, since
 # their fast-corner hold checks move most between the estimate and the
-# extracted wires. The test-mode paths into the reset pins also start at
-# an ideal edge, and the repair pads them.
-repair_timing -setup -setup_margin 0.05
+# extracted wires. The reduced revision keeps the base's logic gate for
+# gate (FROZEN_LOGIC), so its repair there sizes and buffers but swaps no
+# pins and rebuilds no logic.
+set setup_moves {}
+if {[info exists ::env(FROZEN_LOGIC)]} {
+    set setup_moves -skip_pin_swap
+}
+repair_timing -setup -setup_margin 0.05 {*}$setup_moves
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement -verbose
@@ -133,6 +139,8 @@ if {[order_sram_clocks] > 0} {
     repair_timing -hold -hold_margin 0.1
     detailed_placement
 }
+
+unset_dont_touch [get_nets $port_nets]
 
 # --------------------------------------------------------------------------
 # Reports and save

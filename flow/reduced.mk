@@ -24,9 +24,10 @@ reduced-place reduced-cts reduced-route reduced-eco reduced-finish reduced-views
 else
 
 # Every stage of the revision runs with its own result, report and status
-# paths in place of the base's.
+# paths in place of the base's, and keeps the base's logic.
 REDUCED_ENV = env RESULTS_DIR=$(REDUCED) REPORTS_DIR=$(REDUCED)/reports \
-              STATUS_FILE=$(REDUCED)/reports/flow_status.txt PDN_SUMMARY=$(REDUCED)/reports/pdn_summary.txt
+              STATUS_FILE=$(REDUCED)/reports/flow_status.txt PDN_SUMMARY=$(REDUCED)/reports/pdn_summary.txt \
+              FROZEN_LOGIC=1
 
 # reduced_stage(log, command): runs a stage into its log, shows the end on failure
 reduced_stage = mkdir -p $(REDUCED_LOGS) $(REDUCED)/reports && \
