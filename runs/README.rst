@@ -41,3 +41,7 @@ revisions, the figure before the slash is the base's.
 | R10  | 40,   | GDS, timing     | +0.828 /  | 0        | +0.088 /  | 1 / 4     | 0 router  | 854,624 /   |
 |      | both  | sign-off PASS   | +0.647    |          | +0.089    |           |           | 860,771     |
 +------+-------+-----------------+-----------+----------+-----------+-----------+-----------+-------------+
+| R11  | 40,   | release run,    | base:     | 0        |           | 1 / 4     | 0         | 854,624 /   |
+|      | both  | FAIL: antenna,  | +0.828    |          |           |           |           | 860,771     |
+|      |       | frozen logic    |           |          |           |           |           |             |
++------+-------+-----------------+-----------+----------+-----------+-----------+-----------+-------------+

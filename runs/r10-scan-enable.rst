@@ -14,8 +14,9 @@ Both revisions were laid out again in a working build from commits
 15b0248 to a4ebcdb, and each was timed with ``signoff run --only timing``
 (the checks corners, parasitics, slack, clocks, electrical, sdc,
 constrained and exceptions, all at every corner of both modes). The own
-checks of both revisions ran on the same layouts. The whole sign-off of
-these layouts is run R11, which also gives the figures of the README.
+checks of both revisions ran on the same layouts. A whole sign-off of
+these layouts is run R11, which failed on two checks; R12 signs off the
+layouts with both fixes and gives the figures of the README.
 
 2. Cause
 ========

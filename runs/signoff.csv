@@ -1,29 +1,29 @@
 name,figure,value
 bonito-base,bench_frame_cycles,68242
-bonito-base,cell_area_um2,854624
+bonito-base,cell_area_um2,854711
 bonito-base,core_area_um2,2.53663e+06
 bonito-base,die_area_um2,2.61191e+06
 bonito-base,excepted_endpoints,17132
 bonito-base,exceptions,15
-bonito-base,hold_slack_ns,0.088098
+bonito-base,hold_slack_ns,0.08323
 bonito-base,max_delays_ns,8.333
 bonito-base,period_ns,8.333
-bonito-base,power_mw,35.273
-bonito-base,setup_slack_ns,0.828385
+bonito-base,power_mw,35.2812
+bonito-base,setup_slack_ns,0.813764
 bonito-base,synth_cells,45692
 bonito-base,timed_endpoints,49444
-bonito-base,wire_length_um,3.06184e+06
+bonito-base,wire_length_um,3.06227e+06
 bonito-reduced,bench_frame_cycles,68242
-bonito-reduced,cell_area_um2,860771
+bonito-reduced,cell_area_um2,858612
 bonito-reduced,core_area_um2,2.40674e+06
 bonito-reduced,die_area_um2,2.48054e+06
-bonito-reduced,excepted_endpoints,17132
+bonito-reduced,excepted_endpoints,17136
 bonito-reduced,exceptions,15
-bonito-reduced,hold_slack_ns,0.08901
+bonito-reduced,hold_slack_ns,0.079361
 bonito-reduced,max_delays_ns,8.333
 bonito-reduced,period_ns,8.333
-bonito-reduced,power_mw,36.061
-bonito-reduced,setup_slack_ns,0.647256
+bonito-reduced,power_mw,36.0013
+bonito-reduced,setup_slack_ns,0.674344
 bonito-reduced,synth_cells,45692
-bonito-reduced,timed_endpoints,49444
-bonito-reduced,wire_length_um,2.93992e+06
+bonito-reduced,timed_endpoints,49446
+bonito-reduced,wire_length_um,2.93257e+06
