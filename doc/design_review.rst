@@ -85,23 +85,23 @@ with a number names a run record.
 |       |          | cells, 9,226 um2)                     |                                       |                             |
 +-------+----------+---------------------------------------+---------------------------------------+-----------------------------+
 | F-2   | low      | The port-clock script                 | The script, now                       | clocks check of the         |
-|       |          | (``scripts/port_clocks.tcl``) judged  | ``scripts/clock_report.tcl``, only    | sign-off, R08 and R09       |
+|       |          | (``scripts/port_clocks.tcl``) judged  | ``scripts/clock_report.tcl``, only    | sign-off, R12               |
 |       |          | the skew of the port registers again, | reports the insertion delay and skew  |                             |
 |       |          | which the sign-off already judges     | of each clock at each corner. The     |                             |
 |       |          |                                       | README row takes the sign-off's       |                             |
 |       |          |                                       | figure                                |                             |
 +-------+----------+---------------------------------------+---------------------------------------+-----------------------------+
-| F-3   | low      | The README gave the register clock    | The README gives the worst slack of   | sign-off reports of R08 and |
-|       |          | and the interface budgets as met,     | each interface from the sign-off      | R09                         |
+| F-3   | low      | The README gave the register clock    | The README gives the worst slack of   | sign-off reports of R12     |
+|       |          | and the interface budgets as met,     | each interface from the sign-off      |                             |
 |       |          | with no figure                        | report, for both revisions            |                             |
 +-------+----------+---------------------------------------+---------------------------------------+-----------------------------+
-| F-4   | low      | The size was given as the estimate of | The specification restates the size   | synthesis of R08 and the    |
+| F-4   | low      | The size was given as the estimate of | The specification restates the size   | synthesis of R12 and the    |
 |       |          | about 33,000 cells, and the README    | per unit as measured at 40 gates, and | unit count of a synthesis   |
 |       |          | gave nine SRAMs, where 40 gates give  | the README gives eight SRAMs          | with the units kept;        |
 |       |          | 45,833 cells and eight SRAMs          |                                       | specification, section 2.6  |
 +-------+----------+---------------------------------------+---------------------------------------+-----------------------------+
 | F-5   | medium   | The integration notes gave the whole  | The notes share the limit: 0.5% of    | IR check of the sign-off,   |
-|       |          | 2% static drop to the block, although | VDD for the block and 1.5% for the    | R08 and R09; integration    |
+|       |          | 2% static drop to the block, although | VDD for the block and 1.5% for the    | R12; integration            |
 |       |          | the drops of the block's grid and the | SoC's grid down to the TopMetal2      | notes, section 4.3          |
 |       |          | SoC's grid add                        | straps, with the block's measured     |                             |
 |       |          |                                       | drop against its share                |                             |

@@ -18,9 +18,9 @@ only in the height of the outline. Within one revision every copy has the
 same outline, pins and supply straps.
 
 Measured figures stand in the tables of sections 4.3, 5 and 7.1, each with
-the run that produced it: R08 for the base revision and R09 for the reduced
-revision. Every other value in these notes follows from the design and does
-not change when the layouts are rebuilt.
+the run that produced it, the release run R12 for both revisions. Every
+other value in these notes follows from the design and does not change
+when the layouts are rebuilt.
 
 2. Outline and views
 ====================
@@ -194,9 +194,9 @@ the whole 2%, so the block's share is compared here.
 | Revision  | Run | Drop, VDD        | Drop, VSS        | Left of the | Power at    |
 |           |     |                  |                  | block share | workload    |
 +===========+=====+==================+==================+=============+=============+
-| base      | R08 | 0.050% (0.60 mV) | 0.047% (0.57 mV) | 0.45%       | 35.5 mW     |
+| base      | R12 | 0.038% (0.45 mV) | 0.039% (0.47 mV) | 0.46%       | 35.3 mW     |
 +-----------+-----+------------------+------------------+-------------+-------------+
-| reduced   | R09 | 0.044% (0.53 mV) | 0.033% (0.40 mV) | 0.46%       | 36.1 mW     |
+| reduced   | R12 | 0.041% (0.49 mV) | 0.062% (0.75 mV) | 0.44%       | 36.0 mW     |
 +-----------+-----+------------------+------------------+-------------+-------------+
 
 The SoC's remainder is 1.5% of VDD on each rail whatever the block's
@@ -223,30 +223,30 @@ further input.
 
 The table gives the insertion delay as the sign-off's mean arrival at the
 registers, which counts from the input of the ``sg13g2_buf_4`` assumed to
-drive the pin. The skew is the spread between the shortest and the longest
-clock tree path of the timing model for a rising edge at the pin, which
-the models give from the pin itself. The last column is the largest
-distance of a register at a port from the mean arrival.
+drive the pin. The skew is the spread of the registers' late arrivals,
+SRAMs aside, from the project's clock report (``make clock-report``). The
+last column is the sign-off's largest distance of a register at a
+functional port from the mean arrival.
 
 +-----------+-----+--------------+--------+-----------+-----------+------------------+
 | Revision  | Run | Clock        | Corner | Insertion | Skew (ns) | Port registers   |
 |           |     |              |        | (ns)      |           | from mean (ns)   |
 +===========+=====+==============+========+===========+===========+==================+
-| base      | R08 | ``clk_core`` | slow   | 2.098     | 0.351     | 0.075            |
+| base      | R12 | ``clk_core`` | slow   | 1.739     | 0.285     | 0.068            |
 |           |     |              +--------+-----------+-----------+------------------+
-|           |     |              | fast   | 0.866     | 0.150     | 0.034            |
+|           |     |              | fast   | 0.718     | 0.158     | 0.034            |
 |           |     +--------------+--------+-----------+-----------+------------------+
-|           |     | ``clk_reg``  | slow   | 0.482     | 0.015     | 0.003            |
+|           |     | ``clk_reg``  | slow   | 0.497     | 0.008     | 0.004            |
 |           |     |              +--------+-----------+-----------+------------------+
-|           |     |              | fast   | 0.201     | 0.009     | 0.002            |
+|           |     |              | fast   | 0.211     | 0.006     | 0.004            |
 +-----------+-----+--------------+--------+-----------+-----------+------------------+
-| reduced   | R09 | ``clk_core`` | slow   | 1.921     | 0.438     | 0.079            |
+| reduced   | R12 | ``clk_core`` | slow   | 1.832     | 0.241     | 0.099            |
 |           |     |              +--------+-----------+-----------+------------------+
-|           |     |              | fast   | 0.795     | 0.189     | 0.045            |
+|           |     |              | fast   | 0.765     | 0.135     | 0.050            |
 |           |     +--------------+--------+-----------+-----------+------------------+
-|           |     | ``clk_reg``  | slow   | 0.488     | 0.022     | 0.005            |
+|           |     | ``clk_reg``  | slow   | 0.481     | 0.011     | 0.005            |
 |           |     |              +--------+-----------+-----------+------------------+
-|           |     |              | fast   | 0.208     | 0.013     | 0.003            |
+|           |     |              | fast   | 0.202     | 0.008     | 0.004            |
 +-----------+-----+--------------+--------+-----------+-----------+------------------+
 
 The two revisions differ in ``clk_core`` insertion, so a SoC that mixes
@@ -276,7 +276,7 @@ their lengths, which the table gives.
 
 +--------------------+--------------+-----------------+-----------------+
 | Chains             | Clock        | Flops, base     | Flops, reduced  |
-|                    |              | (R08)           | (R09)           |
+|                    |              | (R12)           | (R12)           |
 +====================+==============+=================+=================+
 | 0                  | ``clk_reg``  | 75              | 75              |
 +--------------------+--------------+-----------------+-----------------+
@@ -328,7 +328,7 @@ the two clocks from different edges, the SoC must time that offset too.
 The layouts of runs R08 and R09 were signed off with ``scan_en`` held
 constant in each mode, so they do not show this requirement met. The
 layouts rebuilt after finding F-1 of the design review show it (runs R10
-and R11).
+and R12).
 
 7.3 Drive and load
 ------------------

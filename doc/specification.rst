@@ -134,8 +134,8 @@ gates against the limit of 73,728.
 --------
 
 The requirements give about 33,000 cells and nine SRAMs as an estimate
-for 48 gates. At ``GATES`` = 40 the synthesized netlist holds 45,600
-standard cells and eight SRAMs: one 256x16 code store, two 512x32
+for 48 gates. At ``GATES`` = 40 the synthesized netlist holds 45,692
+standard cells, as the sign-off counts them, and eight SRAMs: one 256x16 code store, two 512x32
 partial-sum banks and five 512x64 corner-turn banks. This is the planned
 size of the block. The design is neither padded nor cut to approach the
 estimate, and every unit holds only the logic that its function needs.
@@ -145,8 +145,8 @@ it cannot be split by unit. The split below comes from a second synthesis
 of the same RTL, constraints and settings with the units kept as modules
 (``make unit-sizes``), which optimizes across the module borders like the
 first and then returns each cell to its unit. It gives 45,583 cells,
-0.04% fewer than the flat netlist. Both figures are those of the RTL and
-constraints of runs R10 and R11. The plan's estimate at 48 gates stands
+0.2% fewer than the flat netlist. Both figures are those of the RTL and
+constraints of runs R10 to R12. The plan's estimate at 48 gates stands
 beside each unit.
 
 +-----------------------------------+--------+-------+-----------+-------------+
@@ -389,10 +389,13 @@ south edge east of row 4. The north edge carries no pin.
 ---------------
 
 Each clock enters on the south edge. The trees keep to the kit's fanout
-limit of 8 and clock every SRAM ahead of its capture flops, since the read
-path is the tightest in the block. At the slow corner the ``clk_core`` tree
-has a mean insertion delay of 1.77 ns, and the registers at the ports lie
-within 70 ps of the mean.
+limit of 8, and the clock-tree stage clocks every SRAM ahead of its
+capture flops at the placement estimate, since the read path is the
+tightest in the block. In run R12 the base's ``clk_core`` tree has a mean
+insertion delay of 1.739 ns at the slow corner, and the registers at the
+functional ports lie within 68 ps of the mean. After routing, bank 0 of
+the reduced revision is clocked 0.20 ns after its capture flops, which
+makes its read the worst setup path of that revision (+0.674 ns).
 
 7.2 Scan
 --------

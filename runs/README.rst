@@ -45,3 +45,7 @@ revisions, the figure before the slash is the base's.
 |      | both  | FAIL: antenna,  | +0.828    |          |           |           |           | 860,771     |
 |      |       | frozen logic    |           |          |           |           |           |             |
 +------+-------+-----------------+-----------+----------+-----------+-----------+-----------+-------------+
+| R12  | 40,   | release run,    | +0.814 /  | 0        | +0.083 /  | 1 / 5     | 0         | 854,711 /   |
+|      | both  | SIGNOFF PASS    | +0.674    |          | +0.079    |           |           | 858,612     |
+|      |       | both, release   |           |          |           |           |           |             |
++------+-------+-----------------+-----------+----------+-----------+-----------+-----------+-------------+

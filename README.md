@@ -11,55 +11,92 @@ block in IHP SG13G2 at 120 MHz, with eight SRAM macros at 40 gates.
 
 ## Status
 
-The base revision is **signed off**: `make signoff` in a clean checkout
-(run R08 in `runs/`) rebuilt the design from RTL to GDS and views, and the
-sign-off command gave `SIGNOFF PASS bonito-base: 30 passed`, with every
-own check passing after it. The window is 40 gates, so the block has
-eight SRAMs (run record R01 gives the choice). The RTL is frozen at commit
-a8e15b4. The reduced revision, with the north edge moved south by 64.26 um
-(just over 5%), also passed a whole sign-off (`SIGNOFF PASS bonito-reduced:
-30 passed`, run R09) on a layout built by `make reduced-views` from the
-base, with its frozen logic, pins and pin order held to the base and the
-project's pin comparison passing. It was signed off in the working build,
-not yet from a clean checkout (`make reduced-signoff`).
+**Release 1.0** is commit 0d461d9. Run R12 built it from a clean
+checkout with one `make signoff`: both revisions from RTL to GDS and
+views, the whole sign-off of each with the release bars, and then every
+own check of each. The sign-off gave
+
+    SIGNOFF PASS bonito-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS bonito-reduced: 31 passed; not applicable: rebuilt, levels, faults
+
+and every own check passed (`runs/r12-release.rst`). The figures below
+come from that run unless the run column names another.
+
+The block has two revisions. The base is 2,044.32 x 1,277.64 um. The
+reduced revision keeps the base's width, pins, macros and scan-stitched
+logic, and its north edge lies 64.26 um (5.03%) further south. Its routed
+netlist is proved equal to the base's. `doc/release.rst` lists the views
+and the known limitations, and `doc/integration.rst` tells the SoC team
+how to place the eight copies.
 
 ## Targets and results
 
-The figures come from the sign-off run R08 unless the run column names
-another. Utilization follows the specification's definition (cells over
-the core left by the macros).
+Utilization follows the specification's definition (cells over the core
+left by the macros). Setup is at the slow corner and hold at the fast
+corner unless stated.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| core clock setup, slow corner | 8.333 ns, 0.25 ns uncertainty | +0.802 ns (func), +1.306 ns (shift) | R08 |
-| register clock setup | 20 ns, 0.6 ns uncertainty | met, inside the figures above | R08 |
-| hold, fast and slow corner | 0.05 ns uncertainty | +0.059 ns (fast), +0.243 ns (slow) | R08 |
-| sample input delay | 3.3 ns | met | R08 |
-| map output delay | 3.8 ns | met | R08 |
-| register port delay | 9 ns in and out | met | R08 |
-| scan shift | 25 MHz, 10 ns ports | met; all 16 chains shift bit for bit | R08 |
-| port registers against mean clock | 300 ps | 75 ps | R08 |
-| static IR drop per rail | 2% | 0.050% VDD, 0.047% VSS | R08 |
-| utilization | 50% base | 49.5% at floorplan, 53.6% after tree and repair | R08 |
-| utilization, sign-off's measure (macros counted) | none | 70.8% | R08 |
-| cells | about 33,000 | 45,833 synthesized, 53,105 placed with tree and repair | R01, R08 |
-| SRAM macros | nine at 48 gates | eight at 40 gates | R01 |
-| outline | 1.6:1 | 2,044.32 x 1,277.64 um, 2.612 mm2 | R06, R08 |
-| `frame_cycles` | 73,728 cycles | 68,242 cycles | R08 |
-| DRC, LVS, antennas, routing | clean | 0 markers, LVS 12 of 12, 0 antenna faults | R08 |
-| equivalence, routed netlist to RTL | proved | proved | R08 |
-| power at the workload | none | 35.5 mW, typical corner | R08 |
-| line and branch coverage | 90% | 99.7% lines, 95.9% branches | R08 |
-| mutants caught | 26 of 30 and 14 of 20 | 100% and 95% | R08 |
-| reduced revision, clean sign-off | same limits | SIGNOFF PASS; setup +0.734 ns, hold +0.068 ns | R09 |
-| reduced revision, utilization | about 56% | 53.9% at the start, 58.6% after repair | R09 |
-| reduced revision, pins west, east, south | unchanged | all 185 unchanged in layer, position and order | R09 |
+| Target | Limit | Base | Reduced | Run |
+|---|---|---|---|---|
+| core clock setup, func | 8.333 ns, 0.25 ns uncertainty | +0.814 ns | +0.674 ns | R12 |
+| setup, shift (40 ns) | 0.6 ns uncertainty | +2.040 ns | +2.049 ns | R12 |
+| hold, both modes | 0.05 ns uncertainty | +0.083 ns (fast), +0.234 ns (slow) | +0.079 ns (fast), +0.265 ns (slow) | R12 |
+| port registers against mean clock | 500 ps func, 1.2 ns shift (sign-off's bars with macros) | 68 ps func, 181 ps shift | 99 ps func, 138 ps shift | R12 |
+| static IR drop per rail | 2% (block's share 0.5%) | 0.038% VDD, 0.039% VSS | 0.041% VDD, 0.062% VSS | R12 |
+| utilization after repair | 50% base, about 56% reduced | 53.5% | 58.5% | R12 |
+| utilization, sign-off's measure (macros counted) | none | 70.7% | 74.7% | R12 |
+| outline | 1.6:1; reduced 5% less height | 2,044.32 x 1,277.64 um | 2,044.32 x 1,213.38 um | R12 |
+| die area goal | at most 2,612,000 um2; reduced its own outline | 2,611,905 um2 | 2,480,537 um2 | R12 |
+| pins west, east, south | reduced: unchanged | 185 signal pins | all 185 unchanged in layer, position and order | R12 |
+| cells | about 33,000 (estimate) | 45,692 synthesized, 52,851 placed | 45,692 synthesized, 53,207 placed | R12 |
+| SRAM macros | nine at 48 gates | eight at 40 gates | eight | R01 |
+| `frame_cycles` | 73,728 cycles | 68,242 cycles | 68,242 cycles | R12 |
+| DRC, LVS, antennas, routing | clean | 0 markers, LVS 12 of 12, 0 antenna faults | 0 markers, LVS 12 of 12, 0 antenna faults | R12 |
+| equivalence | proved | routed netlist to RTL | routed netlist to RTL and to the base's routed netlist | R12 |
+| power at the workload | none | 35.3 mW, typical corner | 36.0 mW | R12 |
+| line and branch coverage | 90% | 99.7% lines, 95.9% branches | same | R12 |
+| mutants caught | 26 of 30 and 14 of 20 | 100% and 95% (the one survivor shown unable to reach a port) | same | R12 |
+| hand-off views | agree with the layout | abstract, netlist, SDC and models agree; models within 35 ps of flat timing | within 31 ps | R12 |
 
-The table leaves two points to the run records: the placement-stage
-estimate of the final flow is -0.87 ns on register paths before repair,
-where the earlier floorplan of R03 met the -0.42 ns goal at that stage;
-and one control mutant survives that no test at the ports can reach
-(R06).
+The worst slack of each interface, from the sign-off's timing tables
+(`scripts/interface_slacks.py`), in ns:
+
+| Interface | Mode | Base setup | Base hold | Reduced setup | Reduced hold |
+|---|---|---|---|---|---|
+| samples in (3.3 ns budget) | func | +2.959 | +0.141 | +2.968 | +0.138 |
+| `map_ready` in (3.8 ns) | func | +1.236 | +0.220 | +1.477 | +0.148 |
+| map out (3.8 ns) | func | +2.968 | +0.178 | +2.868 | +0.276 |
+| register port in (9 ns) | func | +8.895 | +0.131 | +8.868 | +0.129 |
+| register port out (9 ns) | func | +9.718 | +0.157 | +9.575 | +0.165 |
+| `clk_reg` register to register (20 ns) | func | +16.067 | +0.174 | +16.976 | +0.175 |
+| `scan_in` in (10 ns) | shift | +27.109 | +0.083 | +27.895 | +0.097 |
+| `scan_en` in (10 ns) | shift | +20.697 | +0.431 | +19.218 | +0.250 |
+| `scan_out` out (10 ns) | shift | +27.495 | +0.180 | +27.478 | +0.194 |
+
+Clock insertion delay is the sign-off's mean arrival at the registers, and
+skew the spread of the registers' late arrivals from the project's clock
+report (SRAMs aside), in ns:
+
+| Clock | Corner | Base insertion | Base skew | Reduced insertion | Reduced skew |
+|---|---|---|---|---|---|
+| `clk_core` | slow | 1.739 | 0.285 | 1.832 | 0.241 |
+| `clk_core` | fast | 0.718 | 0.158 | 0.765 | 0.135 |
+| `clk_reg` | slow | 0.497 | 0.008 | 0.481 | 0.011 |
+| `clk_reg` | fast | 0.211 | 0.006 | 0.202 | 0.008 |
+
+## Closed and open
+
+Closed in this release: the scan enable is timed at the shift clock in
+both directions (finding F-1, run R10), the reduced revision has its own
+floorplan check, outline goal and direct equivalence proof, the hand-off
+views are checked against their layout, and the testbench's listed
+weaknesses are closed as `doc/verification.rst` describes.
+
+Open, each with its reason in `doc/release.rst`: the size is above the
+requirements' estimate because the window is 40 gates; the reduced
+revision's worst setup path lost 60 ps against R09 because one SRAM is
+clocked after its capture flops; DRC runs without density rules and no
+fill is added; the extraction corners are scaled nominal rules; the
+scan-shift simulation has no delays; the testbench cannot disturb the code memory during a core reset (review case R2-2); and the proof that the one surviving control mutant changes no port comes from a model check, because the equivalence tool gives no answer on it.
 
 ## Layout of the repository
 
@@ -70,12 +107,12 @@ and one control mutant survives that no test at the ports can reach
 | `model/` | bit-exact reference model and its tests |
 | `tests/cases/` | generated test cases (register values, samples, expected maps) |
 | `constraints/` | SDC for the modes `func` and `shift` |
-| `flow/` | Tcl layout flow, one file per stage |
-| `scripts/` | floorplan, scan-chain and port-clock checks |
+| `flow/` | Tcl layout flow, one file per stage, and the reduced revision's stages |
+| `scripts/` | floorplan, scan-chain, pin, view and clock checks and reports |
 | `tools/` | tool-specific scripts and commands, see `tools/README.rst` |
-| `signoff/` | sign-off configuration, locked limits and open items |
-| `doc/` | specification, interface, integration notes, review, verification plan |
-| `runs/` | run table, run records, layout pictures and report excerpts |
+| `signoff/` | sign-off configuration of each revision and the locked limits |
+| `doc/` | specification, interface, integration notes, review, verification plan, release notes |
+| `runs/` | run table, run records, layout picture and report excerpts |
 
 ## Building and testing
 
@@ -87,13 +124,19 @@ It runs the model's tests, the lock, design, testbench, coverage and
 mutant checks of the sign-off command, the flow through placement with its
 constraint, floorplan and scan-chain checks, the equivalence proof of the
 placed netlist against the RTL, and the early sign-off of the placed
-design. `make` builds the base revision from RTL to GDS and the hand-off views
-(`doc/integration.rst` lists them), and `make signoff` rebuilds everything
-and runs the whole sign-off and then the project's own checks: the
-four-state reset check, the scan-shift simulation of every chain, the
-port-clock report, the floorplan check of the final layout and the
-equivalence proof of the routed netlist. The block is one flat level, so
-there is no timing across a hierarchy to check and no script for it.
+design.
+
+`make` builds the base revision from RTL to GDS and the hand-off views in
+`build/bonito/base/`, and `make reduced-views` the reduced revision in
+`build/bonito/reduced/`. `make signoff` builds both, runs the whole
+sign-off on each (`SIGNOFF_FLAGS=--release` for the release bars) and then
+each revision's own checks: the four-state reset check, the scan-shift
+simulation of every chain, the floorplan check of the final layout, the
+equivalence proofs, the views check and the clock report, and for the
+reduced revision the pin comparison and the proof against the base's
+routed netlist. It writes the wall time of each part to
+`build/signoff_times.txt`. The block is one flat level, so there is no
+timing across a hierarchy to check and no script for it.
 
 Required tools, all installed on the build machine: the `signoff` command,
 which is the project's sign-off, the synthesis, layout, simulation and
