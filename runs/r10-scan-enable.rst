@@ -41,9 +41,13 @@ the 75 ``clk_reg`` flops of chain 0 take ``scan_en`` with plain setup and
 hold checks. The layout flow gives ``scan_en`` and ``test_mode`` the same
 hold bound (0 ns after the mean arrival) and a 30 ns path bound, which
 is what the shift budget leaves the tree, in place of the functional
-budget. A guard in the clock-tree stage would still add delay cells at
-the tree's root if the fast-corner hold fell under 0.15 ns; it found
-0.91 ns and added none.
+budget. That 30 ns path bound is looser than the functional period and
+stands in the flow's constraints only; the sign-off's shift mode times the
+same paths against the real requirement, where they meet setup with 20.7
+ns (base) and 19.2 ns (reduced) to spare in R12. ``test_mode`` is static
+and held by case analysis in both modes. A guard in the clock-tree stage
+would still add delay cells at the tree's root if the fast-corner hold
+fell under 0.15 ns; it found 0.91 ns and added none.
 
 Four attempts failed on the way, and each changed the fix:
 
