@@ -49,7 +49,8 @@ CTS_INPUTS       := $(COMMON_INPUTS) flow/cts.tcl
 ROUTE_INPUTS     := $(COMMON_INPUTS) flow/route.tcl flow/scale_spef.py
 ECO_INPUTS       := $(COMMON_INPUTS) flow/eco.tcl flow/scale_spef.py $(LAYOUT_HOOKS)
 FINISH_INPUTS    := $(COMMON_INPUTS) flow/finish.tcl flow/merge_gds.py
-VIEWS_INPUTS     := $(COMMON_INPUTS) constraints/shift.sdc flow/views.tcl flow/scale_spef.py
+VIEWS_INPUTS     := $(COMMON_INPUTS) constraints/shift.sdc flow/views.tcl flow/scale_spef.py \
+                    flow/handoff.tcl flow/handoff_sdc.tcl flow/abstract.py
 
 $(BUILD)/stamps/synth.sha256:     STAMP_INPUTS = $(SYNTH_INPUTS)
 $(BUILD)/stamps/synth.sha256:     STAMP_TOOLS  = $(SYNTH_VERSION)
@@ -122,26 +123,36 @@ $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v: $(BUILD)/6_final.g
 # Hand-off views
 # --------------------------------------------------------------------------
 
-# The views' constraints are the functional ones without set_driving_cell,
-# whose cell a timing model would count into every arc, and without the
-# derates, which the integrator's timing applies to the model's arcs. Each
-# corner's model is written in a session that loads that corner alone.
+# The timing models are written from the functional constraints of the
+# layout flow without set_driving_cell, whose cell a timing model would
+# count into every arc, and without the derates, which the integrator's
+# timing applies to the model's arcs. Each corner's model is written in a
+# session that loads that corner alone. Each mode's hand-off SDC is the
+# committed SDC as the sign-off reads it, written out as plain SDC by
+# flow/handoff.tcl in a session that holds every corner.
 VIEW_CORNERS := slow typ fast
-VIEW_FILES   := $(VIEWS)/bonito.lef $(VIEWS)/bonito.v $(VIEWS)/bonito.sdc $(VIEWS)/bonito_func.sdc $(VIEWS)/bonito_shift.sdc \
-                $(VIEWS)/bonito_pins.tsv \
+VIEW_MODES   := func shift
+VIEW_FILES   := $(VIEWS)/bonito.lef $(VIEWS)/bonito.v $(VIEWS)/bonito_pins.tsv \
+                $(foreach mode,$(VIEW_MODES),$(VIEWS)/bonito_$(mode).sdc) \
                 $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/bonito_$(corner).lib $(VIEWS)/bonito_$(corner).spef)
 
 views: $(VIEWS)/bonito_pins.tsv
 $(VIEWS)/bonito_pins.tsv: $(BUILD)/6_final.gds $(BUILD)/stamps/views.sha256
 	@mkdir -p $(VIEWS)
-	grep -v -e '^ *set_driving_cell' -e '^ *set_timing_derate' $(FUNC_SDC) > $(VIEWS)/views_input.sdc
+	@rm -f $(VIEWS)/bonito.sdc $(VIEWS)/views_input.sdc
+	grep -v -e '^ *set_driving_cell' -e '^ *set_timing_derate' $(FUNC_SDC) > $(BUILD)/views_input.sdc
 	@for corner in $(VIEW_CORNERS); do \
 	    echo "views, $$corner -> $(VIEWS)/bonito_$$corner.lib"; \
-	    $(call run_stage,8_views_$$corner,env CORNERS=$$corner VIEW_SDC=$(VIEWS)/views_input.sdc \
+	    $(call run_stage,8_views_$$corner,env CORNERS=$$corner VIEW_SDC=$(BUILD)/views_input.sdc \
 	        $(LAYOUT_RUN) flow/views.tcl) || exit 1; \
 	done
+	@for mode in $(VIEW_MODES); do \
+	    echo "views, $$mode -> $(VIEWS)/bonito_$$mode.sdc"; \
+	    $(call run_stage,8_views_$$mode,env CORNERS="$(VIEW_CORNERS)" HANDOFF_MODE=$$mode HANDOFF_REVISION=$(REVISION) \
+	        $(LAYOUT_RUN) flow/handoff.tcl) || exit 1; \
+	done
 	@echo "views -> $(VIEWS)"
-	@$(call run_stage,8_views,env VIEW_SHARED=1 VIEW_SDC=$(VIEWS)/views_input.sdc $(LAYOUT_RUN) flow/views.tcl)
+	@$(call run_stage,8_views,env VIEW_SHARED=1 VIEW_SDC=$(BUILD)/views_input.sdc $(LAYOUT_RUN) flow/views.tcl)
 	@ls $(VIEW_FILES) > /dev/null
 
 # --------------------------------------------------------------------------

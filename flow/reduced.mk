@@ -95,14 +95,20 @@ REDUCED_VIEWS := $(REDUCED)/views
 reduced-views: $(REDUCED_VIEWS)/bonito_pins.tsv
 $(REDUCED_VIEWS)/bonito_pins.tsv: $(REDUCED)/6_final.gds $(REDUCED)/stamps/views.sha256
 	@mkdir -p $(REDUCED_VIEWS)
-	grep -v -e '^ *set_driving_cell' -e '^ *set_timing_derate' $(FUNC_SDC) > $(REDUCED_VIEWS)/views_input.sdc
+	@rm -f $(REDUCED_VIEWS)/bonito.sdc $(REDUCED_VIEWS)/views_input.sdc
+	grep -v -e '^ *set_driving_cell' -e '^ *set_timing_derate' $(FUNC_SDC) > $(REDUCED)/views_input.sdc
 	@for corner in $(VIEW_CORNERS); do \
 	    echo "views, $$corner -> $(REDUCED_VIEWS)/bonito_$$corner.lib"; \
-	    $(call reduced_stage,8_views_$$corner,$(REDUCED_ENV) CORNERS=$$corner VIEW_SDC=$(REDUCED_VIEWS)/views_input.sdc \
+	    $(call reduced_stage,8_views_$$corner,$(REDUCED_ENV) CORNERS=$$corner VIEW_SDC=$(REDUCED)/views_input.sdc \
 	        $(LAYOUT_RUN) flow/views.tcl) || exit 1; \
 	done
+	@for mode in $(VIEW_MODES); do \
+	    echo "views, $$mode -> $(REDUCED_VIEWS)/bonito_$$mode.sdc"; \
+	    $(call reduced_stage,8_views_$$mode,$(REDUCED_ENV) CORNERS="$(VIEW_CORNERS)" HANDOFF_MODE=$$mode \
+	        HANDOFF_REVISION=reduced $(LAYOUT_RUN) flow/handoff.tcl) || exit 1; \
+	done
 	@echo "views -> $(REDUCED_VIEWS)"
-	@$(call reduced_stage,8_views,$(REDUCED_ENV) VIEW_SHARED=1 VIEW_SDC=$(REDUCED_VIEWS)/views_input.sdc \
+	@$(call reduced_stage,8_views,$(REDUCED_ENV) VIEW_SHARED=1 VIEW_SDC=$(REDUCED)/views_input.sdc \
 	    $(LAYOUT_RUN) flow/views.tcl)
 	@ls $(subst $(VIEWS),$(REDUCED_VIEWS),$(VIEW_FILES)) > /dev/null
 

@@ -5,7 +5,8 @@
 
 # Run once for each corner with CORNERS naming it, which writes that
 # corner's Liberty model and SPEF, and once with VIEW_SHARED set, which
-# writes the abstract, netlist, constraints and pin list.
+# writes the abstract, netlist and pin list. flow/handoff.tcl writes the
+# constraints of each mode.
 
 source flow/setup.tcl
 
@@ -35,14 +36,69 @@ if {![info exists ::env(VIEW_SHARED)]} {
 # Abstract, netlist and constraints
 # --------------------------------------------------------------------------
 
-write_abstract_lef -bloat_occupied_layers $views/bonito.lef
-write_verilog $views/bonito.v
-file copy -force $::env(VIEW_SDC) $views/bonito.sdc
+# The layout tool writes the pins of the abstract, and flow/abstract.py
+# replaces its obstructions, which cover every layer whole, by ones built
+# from the shapes that write_abstract_shapes queries here.
+proc write_abstract_shapes {path} {
+    set block [ord::get_db_block]
+    set tech  [[ord::get_db] getTech]
+    set die   [$block getDieArea]
+    set channel [open $path w]
+    puts $channel "# shapes of the final layout for flow/abstract.py, in database units"
+    puts $channel "units [$block getDbUnitsPerMicron]"
+    puts $channel "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
 
-# constraints of each mode, byte for byte
-foreach mode {func shift} {
-    file copy -force constraints/$mode.sdc $views/bonito_$mode.sdc
+    # minimum spacing, and the spacing at the widest width and longest run
+    set width [expr {max([$die dx], [$die dy])}]
+    foreach name {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
+        set layer [$tech findLayer $name]
+        puts $channel "layer $name [$layer getSpacing] [$layer getSpacing $width $width]"
+    }
+
+    # pin shapes
+    foreach bterm [$block getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                puts $channel [join [list pin [$bterm getName] [$bterm getSigType] \
+                    [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+            }
+        }
+    }
+
+    # every TopMetal1 shape of a net, special wiring and routing alike
+    set top [$tech findLayer TopMetal1]
+    foreach net [$block getNets] {
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia] && [$box getTechLayer] eq $top} {
+                    puts $channel [join [list shape [$net getName] TopMetal1 \
+                        [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+                }
+            }
+        }
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            continue
+        }
+        set shapes [odb::dbWireShapeItr]
+        set shape [odb::dbShape]
+        $shapes begin $wire
+        while {[$shapes next $shape]} {
+            if {![$shape isVia] && [$shape getTechLayer] eq $top} {
+                puts $channel [join [list shape [$net getName] TopMetal1 \
+                    [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
+            }
+        }
+    }
+    close $channel
 }
+
+set work $results/abstract
+file mkdir $work
+write_abstract_lef -bloat_occupied_layers $work/tool_abstract.lef
+write_abstract_shapes $work/shapes.tsv
+puts [exec python3 flow/abstract.py $work/tool_abstract.lef $work/shapes.tsv $views/bonito.lef]
+write_verilog $views/bonito.v
 
 # --------------------------------------------------------------------------
 # Pin list

@@ -6,6 +6,7 @@
 set mode    $::env(TIMING_MODE)
 set corner  $::env(TIMING_CORNER)
 set layout  $::env(TIMING_LAYOUT)
+set views   $::env(TIMING_VIEWS)
 set figures $::env(TIMING_FIGURES)
 
 # --------------------------------------------------------------------------
@@ -42,7 +43,7 @@ if {$mode eq "flat"} {
         read_liberty $kit/sg13g2_sram/lib/${sram}_$sram_view.lib
     }
     read_def $layout/6_final.def
-    read_spef $layout/views/bonito_$corner.spef
+    read_spef $views/bonito_$corner.spef
 
     # A SPEF of another layout leaves nets without parasitics.
     with_output_to_variable annotation { report_parasitic_annotation }
@@ -51,8 +52,8 @@ if {$mode eq "flat"} {
     }
 } elseif {$mode eq "model"} {
     read_lef $platform_lef/sg13g2_tech.lef
-    read_lef $layout/views/bonito.lef
-    read_liberty $layout/views/bonito_$corner.lib
+    read_lef $views/bonito.lef
+    read_liberty $views/bonito_$corner.lib
     read_verilog $::env(TIMING_WRAPPER)
     link_design bonito_wrapper
 } else {

@@ -15,6 +15,15 @@ import time
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CORNERS = ("slow", "typ", "fast")
 
+# Liberty views of each corner, cells and SRAMs, as the layout flow reads them
+CORNER_VIEWS = {
+    "slow": ("sg13g2_stdcell_slow_1p08V_125C", "slow_1p08V_125C"),
+    "typ": ("sg13g2_stdcell_typ_1p20V_25C", "typ_1p20V_25C"),
+    "fast": ("sg13g2_stdcell_fast_1p32V_m40C", "fast_1p32V_m55C"),
+}
+SRAM_NAMES = ("RM_IHPSG13_1P_256x16_c2_bm_bist", "RM_IHPSG13_1P_512x32_c2_bm_bist",
+              "RM_IHPSG13_1P_512x64_c2_bm_bist")
+
 # Layers that the abstract must block outside its pins, and the layer left
 # to the SoC
 BLOCKED_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")
@@ -321,8 +330,7 @@ def free_layer_vias(tech_lef, def_path):
 # Abstract
 # --------------------------------------------------------------------------
 
-def check_abstract(layout, tech_lef, report):
-    views = os.path.join(layout, "views")
+def check_abstract(layout, views, tech_lef, report):
     def_path = os.path.join(layout, "6_final.def")
     units, die, def_pins, free_wiring = read_def_pins(def_path, free_layer_vias(tech_lef, def_path))
     lef = read_lef_macro(os.path.join(views, "bonito.lef"), "bonito", units)
@@ -400,30 +408,176 @@ def check_abstract(layout, tech_lef, report):
     report.note(f"shapes on {FREE_LAYER}: {len(on_free)} in the LEF, {free_wiring} wiring lines in the DEF")
 
     # obstructions
-    margin = round(PIN_MARGIN_UM * units)
-    report.note("")
-    report.note(f"Cover: on each of {BLOCKED_LAYERS[0]} to {BLOCKED_LAYERS[-1]} the union of the OBS rectangles,")
-    report.note(f"together with the pin shapes of that layer bloated by {PIN_MARGIN_UM} um, must contain the")
-    report.note(f"whole outline. An obstruction over a pin is accepted. {SUPPLY_LAYER} is listed for information.")
-    report.note("")
-    report.note(f"{'layer':<10} {'OBS rects':>10} {'pin shapes':>11} {'uncovered um2':>14}")
-    for shape in lef["obstructions"]:
-        if not inside(lef_shape(shape)[1:], outline):
-            report.fail(f"obstruction on {shape[0]} leaves the outline")
-    for layer in BLOCKED_LAYERS + (SUPPLY_LAYER,):
-        obstructions = [lef_shape(shape)[1:] for shape in lef["obstructions"] if shape[0] == layer]
-        pin_boxes = [lef_shape(shape)[1:] for pin in lef["pins"].values() for shape in pin["shapes"] if shape[0] == layer]
-        windows = [(x0 - margin, y0 - margin, x1 + margin, y1 + margin) for x0, y0, x1, y1 in pin_boxes]
-        left = uncovered(outline, obstructions + windows)
-        area = sum((x1 - x0) * (y1 - y0) for x0, y0, x1, y1 in left) / units / units
-        report.note(f"{layer:<10} {len(obstructions):>10} {len(pin_boxes):>11} {area:>14.3f}")
-        if layer in BLOCKED_LAYERS and left:
-            x0, y0, x1, y1 = max(left, key=lambda box: (box[2] - box[0]) * (box[3] - box[1]))
-            report.fail(f"{layer}: {area:.3f} um2 of the outline is neither obstructed nor beside a pin,"
-                        f" the largest part ({x0 / units:.3f} {y0 / units:.3f}) ({x1 / units:.3f} {y1 / units:.3f})")
+    check_obstructions(lef, lef_shape, outline, units, read_spacing(tech_lef),
+                       read_def_wiring(def_path, SUPPLY_LAYER), def_shape, report)
 
     # pin table against the DEF
     check_pin_table(os.path.join(views, "bonito_pins.tsv"), units, die, def_pins, report)
+
+
+def read_spacing(tech_lef):
+    """Minimum spacing of each routing layer in the technology LEF, in um: the
+    SPACING statement, or the first entry of the SPACINGTABLE."""
+    spacing = {}
+    with open(tech_lef) as handle:
+        text = handle.read()
+    for match in re.finditer(r"^LAYER\s+(\S+)\s*$(.*?)^END\s+\1\b", text, re.M | re.S):
+        name, body = match.groups()
+        if not re.search(r"TYPE\s+ROUTING", body):
+            continue
+        body = "\n".join(line.split("#", 1)[0] for line in body.splitlines())
+        table = re.search(r"SPACINGTABLE\s+PARALLELRUNLENGTH[\s\d.]*?WIDTH\s+[\d.]+\s+([\d.]+)", body)
+        single = re.search(r"^\s*SPACING\s+([\d.]+)\s*;", body, re.M)
+        values = [float(found.group(1)) for found in (table, single) if found]
+        if values:
+            spacing[name] = min(values)
+    for layer in BLOCKED_LAYERS + (SUPPLY_LAYER,):
+        if layer not in spacing:
+            raise ValueError(f"{tech_lef}: no spacing for {layer}")
+    return spacing
+
+
+def read_def_wiring(path, layer):
+    """Rectangles of the routed segments on one layer, regular and special
+    nets alike, in DEF units. A regular segment extends by half its width
+    beyond each end (or by the extension given), a special one is flush."""
+    found = []
+    section = None
+    statement = []
+    pattern = re.compile(r"(?:ROUTED|FIXED|COVER|NEW)\s+" + re.escape(layer) + r"\s+(\d+)((?:\s*\+\s*\w+(?:\s+\w+)?)*)"
+                         r"\s*\(\s*(-?\d+)\s+(-?\d+)(?:\s+(-?\d+))?\s*\)((?:\s*\(\s*(?:-?\d+|\*)\s+(?:-?\d+|\*)(?:\s+-?\d+)?\s*\))*)")
+    point = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+(-?\d+))?\s*\)")
+    with open(path) as handle:
+        for line in handle:
+            if section is None:
+                if re.match(r"(NETS|SPECIALNETS)\s+\d+", line):
+                    section = line.split()[0]
+                continue
+            if line.startswith("END " + section):
+                section = None
+                continue
+            if layer not in line:
+                continue
+            for match in pattern.finditer(line):
+                width = int(match.group(1))
+                x, y = int(match.group(3)), int(match.group(4))
+                ext = match.group(5)
+                half = width // 2
+                default = half if section == "NETS" else 0
+                points = [(x, y, int(ext) if ext else default)]
+                for px, py, pe in point.findall(match.group(6)):
+                    px = points[-1][0] if px == "*" else int(px)
+                    py = points[-1][1] if py == "*" else int(py)
+                    points.append((px, py, int(pe) if pe else default))
+                if len(points) == 1:
+                    found.append((points[0][0] - half, points[0][1] - half, points[0][0] + half, points[0][1] + half))
+                for (ax, ay, ae), (bx, by, be) in zip(points, points[1:]):
+                    if ay == by:
+                        low, high = sorted(((ax, ae), (bx, be)))
+                        found.append((low[0] - low[1], ay - half, high[0] + high[1], ay + half))
+                    elif ax == bx:
+                        low, high = sorted(((ay, ae), (by, be)))
+                        found.append((ax - half, low[0] - low[1], ax + half, high[0] + high[1]))
+                    else:
+                        raise ValueError(f"{path}: a diagonal segment on {layer}")
+    return found
+
+
+def gap(first, second):
+    """Separation of two boxes in x and in y, 0 where they overlap in that axis."""
+    return (max(0, max(first[0], second[0]) - min(first[2], second[2])),
+            max(0, max(first[1], second[1]) - min(first[3], second[3])))
+
+
+def access_region(box, outline):
+    """The strip from a pin shape to the nearest edge of the outline, the pin included."""
+    x0, y0, x1, y1 = box
+    gaps = {"west": x0 - outline[0], "east": outline[2] - x1, "south": y0 - outline[1], "north": outline[3] - y1}
+    edge = min(gaps, key=lambda side: (gaps[side], side))
+    if edge == "west":
+        return (outline[0], y0, x1, y1), edge, gaps[edge]
+    if edge == "east":
+        return (x0, y0, outline[2], y1), edge, gaps[edge]
+    if edge == "south":
+        return (x0, outline[1], x1, y1), edge, gaps[edge]
+    return (x0, y0, x1, outline[3]), edge, gaps[edge]
+
+
+def check_obstructions(lef, lef_shape, outline, units, spacing, top_wiring, def_shape, report):
+    """Pins clear of obstructions by their layer's spacing, an access region
+    from each signal pin to its edge, everything else on Metal1 to Metal5
+    obstructed, the block's TopMetal1 wiring besides the straps obstructed."""
+    margin = round(PIN_MARGIN_UM * units)
+    obstructions = {}
+    for shape in lef["obstructions"]:
+        box = lef_shape(shape)
+        if not inside(box[1:], outline):
+            report.fail(f"obstruction on {shape[0]} leaves the outline")
+        obstructions.setdefault(box[0], []).append(box[1:])
+    report.note("")
+    report.note("Clearance: no obstruction on a pin's layer may overlap the pin shape or come")
+    report.note("within the layer's minimum spacing of it (TopMetal1 supply straps included);")
+    report.note("for a signal pin the same holds for its access region, the strip from the")
+    report.note("nearest outline edge to the pin. Cover: on Metal1 to Metal5 the obstructions,")
+    report.note(f"together with each signal pin's access region bloated by {PIN_MARGIN_UM} um, must")
+    report.note(f"contain the whole outline. On {SUPPLY_LAYER} every shape of the block that is not a")
+    report.note("supply strap must lie under an obstruction.")
+    report.note("")
+    report.note(f"{'layer':<10} {'spacing':>8} {'OBS rects':>10} {'pin shapes':>11} {'nearest OBS um':>15} {'uncovered um2':>14}")
+    for layer in BLOCKED_LAYERS + (SUPPLY_LAYER,):
+        rule = round(spacing[layer] * units)
+        boxes = obstructions.get(layer, [])
+        pins = [(name, pin["use"], lef_shape(shape)[1:]) for name, pin in sorted(lef["pins"].items())
+                for shape in pin["shapes"] if shape[0] == layer]
+        nearest = None
+        windows = []
+        too_close = 0
+        for name, use, box in pins:
+            regions = [("pin shape", box)]
+            if use not in ("POWER", "GROUND"):
+                region, edge, distance = access_region(box, outline)
+                regions.append((f"access region from the {edge} edge", region))
+                windows.append((region[0] - margin, region[1] - margin, region[2] + margin, region[3] + margin))
+            for label, region in regions:
+                for obstruction in boxes:
+                    dx, dy = gap(region, obstruction)
+                    distance = max(dx, dy)
+                    nearest = distance if nearest is None else min(nearest, distance)
+                    if dx < rule and dy < rule:
+                        too_close += 1
+                        if too_close <= 10:
+                            state = "overlaps" if dx == 0 and dy == 0 else f"lies {distance / units:.3f} um from"
+                            report.fail(f"{layer}: an obstruction ({obstruction[0] / units:.3f} {obstruction[1] / units:.3f})"
+                                        f" ({obstruction[2] / units:.3f} {obstruction[3] / units:.3f}) {state} the {label}"
+                                        f" of pin {name}, within the spacing of {spacing[layer]} um")
+        if too_close > 10:
+            report.fail(f"{layer}: {too_close} pin shapes or access regions are too close to an obstruction in all")
+        area = 0.0
+        if layer in BLOCKED_LAYERS:
+            left = uncovered(outline, boxes + windows)
+            area = sum((x1 - x0) * (y1 - y0) for x0, y0, x1, y1 in left) / units / units
+            if left:
+                x0, y0, x1, y1 = max(left, key=lambda box: (box[2] - box[0]) * (box[3] - box[1]))
+                report.fail(f"{layer}: {area:.3f} um2 of the outline is neither obstructed nor beside a signal pin,"
+                            f" the largest part ({x0 / units:.3f} {y0 / units:.3f}) ({x1 / units:.3f} {y1 / units:.3f})")
+        nearest_text = "-" if nearest is None else f"{nearest / units:.3f}"
+        report.note(f"{layer:<10} {spacing[layer]:>8.3f} {len(boxes):>10} {len(pins):>11} {nearest_text:>15} {area:>14.3f}")
+
+    # the block's own TopMetal1 wiring
+    straps = [lef_shape(shape)[1:] for pin in lef["pins"].values() if pin["use"] in ("POWER", "GROUND")
+              for shape in pin["shapes"] if shape[0] == SUPPLY_LAYER]
+    top_boxes = obstructions.get(SUPPLY_LAYER, [])
+    others = 0
+    for segment in (def_shape((SUPPLY_LAYER,) + box)[1:] for box in top_wiring):
+        if any(inside(segment, strap) for strap in straps):
+            continue
+        others += 1
+        if uncovered(segment, top_boxes):
+            report.fail(f"{SUPPLY_LAYER}: the block's shape ({segment[0] / units:.3f} {segment[1] / units:.3f})"
+                        f" ({segment[2] / units:.3f} {segment[3] / units:.3f}) is not a supply strap and not obstructed")
+    report.note("")
+    report.note(f"{SUPPLY_LAYER} in the DEF: {len(top_wiring)} shapes, {len(top_wiring) - others} of them within"
+                f" a supply strap, {others} others, each of which must lie under an obstruction")
 
 
 def format_shapes(shapes, units):
@@ -563,8 +717,8 @@ def read_netlist(path):
     return modules
 
 
-def check_netlist(layout, report):
-    view_path = os.path.join(layout, "views", "bonito.v")
+def check_netlist(layout, views, report):
+    view_path = os.path.join(views, "bonito.v")
     final_path = os.path.join(layout, "6_final.v")
     view = read_netlist(view_path)
     final = read_netlist(final_path)
@@ -626,42 +780,238 @@ def committed_text(path):
     return result.stdout
 
 
-def check_constraints(layout, constraints, report):
-    views = os.path.join(layout, "views")
+# The hand-off constraints are plain SDC: these commands, and inside
+# brackets only these queries. No variable, condition, source or expansion.
+HANDOFF_MODES = ("func", "shift")
+SDC_COMMANDS = {
+    "create_clock", "create_generated_clock", "set_clock_groups", "set_clock_uncertainty", "set_clock_latency",
+    "set_clock_transition", "set_propagated_clock", "set_timing_derate", "set_max_fanout", "set_max_transition",
+    "set_max_capacitance", "set_case_analysis", "set_driving_cell", "set_load", "set_input_transition",
+    "set_input_delay", "set_output_delay", "set_max_delay", "set_min_delay", "set_false_path",
+    "set_multicycle_path", "set_disable_timing", "set_units",
+}
+SDC_QUERIES = {"get_ports", "get_pins", "get_cells", "get_nets", "get_clocks", "all_inputs", "all_outputs",
+               "all_clocks", "all_registers", "current_design"}
+EXCEPTIONS = {"set_false_path", "set_max_delay", "set_min_delay", "set_multicycle_path", "set_case_analysis",
+              "set_disable_timing", "set_clock_groups"}
 
-    def read(path):
-        with open(path, "rb") as handle:
-            return handle.read()
 
-    functional = read(os.path.join(constraints, "func.sdc"))
-    without_drivers = b"".join(line for line in functional.splitlines(keepends=True)
-                               if not re.match(rb" *(set_driving_cell|set_timing_derate)", line))
-    expected = {
-        "bonito_func.sdc": (functional, "constraints/func.sdc"),
-        "bonito_shift.sdc": (read(os.path.join(constraints, "shift.sdc")), "constraints/shift.sdc"),
-        "bonito.sdc": (without_drivers, "constraints/func.sdc without set_driving_cell and set_timing_derate"),
-        "views_input.sdc": (without_drivers, "constraints/func.sdc without set_driving_cell and set_timing_derate"),
-    }
-    report.note(f"{'view':<20} {'bytes':>7}  expected content")
-    for view, (content, source) in expected.items():
-        path = os.path.join(views, view)
+def plain_sdc_faults(path):
+    """Lines of an SDC that a plain SDC reader could not take as they stand,
+    and exceptions without a comment above them in their paragraph."""
+    faults = []
+    commented = False
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    for number, line in enumerate(lines, start=1):
+        text = line.strip()
+        if not text:
+            commented = False
+            continue
+        if text.startswith("#"):
+            commented = True
+            continue
+        if line.rstrip().endswith("\\"):
+            faults.append(f"line {number}: a continued line")
+            continue
+        # braced words are literal; what is left must hold no Tcl beyond queries
+        bare = re.sub(r"\{[^{}]*\}", "{}", text)
+        command = bare.split()[0]
+        if command not in SDC_COMMANDS:
+            faults.append(f"line {number}: {command} is not a plain SDC command")
+        for sign, what in (("$", "a variable"), ("{*}", "an expansion"), (";", "a second command"),
+                           ("::", "a namespace")):
+            if sign in bare:
+                faults.append(f"line {number}: {what} ({sign})")
+        for query in re.findall(r"\[\s*([^\s\]]+)", bare):
+            if query not in SDC_QUERIES:
+                faults.append(f"line {number}: [{query} ...] is not a plain SDC query")
+        if command in EXCEPTIONS and not commented:
+            faults.append(f"line {number}: {command} has no comment above it in its paragraph")
+    return faults
+
+
+def check_constraints(views, constraints, report):
+    files = sorted(name for name in os.listdir(views) if name.endswith(".sdc"))
+    expected = [f"bonito_{mode}.sdc" for mode in HANDOFF_MODES]
+    report.note(f"views {views}")
+    report.note("")
+    report.note("Each mode's hand-off SDC must be plain: only standard SDC commands, only")
+    report.note("the standard queries inside brackets, no variable, condition, source,")
+    report.note("expansion or namespace, and every exception and case analysis with a")
+    report.note("comment above it in its paragraph. Whether it states what the sign-off timed")
+    report.note("is the timing part of the check (handoff.rpt).")
+    report.note("")
+    for name in files:
+        if name not in expected:
+            report.fail(f"{name} is in the views but is no mode's hand-off SDC")
+    report.note(f"{'view':<20} {'lines':>6} {'commands':>9} {'exceptions':>11}  faults")
+    for name in expected:
+        path = os.path.join(views, name)
         if not os.path.exists(path):
             report.fail(f"{path} is missing")
-            report.note(f"{view:<20} {'-':>7}  {source}")
             continue
-        written = read(path)
-        report.note(f"{view:<20} {len(written):>7}  {source}")
-        if written != content:
-            line = next((number for number, (left, right) in enumerate(
-                zip(written.splitlines(), content.splitlines()), start=1) if left != right),
-                min(len(written.splitlines()), len(content.splitlines())) + 1)
-            report.fail(f"{view} differs from {source}, first at line {line}")
-    for mode in ("func", "shift"):
+        with open(path) as handle:
+            lines = [line.strip() for line in handle]
+        commands = [line for line in lines if line and not line.startswith("#")]
+        exceptions = [line for line in commands if line.split()[0] in EXCEPTIONS]
+        faults = plain_sdc_faults(path)
+        for fault in faults[:10]:
+            report.fail(f"{name}, {fault}")
+        if len(faults) > 10:
+            report.fail(f"{name}: {len(faults)} faults in all")
+        report.note(f"{name:<20} {len(lines):>6} {len(commands):>9} {len(exceptions):>11}  {len(faults)}")
+    for mode in HANDOFF_MODES:
         path = os.path.join(constraints, f"{mode}.sdc")
-        if read(path) != committed_text(path):
-            report.fail(f"constraints/{mode}.sdc differs from the committed file")
+        with open(path, "rb") as handle:
+            if handle.read() != committed_text(path):
+                report.fail(f"constraints/{mode}.sdc differs from the committed file")
     report.note("")
     report.note("constraints/func.sdc and shift.sdc compared with the committed files (git HEAD)")
+
+
+# --------------------------------------------------------------------------
+# Hand-off constraints against the sign-off
+# --------------------------------------------------------------------------
+
+# Setup at the slow corner and hold at the fast corner, as in the sign-off's
+# interface table.
+HANDOFF_CORNERS = {"slow": "max", "fast": "min"}
+HANDOFF_FLOOR_NS = TOLERANCE_FLOOR_NS
+HANDOFF_SHARE = TOLERANCE_SHARE
+HANDOFF_TOLERANCE_NOTE = """\
+Liberty: the set that the sign-off reads, which is the layout flow's
+platform copy where the platform has one (the cells and the 512x64 SRAM)
+and the kit's otherwise (the other SRAMs). The views' models come from the
+kit's cell Liberty and are compared in timing.rpt instead.
+
+Tolerance: max(50 ps, 3% of the sign-off's slack), the rule of the model
+comparison. The two sessions share the netlist, the Liberty and, where the
+hand-off SDC is right, the constraints. They differ in the parasitics (the
+views' SPEF is the layout flow's extraction; the sign-off extracts the
+layout again) and in the reference pins (chosen here at the three corners
+together, at sign-off in each corner's session alone). On the base layout
+of release 1.0 the largest difference was 73 ps (scan_en setup, 0.4% of
+its slack) and every other one 28 ps or less. Faults that the check is
+for moved the figures further on that layout, and each failed it: the
+derate left out, up to +0.28 ns (map_ready setup); the clocks left ideal,
++0.14 ns; the setup uncertainty left out, +0.23 to +0.58 ns; the
+reference pin of clk_core moved to its latest register, -0.22 ns. With the
+kit's cell Liberty in place of the sign-off's, a right SDC read up to
+270 ps (on the sign-off's own SPEF) and 350 ps (on the views' SPEF) below
+the sign-off, which is why the sessions read the sign-off's Liberty set."""
+
+
+def handoff_tolerance(reference):
+    return max(HANDOFF_FLOOR_NS, HANDOFF_SHARE * abs(reference))
+
+
+def handoff_session(mode, corner, layout, views, out, kit, flow_home):
+    """One plain OpenSTA session: the corner's libraries, the netlist view,
+    the corner's SPEF view and the mode's hand-off SDC, with no start-up file
+    and no environment."""
+    cell_view, sram_view = CORNER_VIEWS[corner]
+    platform = os.path.join(flow_home, "platforms", "ihp-sg13g2", "lib")
+    libraries = [os.path.join(platform, f"{cell_view}.lib")]
+    for sram in SRAM_NAMES:
+        copy = os.path.join(platform, f"{sram}_{sram_view}.lib")
+        libraries.append(copy if os.path.exists(copy) else os.path.join(kit, "sg13g2_sram", "lib", f"{sram}_{sram_view}.lib"))
+    figures = os.path.join(out, f"handoff_{mode}_{corner}.tsv")
+    script = os.path.join(out, f"handoff_{mode}_{corner}.tcl")
+    log = os.path.join(out, f"handoff_{mode}_{corner}.log")
+    if os.path.exists(figures):
+        os.remove(figures)
+    with open(script, "w") as handle:
+        handle.write("# session of scripts/check_views.py\n")
+        handle.write("set handoff(libraries) {" + " ".join(os.path.abspath(path) for path in libraries) + "}\n")
+        handle.write(f"set handoff(netlist) {{{os.path.abspath(os.path.join(views, 'bonito.v'))}}}\n")
+        handle.write(f"set handoff(spef) {{{os.path.abspath(os.path.join(views, f'bonito_{corner}.spef'))}}}\n")
+        handle.write(f"set handoff(sdc) {{{os.path.abspath(os.path.join(views, f'bonito_{mode}.sdc'))}}}\n")
+        handle.write(f"set handoff(figures) {{{os.path.abspath(figures)}}}\n")
+        handle.write(f"source {{{os.path.join(REPOSITORY, 'scripts', 'handoff_timing.tcl')}}}\n")
+    start = time.time()
+    with open(log, "w") as handle:
+        result = subprocess.run(["env", "-i", "PATH=" + os.environ.get("PATH", "/usr/bin:/bin"),
+                                 "sta", "-no_init", "-no_splash", "-exit", script],
+                                cwd=out, stdout=handle, stderr=subprocess.STDOUT)
+    with open(log) as handle:
+        text = handle.read()
+    reading = re.search(r"^handoff: reading .*?$(.*?)^handoff: read ", text, re.M | re.S)
+    if result.returncode != 0 or not os.path.exists(figures) or not reading:
+        raise ValueError(f"the {mode} session of the {corner} corner failed (exit {result.returncode}), see {log}")
+    messages = [line.strip() for line in reading.group(1).splitlines() if re.match(r"\s*(Warning|Error)", line)]
+    values = {}
+    with open(figures) as handle:
+        rows = handle.read().splitlines()
+    if not rows or rows[0] != "interface\tsetup_ns\thold_ns":
+        raise ValueError(f"{figures}: no figure table")
+    for row in rows[1:]:
+        label, setup, hold = row.split("\t")
+        values[label] = {"max": None if setup == "none" else float(setup),
+                         "min": None if hold == "none" else float(hold)}
+    return values, messages, time.time() - start
+
+
+def check_handoff(layout, views, signoff, out, kit, flow_home, report):
+    if not signoff or not os.path.isdir(os.path.join(signoff, "timing")):
+        raise ValueError(f"no sign-off folder with timing tables: {signoff}")
+    sys.path.insert(0, os.path.join(REPOSITORY, "scripts"))
+    import interface_slacks
+    report.note(f"hand-off SDCs in {views}, with bonito.v and bonito_CORNER.spef of the same folder")
+    report.note(f"sign-off figures from {signoff}/timing/MODE/CORNER/sta.tsv (scripts/interface_slacks.py)")
+    report.note("")
+    report.note("Each session is OpenSTA alone (sta -no_init, empty environment): the corner's")
+    report.note("Liberty, the netlist view, the corner's SPEF view and the mode's hand-off SDC,")
+    report.note("read with nothing else. Any warning or error while the SDC is read fails.")
+    report.note("")
+    report.note(HANDOFF_TOLERANCE_NOTE)
+    report.note("")
+    jobs = [(mode, corner) for mode in HANDOFF_MODES for corner in HANDOFF_CORNERS]
+    sessions = {}
+    with concurrent.futures.ThreadPoolExecutor(max_workers=len(jobs)) as pool:
+        futures = {pool.submit(handoff_session, mode, corner, layout, views, out, kit, flow_home): (mode, corner)
+                   for mode, corner in jobs}
+        for future in concurrent.futures.as_completed(futures):
+            mode, corner = futures[future]
+            try:
+                sessions[(mode, corner)] = future.result()
+            except ValueError as error:
+                report.fail(str(error))
+    for (mode, corner), (_, messages, seconds) in sorted(sessions.items()):
+        report.note(f"session {mode:<6} {corner:<5} {seconds:6.1f} s, {len(messages)} warnings or errors reading the SDC")
+        for message in messages[:5]:
+            report.fail(f"{mode}, {corner}: reading bonito_{mode}.sdc: {message}")
+    report.note("")
+    report.note(f"{'interface':<30} {'mode':<6} {'check':<6} {'sign-off':>9} {'hand-off':>9} {'diff':>8} {'toler.':>7}  result")
+    table = ["interface\tmode\tcheck\tsignoff_ns\thandoff_ns\tdifference_ns\ttolerance_ns\tresult"]
+    signoff_corners = {"max": interface_slacks.SLOW, "min": interface_slacks.FAST}
+    for label, mode, test in interface_slacks.INTERFACES:
+        for corner, check in HANDOFF_CORNERS.items():
+            name = "setup" if check == "max" else "hold"
+            try:
+                reference = interface_slacks.worst(signoff, mode, signoff_corners[check], check, test)
+            except SystemExit as error:
+                report.fail(f"the sign-off's table cannot be read: {error}")
+                return
+            if (mode, corner) not in sessions:
+                continue
+            value = sessions[(mode, corner)][0].get(label, {}).get(check)
+            if reference is None or value is None:
+                report.fail(f"{label}, {mode}, {name}: no figure in the"
+                            f" {'sign-off' if reference is None else 'hand-off session'}")
+                continue
+            difference = value - reference
+            tolerance = handoff_tolerance(reference)
+            passed = abs(difference) <= tolerance
+            if not passed:
+                report.fail(f"{label} ({mode}), {name}: {value:+.3f} ns under the hand-off SDC,"
+                            f" {reference:+.3f} ns at sign-off")
+            report.note(f"{label:<30} {mode:<6} {name:<6} {reference:>+9.3f} {value:>+9.3f} {difference:>+8.3f}"
+                        f" {tolerance:>7.3f}  {'pass' if passed else 'FAIL'}")
+            table.append(f"{label}\t{mode}\t{name}\t{reference:.4f}\t{value:.4f}\t{difference:.4f}\t{tolerance:.4f}"
+                         f"\t{'pass' if passed else 'FAIL'}")
+    with open(os.path.join(out, "handoff_interfaces.tsv"), "w") as handle:
+        handle.write("\n".join(table) + "\n")
 
 
 # --------------------------------------------------------------------------
@@ -704,12 +1054,13 @@ def read_figures(path):
     return connected, figures
 
 
-def run_session(mode, corner, layout, out, threads, wrapper):
+def run_session(mode, corner, layout, views, out, threads, wrapper):
     figures = os.path.join(out, f"timing_{corner}_{mode}.tsv")
     log = os.path.join(out, f"timing_{corner}_{mode}.log")
     if os.path.exists(figures):
         os.remove(figures)
     environment = dict(os.environ, TIMING_MODE=mode, TIMING_CORNER=corner, TIMING_LAYOUT=os.path.abspath(layout),
+                       TIMING_VIEWS=os.path.abspath(views),
                        TIMING_FIGURES=os.path.abspath(figures), TIMING_WRAPPER=os.path.abspath(wrapper),
                        THREADS=str(threads))
     start = time.time()
@@ -782,8 +1133,7 @@ def compare_corner(corner, flat_path, model_path, report, table, notes):
         notes.append(f"{corner}: unconnected in the layout, no figure and no model arc: {', '.join(unconnected)}")
 
 
-def check_timing(layout, out, threads, report):
-    views = os.path.join(layout, "views")
+def check_timing(layout, views, out, threads, report):
     wrapper = os.path.join(out, "timing_wrapper.v")
     write_wrapper(os.path.join(views, "bonito.v"), wrapper)
     jobs = [(mode, corner) for corner in CORNERS for mode in ("flat", "model")]
@@ -797,7 +1147,7 @@ def check_timing(layout, out, threads, report):
     report.note("")
     sessions = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=workers) as pool:
-        futures = {pool.submit(run_session, mode, corner, layout, out, session_threads, wrapper): (mode, corner)
+        futures = {pool.submit(run_session, mode, corner, layout, views, out, session_threads, wrapper): (mode, corner)
                    for mode, corner in jobs}
         for future in concurrent.futures.as_completed(futures):
             mode, corner = futures[future]
@@ -834,8 +1184,10 @@ def check_timing(layout, out, threads, report):
 def main():
     parser = argparse.ArgumentParser(description="Compare the hand-off views with the final layout.")
     parser.add_argument("--layout", required=True, help="revision folder holding 6_final.* and views/")
+    parser.add_argument("--views", help="views to check, by default the revision folder's views/")
     parser.add_argument("--out", required=True, help="folder for the reports")
-    parser.add_argument("--parts", default="abstract,netlist,constraints,timing")
+    parser.add_argument("--parts", default="abstract,netlist,constraints,handoff,timing")
+    parser.add_argument("--signoff", help="the revision's sign-off folder, for the hand-off constraints")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
     parser.add_argument("--kit", default=os.environ.get("KIT_LIB", os.path.join(
@@ -844,18 +1196,22 @@ def main():
     arguments = parser.parse_args()
 
     os.makedirs(arguments.out, exist_ok=True)
+    views = arguments.views or os.path.join(arguments.layout, "views")
     os.environ["FLOW_HOME"] = arguments.flow_home
     os.environ["KIT_LIB"] = arguments.kit
     tech_lef = os.path.join(arguments.flow_home, "platforms", "ihp-sg13g2", "lef", "sg13g2_tech.lef")
     parts = {
         "abstract": ("Abstract against the final DEF and the pin table",
-                     lambda report: check_abstract(arguments.layout, tech_lef, report)),
+                     lambda report: check_abstract(arguments.layout, views, tech_lef, report)),
         "netlist": ("Netlist view against the final netlist",
-                    lambda report: check_netlist(arguments.layout, report)),
-        "constraints": ("Constraint views against the committed constraints",
-                        lambda report: check_constraints(arguments.layout, arguments.constraints, report)),
+                    lambda report: check_netlist(arguments.layout, views, report)),
+        "constraints": ("Hand-off constraints as plain SDC",
+                        lambda report: check_constraints(views, arguments.constraints, report)),
+        "handoff": ("Hand-off constraints against the sign-off's interface slacks",
+                    lambda report: check_handoff(arguments.layout, views, arguments.signoff, arguments.out,
+                                                 arguments.kit, arguments.flow_home, report)),
         "timing": ("Liberty models against the flat timing of the routed block",
-                   lambda report: check_timing(arguments.layout, arguments.out, arguments.threads, report)),
+                   lambda report: check_timing(arguments.layout, views, arguments.out, arguments.threads, report)),
     }
     summary = [f"{'part':<12} {'result':<7} {'seconds':>8}"]
     failed = False
