@@ -104,7 +104,12 @@ set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
 # runs between the two clocks' registers. The tester drives both clock pins
 # from one 25 MHz source in this mode, so scan_en, which is timed against
 # clk_core, reaches the clk_reg flops of chain 0 with setup and hold checks
-# at the shift clock.
+# at the shift clock. Capture rule of the test program (integration notes,
+# section 7.2): each capture cycle pulses one clock only, clk_core or
+# clk_reg, and both pulse together only while scan_en is high, when no path
+# crosses between the domains. A value launched in one domain is then never
+# captured in the other on the same tester edge, so the crossings have no
+# hold relation in this mode.
 set core_registers [all_registers -clock clk_core]
 set reg_registers  [all_registers -clock clk_reg]
 set_max_delay 8.333 -ignore_clock_latency -from $reg_registers -to $core_registers

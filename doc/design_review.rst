@@ -15,7 +15,9 @@ concrete cases worked through it: area and pin counts against the
 floorplan, timing budgets, clock and power plans, and the design's own
 hazards. A second reading added cases R2-1 to R2-3. Findings F-1 to F-5
 concern the implementation, its sign-off configuration and its documents,
-and were entered after the base revision's sign-off. The table gives each
+and were entered after the base revision's sign-off. Findings H-1 to H-3
+concern the hand-off views and the test program, and were entered after
+release 1.0, when its views were read as the SoC's tools read them. The table gives each
 failing case, its severity, the fix and the testbench run or flow run that
 covers it. Names in code font are the testbench's ``+test`` values, and R
 with a number names a run record.
@@ -105,6 +107,33 @@ with a number names a run record.
 |       |          | the drops of the block's grid and the | SoC's grid down to the TopMetal2      | notes, section 4.3          |
 |       |          | SoC's grid add                        | straps, with the block's measured     |                             |
 |       |          |                                       | drop against its share                |                             |
++-------+----------+---------------------------------------+---------------------------------------+-----------------------------+
+| H-1   | high     | The hand-off SDCs were copies of the  | The views stage writes each mode's    | views check, parts          |
+|       |          | committed constraints. A timer        | SDC as plain SDC from the committed   | ``constraints`` (plain SDC) |
+|       |          | without the sign-off installed stops  | one, read as the sign-off reads it:   | and ``handoff`` (nine       |
+|       |          | at their first line, which sources    | no source, condition or variable;     | interface slacks in a plain |
+|       |          | the sign-off's helper; without it no  | port budgets against a named register | OpenSTA session against the |
+|       |          | port gets a delay, and the functional | clock pin; case analysis, propagated  | sign-off's, within          |
+|       |          | file gives the layout flow's          | clocks, derate and every exception    | max(50 ps, 3%)); run R13.   |
+|       |          | constraints with ideal clocks and     | with its reason. ``bonito.sdc`` is no | Both parts fail on the 1.0  |
+|       |          | ``scan_en`` free                      | longer a view                         | SDCs                        |
++-------+----------+---------------------------------------+---------------------------------------+-----------------------------+
+| H-2   | high     | The abstract obstructed Metal1 to     | Obstructions derived from the final   | views check, part           |
+|       |          | TopMetal1 over the whole outline, so  | database: Metal1 to Metal5 blocked    | ``abstract`` (clearance of  |
+|       |          | every signal pin and every supply     | except a window of the layer's widest | each pin and access strip,  |
+|       |          | strap lay under an obstruction of its | spacing around each signal pin and    | cover, TopMetal1 wiring,    |
+|       |          | own layer                             | its strip to the edge; TopMetal1      | nothing on TopMetal2); run  |
+|       |          |                                       | blocked only where the block wires    | R13. Fails on the 1.0       |
+|       |          |                                       | it besides the straps                 | abstract                    |
++-------+----------+---------------------------------------+---------------------------------------+-----------------------------+
+| H-3   | medium   | In shift mode both clocks come from   | The integration notes (section 7.2)   | no check of the test        |
+|       |          | one tester source and the crossings   | state the capture rule: one clock a   | program here; the sign-off  |
+|       |          | have no hold check, yet nothing said  | capture cycle, or the crossing        | checks that the exception   |
+|       |          | how the test program captures across  | captures masked. The comment above    | carries its reason (R13)    |
+|       |          | the domains; a capture with both      | the exception in ``shift.sdc`` names  |                             |
+|       |          | clocks would launch ``clk_reg`` data  | the rule, and the notes list what     |                             |
+|       |          | about 0.5 ns before ``clk_core``      | shift mode leaves untimed. The        |                             |
+|       |          | captures it                           | constraint is unchanged               |                             |
 +-------+----------+---------------------------------------+---------------------------------------+-----------------------------+
 
 2. Scan enable tree

@@ -48,8 +48,8 @@ outlines.
 
 The north edge abuts the angle processor. It carries no pin, and no pin
 lies in the northern 5% of the west and east edges, so the reduced revision
-keeps every signal pin in place. The abstract obstructs Metal1 to TopMetal1
-over the whole outline. TopMetal2 above the block is free for the SoC.
+keeps every signal pin in place. Section 2.4 gives what the abstract
+obstructs. TopMetal2 above the block is free for the SoC.
 
 2.2 Views
 ---------
@@ -77,13 +77,95 @@ layout in ``build/bonito/reduced/6_final.gds``. The table lists the views.
 | ``bonito_typ.spef``,         |                                                  |
 | ``bonito_fast.spef``         |                                                  |
 +------------------------------+--------------------------------------------------+
-| ``bonito.sdc``               | the functional constraints                       |
-+------------------------------+--------------------------------------------------+
-| ``views_input.sdc``          | the constraints that the timing models were      |
-|                              | written from, without driving cells              |
+| ``bonito_func.sdc``,         | constraints of each mode as signed off, in plain |
+| ``bonito_shift.sdc``         | SDC (section 2.3)                                |
 +------------------------------+--------------------------------------------------+
 | ``bonito_pins.tsv``          | port, direction, edge, layer and centre in um    |
 +------------------------------+--------------------------------------------------+
+
+2.3 Constraints
+---------------
+
+Each revision has one SDC a mode, ``bonito_func.sdc`` and
+``bonito_shift.sdc``. Each states what the sign-off timed in that mode:
+clocks, uncertainties, propagated clocks, the mode's case analysis, drive
+and load, the port budgets, the on-chip-variation derate of 5% early and
+late, and every exception with the comment that gives its reason. They
+hold standard SDC commands only, with no variable, condition or sourced
+file, and need nothing installed beside the timer. The views stage writes
+them from the committed constraints of the mode (``flow/handoff.tcl``), so
+they follow any change of those.
+
+The port budgets count from each clock's mean arrival at the block's
+registers. In the hand-off SDCs that point is a register clock pin of the
+routed netlist, given as ``-reference_pin``: the pin whose arrival lies
+nearest the mean at the slow, typical and fast corners together. The timer
+computes the pin's arrival at each corner from the SPEF of that corner, so
+one file serves every corner and moves with the parasitics it is read
+with, where numbers would hold for one corner's extraction only. The
+pins are named in each revision's own netlist and differ between the
+revisions, so each revision's SDCs go with its own ``bonito.v``.
+
++----------------------------------+---------------------------------+-------------------------------------+
+| Use                              | Files                           | Derate and budgets                  |
++==================================+=================================+=====================================+
+| timing the block alone, one      | ``bonito.v``, the corner's      | the SDC sets the derate of the      |
+| corner at a time                 | ``bonito_CORNER.spef``, the     | sign-off; port budgets against the  |
+|                                  | mode's ``bonito_MODE.sdc``, the | reference pins                      |
+|                                  | corner's cell and SRAM Liberty  |                                     |
++----------------------------------+---------------------------------+-------------------------------------+
+| timing the SoC's top with the    | ``bonito_CORNER.lib`` and       | the models hold no derate and no    |
+| block as a timing model          | ``bonito.lef``; the SoC's own   | uncertainty: the SoC's SDC applies  |
+|                                  | SDC. No SDC of the block is     | its own to the models' arcs, which  |
+|                                  | read there, since its reference | already carry the clock insertion   |
+|                                  | pins lie inside the block       | delay of section 5                  |
++----------------------------------+---------------------------------+-------------------------------------+
+
+At the top, the SoC's SDC sets the block's ``test_mode`` and ``scan_en``
+pins as its own modes require. The models carry the arcs of both modes,
+since they are written with both pins free. The block's internal
+exceptions (section 5 and section 7.2) lie inside the models' arcs and need
+no repeat at the top. The SoC's SDC declares ``clk_core`` and ``clk_reg``
+asynchronous to each other, as section 5 describes them.
+
+The views check (``make views-check``) reads each hand-off SDC in OpenSTA
+alone, with an empty environment, on ``bonito.v`` and the SPEF of the slow
+and the fast corner, and compares the worst setup and hold slack of every
+interface of the README's interface table with the sign-off's within
+max(50 ps, 3% of the slack). It reads the Liberty set that the sign-off
+reads, which for the cells is the layout flow's platform copy of the kit's
+Liberty. Under the kit's own copy in ``libs.ref``, from which the layout
+flow and the timing models work, the same interfaces read up to 0.35 ns
+less setup slack and up to 0.025 ns less hold slack (release 1.0 layout,
+base revision), so the models lean to the pessimistic side.
+
+2.4 Abstract
+------------
+
+``bonito.lef`` has the outline, every pin and the obstructions. The pins
+are the layout's pin shapes, with their antenna figures. The obstructions
+are derived from the final database by ``flow/abstract.py``:
+
+- Metal1 to Metal5 are obstructed over the whole outline except a window
+  around each signal pin on the pin's own layer. The window holds the pin
+  shape and the strip from it to the block's edge, and keeps 0.6 um on
+  each side, the widest spacing of the layer (Metal2 and Metal3 have a
+  minimum spacing of 0.21 um). The signal pins lie on Metal2 (south) and
+  Metal3 (west and east) and touch the edge, so the SoC's router reaches
+  each one from outside the outline.
+- TopMetal1 carries the 80 supply straps, which are the ``VDD`` and
+  ``VSS`` pins of section 4.1, and no other shape of the block, so it has
+  no obstruction: the straps stay clear for the SoC's vias from TopMetal2,
+  and the SoC may route TopMetal1 between them at the layer's spacing.
+  Were the block to wire TopMetal1 elsewhere, those shapes would be
+  obstructed.
+- Nothing is drawn on TopMetal2.
+
+The views check fails if an obstruction overlaps a pin shape of its layer
+or comes within the layer's minimum spacing of it, if a signal pin has no
+clear strip to its edge, if the obstructions and pin windows leave any of
+Metal1 to Metal5 open, if any TopMetal1 shape of the block other than a
+strap lies outside an obstruction, or if the abstract draws on TopMetal2.
 
 3. Pins
 =======
@@ -324,6 +406,42 @@ arrival and hold for one at the mean arrival. ``scan_en`` also reaches the
 clock pins see the same tester edge in this mode, and time those flops
 against ``clk_reg`` from the same ``scan_en`` window. If the tester drives
 the two clocks from different edges, the SoC must time that offset too.
+
+The test program must keep one capture rule. Each capture cycle, with
+``scan_en`` low, pulses one clock only, ``clk_core`` or ``clk_reg``. Both
+clocks pulse together only in shift cycles, with ``scan_en`` high, when
+every flop takes its chain's scan input and no path crosses between the
+domains, since no chain mixes the clocks. A value launched by a flop of
+one domain is then captured by a flop of the other at the earliest one
+tester period later and never on the same edge, which is why the shift
+constraints give the crossing paths no hold check. A pattern set that
+pulses both clocks in one capture cycle must mask every flop that captures
+across the domains (treat it as unknown), since the ``clk_reg`` flops are
+clocked about 0.5 ns before the ``clk_core`` flops (insertion delays of
+0.21 and 0.72 ns at the fast corner, section 5) and a crossing path may
+then race its capture.
+
+What is not timed in shift mode, with the reason:
+
++----------------------------------------+-------------------------------------------------+
+| Not timed                              | Reason                                          |
++========================================+=================================================+
+| hold between ``clk_reg`` and           | the capture rule above: launch and capture      |
+| ``clk_core`` registers, both ways      | across the domains never fall on one tester     |
+|                                        | edge. Setup stays bounded to 8.333 ns           |
++----------------------------------------+-------------------------------------------------+
+| hold from ``rst_core_n`` and           | the tester holds both resets released while it  |
+| ``rst_reg_n``                          | shifts and captures; their assertion stays      |
+|                                        | bounded to 8.333 ns                             |
++----------------------------------------+-------------------------------------------------+
+| ``test_mode`` and the logic that its   | held high for the whole test by case analysis:  |
+| constant 1 blocks (the reset           | it must settle before the first shift clock,    |
+| synchronizers' outputs, which the      | and the blocked paths cannot switch in test     |
+| reset pins bypass)                     |                                                 |
++----------------------------------------+-------------------------------------------------+
+
+Everything else is timed at the shift clock, including ``scan_en`` on both
+edges and the functional ports at their functional budgets.
 
 The layouts of runs R08 and R09 were signed off with ``scan_en`` held
 constant in each mode, so they do not show this requirement met. The

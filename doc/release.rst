@@ -1,22 +1,29 @@
 .. ==========================================================================
 .. release.rst
-.. Release 1.0 of Bonito-RDP: views, tools and limitations
+.. Releases of Bonito-RDP: changes, views, tools and limitations
 .. ==========================================================================
 
 ==========================
-Bonito-RDP release 1.0
+Bonito-RDP release 1.1
 ==========================
 
 1. Release
 ==========
 
-Release 1.0 holds two revisions of the block, laid out from one RTL at
+Release 1.1 holds two revisions of the block, laid out from one RTL at
 ``GATES`` = 40. The base revision is 2,044.32 x 1,277.64 um. The reduced
 revision has the same width and pins, and its north edge lies 64.26 um
 further south (2,044.32 x 1,213.38 um). Its logic is the base's
 scan-stitched netlist, proved equal to the base's routed netlist.
 
-The release is commit 0d461d9, signed off by run R12: one ``make
+Release 1.1 changes the hand-off views and the integration notes only
+(section 2). Its layouts are those of release 1.0: the RTL, the
+constraints that layout and sign-off read (apart from one comment in
+``constraints/shift.sdc``) and every layout stage are unchanged, and the
+final DEFs come out byte-identical. Run R13 signs it off
+(``runs/r13-release-1.1.rst``).
+
+Release 1.0 is commit 0d461d9, signed off by run R12: one ``make
 signoff`` from a clean checkout, with the sign-off's release bars
 (``signoff run --release``) on each revision. The sign-off printed::
 
@@ -26,7 +33,42 @@ signoff`` from a clean checkout, with the sign-off's release bars
 Every own check of both revisions passed in that run (section 3 of the run
 record R12).
 
-2. Views
+2. Changes in release 1.1
+=========================
+
+Release 1.0 was read as the SoC team would take it, and two of its views
+could not serve the SoC's tools as delivered (design review, findings H-1
+and H-2). A third finding (H-3) concerned the test program.
+
+- Constraints (H-1). The 1.0 views ``bonito_func.sdc``,
+  ``bonito_shift.sdc`` and ``bonito.sdc`` were copies of the committed
+  constraints. Their first command sources the sign-off's helper by a path
+  of the build machine; without it no port gets a delay; and without the
+  sign-off's environment the functional file gives the layout flow's
+  constraints, with ``scan_en`` and ``test_mode`` free and the clocks
+  ideal. In 1.1 the views stage writes each mode's SDC as plain SDC that
+  states what the sign-off timed: every constraint with its arguments
+  resolved, the port budgets against a named register clock pin, and each
+  exception with its reason (integration notes, section 2.3).
+  ``bonito.sdc`` is no longer a view, and the input from which the timing
+  models are written stays in the build folder.
+- Abstract (H-2). The 1.0 abstract obstructed Metal1 to TopMetal1 over the
+  whole outline, so every signal pin and every TopMetal1 supply strap lay
+  under an obstruction of its own layer. In 1.1 the obstructions are
+  derived from the final database: each signal pin keeps a clear window
+  and strip to its edge, and the straps stay clear (integration notes,
+  section 2.4).
+- Test program (H-3). The integration notes (section 7.2) state the
+  capture rule that the shift mode's untimed hold between the clock
+  domains relies on, and list what shift mode leaves untimed. The comment
+  above that exception in ``constraints/shift.sdc`` names the rule; the
+  constraint is unchanged.
+- Checks. The views check gains a timing part that reads each hand-off SDC
+  in OpenSTA alone and compares every interface's worst setup and hold
+  slack with the sign-off's, a plain-SDC part, and clearance and access
+  rules for the abstract. Each part fails on the 1.0 views (run R13).
+
+3. Views
 ========
 
 ``make`` builds the base revision and ``make reduced-views`` the reduced
@@ -40,7 +82,8 @@ REVISION ``base`` or ``reduced``. None is committed. The table lists them.
 |                        |                               | kit's cell and SRAM layouts               |
 +------------------------+-------------------------------+-------------------------------------------+
 | abstract               | ``views/bonito.lef``          | outline, pins, supply straps on TopMetal1 |
-|                        |                               | and obstructions on Metal1 to TopMetal1   |
+|                        |                               | and obstructions on Metal1 to Metal5 that |
+|                        |                               | leave each signal pin reachable           |
 +------------------------+-------------------------------+-------------------------------------------+
 | timing models          | ``views/bonito_slow.lib``,    | one model a corner: slow 1.08 V 125 C,    |
 |                        | ``_typ.lib``, ``_fast.lib``   | typical 1.20 V 25 C, fast 1.32 V -40 C    |
@@ -50,9 +93,8 @@ REVISION ``base`` or ``reduced``. None is committed. The table lists them.
 | parasitics             | ``views/bonito_slow.spef``,   | extracted wiring of each corner           |
 |                        | ``_typ.spef``, ``_fast.spef`` |                                           |
 +------------------------+-------------------------------+-------------------------------------------+
-| constraints            | ``views/bonito_func.sdc``,    | the committed constraints of each mode;   |
-|                        | ``views/bonito_shift.sdc``    | ``views/bonito.sdc`` is the input of the  |
-|                        |                               | models                                    |
+| constraints            | ``views/bonito_func.sdc``,    | each mode's constraints as signed off, in |
+|                        | ``views/bonito_shift.sdc``    | plain SDC                                 |
 +------------------------+-------------------------------+-------------------------------------------+
 | pin table              | ``views/bonito_pins.tsv``     | port, direction, edge, layer and centre   |
 |                        |                               | of every pin shape                        |
@@ -60,12 +102,17 @@ REVISION ``base`` or ``reduced``. None is committed. The table lists them.
 
 ``make views-check`` and ``make reduced-views-check`` compare the views
 with the layout they came from: the abstract with the final DEF and the
-pin table, the netlist with the final netlist, the constraints with the
-committed files, and each timing model with flat timing of the routed
-block from the same parasitics, within 50 ps or 3% of the flat figure.
-``doc/integration.rst`` describes how the views are used.
+pin table, with the clearance and access rules of integration notes
+section 2.4; the netlist with the final netlist; each hand-off SDC as
+plain SDC, and its interface slacks in OpenSTA alone against the
+sign-off's of the same build, within 50 ps or 3% of the slack; and each
+timing model with flat timing of the routed block from the same
+parasitics, within 50 ps or 3% of the flat figure. The timing part needs
+the revision's sign-off folder, so it runs after the sign-off (``make
+signoff`` runs it there) and fails without one. ``doc/integration.rst``
+describes how the views are used.
 
-3. Tools
+4. Tools
 ========
 
 The synthesis, layout, simulation and equivalence tools and their versions
@@ -85,7 +132,7 @@ Verilator             5.046
 Python                3.11.7
 ====================  ======================================
 
-4. Known limitations
+5. Known limitations
 ====================
 
 The list gives each limitation of the release with its reason.
@@ -94,13 +141,22 @@ The list gives each limitation of the release with its reason.
   cells, where the requirements estimate nine SRAMs and about 33,000 cells
   at 48 gates. The specification (section 2.6) gives the size of each
   unit and the reason for each large one.
-- The hand-off constraints source the sign-off's helper for port budgets
-  against the mean clock arrival (``at_mean_arrival``), so they run only
-  where that helper is installed. The timing models carry the block's
-  timing to the SoC without them.
-- The abstract's obstruction on each layer from Metal1 to TopMetal1 is one
-  rectangle over the whole outline, pins included. The SoC's router must
-  reach each pin at the block's edge.
+- The layout flow and the timing models use the kit's cell Liberty from
+  its own folder (``libs.ref``); the sign-off reads the layout flow's
+  platform copy, a different characterization of the same cells. Under
+  the kit's own copy the interfaces read up to 0.35 ns less setup slack
+  and 0.025 ns less hold slack than the sign-off gives (release 1.0
+  layout, base revision), so the models lean to the pessimistic side. The
+  views check compares the hand-off SDCs under the sign-off's set.
+- The hand-off SDCs count the port budgets from a register clock pin of
+  the revision's own netlist, chosen nearest the mean arrival at the three
+  corners together; the sign-off chooses one in each corner's session.
+  The interface slacks of the two agree within 73 ps (views check, R13).
+- The views' parasitics are the layout flow's extraction, while the
+  sign-off extracts the layout again; the hand-off SDC check therefore
+  compares within a tolerance and not exactly.
+- The capture rule of the integration notes (section 7.2) binds the test
+  program, which is not part of this release, so no check here covers it.
 - In the reduced revision the clock of corner-turn bank 0 reaches the
   SRAM 0.20 ns after its capture flops, which costs 60 ps of setup against
   the revision's first sign-off (R09). The slack stays positive.
