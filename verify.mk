@@ -10,7 +10,7 @@ SIGNOFF_OUT    := build/signoff
 
 .PHONY: ci model-test bench early signoff signoff-base-layout signoff-reduced-layout signoff-base signoff-reduced power-sources \
         own-checks reduced-own-checks xcheck scan-chains scan-shift reduced-scan-shift clock-report reduced-clock-report \
-        final-floorplan reduced-floorplan
+        final-floorplan reduced-floorplan compare-layouts
 
 # --------------------------------------------------------------------------
 # Model and testbench
@@ -123,3 +123,10 @@ final-floorplan: $(BUILD)/6_final.def
 reduced-floorplan: $(REDUCED)/6_final.def $(REDUCED)/base_final.def
 	env CHECK_DEF=$(REDUCED)/6_final.def CHECK_BASE_DEF=$(REDUCED)/base_final.def \
 	    openroad -no_splash -exit scripts/check_floorplan.tcl
+
+# Compares both revisions' final DEF and GDS with those of another build
+# folder (REFERENCE, the folder that holds bonito/base and bonito/reduced).
+compare-layouts:
+	@test -n "$(REFERENCE)" || { echo "compare-layouts: set REFERENCE to another build folder"; exit 2; }
+	python3 scripts/compare_layouts.py $(REFERENCE)/$(DESIGN)/base $(BUILD)
+	python3 scripts/compare_layouts.py $(REFERENCE)/$(DESIGN)/reduced build/$(DESIGN)/reduced
