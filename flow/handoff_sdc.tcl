@@ -85,18 +85,42 @@ proc ::handoff::comments {number} {
         set block [linsert $block 0 $index]
         incr index -1
     }
+    # the header of the section, three lines between rules of dashes, goes
+    # first where no constraint of the section has brought it yet
+    set header {}
+    for {set rule [expr {$number - 2}]} {$rule >= 2} {incr rule -1} {
+        if {[regexp {^# -{20,}$} [string trim [lindex $lines $rule]]]
+                && [regexp {^# -{20,}$} [string trim [lindex $lines $rule-2]]]} {
+            if {![dict exists $written $rule]} {
+                set header [list [expr {$rule - 2}] [expr {$rule - 1}] $rule]
+            }
+            break
+        }
+    }
     set result {}
-    foreach index $block {
+    foreach index $header {
         dict set written $index 1
         lappend result [string trim [lindex $lines $index]]
     }
-    # one blank line before the block and at most one after it
-    while {[llength $result] && [lindex $result 0] eq ""} {
-        set result [lrange $result 1 end]
+    if {[llength $header] && [llength $block]} {
+        lappend result ""
     }
-    while {[llength $result] > 1 && [lindex $result end] eq "" && [lindex $result end-1] eq ""} {
-        set result [lrange $result 0 end-1]
+    foreach index $block {
+        if {$index in $header} {
+            continue
+        }
+        dict set written $index 1
+        lappend result [string trim [lindex $lines $index]]
     }
+    # one blank line before the lines, none at their start and no two in a row
+    set lines_out {}
+    foreach text $result {
+        if {$text eq "" && ([llength $lines_out] == 0 || [lindex $lines_out end] eq "")} {
+            continue
+        }
+        lappend lines_out $text
+    }
+    set result $lines_out
     return [expr {[llength $result] ? [linsert $result 0 ""] : {}}]
 }
 
