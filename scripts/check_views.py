@@ -932,7 +932,7 @@ def handoff_session(mode, corner, layout, views, out, kit, flow_home):
     start = time.time()
     with open(log, "w") as handle:
         result = subprocess.run(["env", "-i", "PATH=" + os.environ.get("PATH", "/usr/bin:/bin"),
-                                 "sta", "-no_init", "-no_splash", "-exit", script],
+                                 "sta", "-no_init", "-no_splash", "-exit", os.path.abspath(script)],
                                 cwd=out, stdout=handle, stderr=subprocess.STDOUT)
     with open(log) as handle:
         text = handle.read()
