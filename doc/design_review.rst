@@ -114,7 +114,7 @@ with a number names a run record.
 |       |          | at their first line, which sources    | no source, condition or variable;     | interface slacks in a plain |
 |       |          | the sign-off's helper; without it no  | port budgets against a named register | OpenSTA session against the |
 |       |          | port gets a delay, and the functional | clock pin; case analysis, propagated  | sign-off's, within          |
-|       |          | file gives the layout flow's          | clocks, derate and every exception    | max(50 ps, 3%)); run R13.   |
+|       |          | file gives the layout flow's          | clocks, derate and every exception    | max(50 ps, 3%)); run R14.   |
 |       |          | constraints with ideal clocks and     | with its reason. ``bonito.sdc`` is no | Both parts fail on the 1.0  |
 |       |          | ``scan_en`` free                      | longer a view                         | SDCs                        |
 +-------+----------+---------------------------------------+---------------------------------------+-----------------------------+
@@ -123,13 +123,13 @@ with a number names a run record.
 |       |          | every signal pin and every supply     | except a window of the layer's widest | each pin and access strip,  |
 |       |          | strap lay under an obstruction of its | spacing around each signal pin and    | cover, TopMetal1 wiring,    |
 |       |          | own layer                             | its strip to the edge; TopMetal1      | nothing on TopMetal2); run  |
-|       |          |                                       | blocked only where the block wires    | R13. Fails on the 1.0       |
+|       |          |                                       | blocked only where the block wires    | R14. Fails on the 1.0       |
 |       |          |                                       | it besides the straps                 | abstract                    |
 +-------+----------+---------------------------------------+---------------------------------------+-----------------------------+
 | H-3   | medium   | In shift mode both clocks come from   | The integration notes (section 7.2)   | no check of the test        |
 |       |          | one tester source and the crossings   | state the capture rule: one clock a   | program here; the sign-off  |
 |       |          | have no hold check, yet nothing said  | capture cycle, or the crossing        | checks that the exception   |
-|       |          | how the test program captures across  | captures masked. The comment above    | carries its reason (R13)    |
+|       |          | how the test program captures across  | captures masked. The comment above    | carries its reason (R14)    |
 |       |          | the domains; a capture with both      | the exception in ``shift.sdc`` names  |                             |
 |       |          | clocks would launch ``clk_reg`` data  | the rule, and the notes list what     |                             |
 |       |          | about 0.5 ns before ``clk_core``      | shift mode leaves untimed. The        |                             |

@@ -18,7 +18,7 @@ only in the height of the outline. Within one revision every copy has the
 same outline, pins and supply straps.
 
 Measured figures stand in the tables of sections 4.3, 5 and 7.1, each with
-the run that produced it, the release run R12 for both revisions. Every
+the run that produced it, the release run R14 for both revisions. Every
 other value in these notes follows from the design and does not change
 when the layouts are rebuilt.
 
@@ -276,9 +276,9 @@ the whole 2%, so the block's share is compared here.
 | Revision  | Run | Drop, VDD        | Drop, VSS        | Left of the | Power at    |
 |           |     |                  |                  | block share | workload    |
 +===========+=====+==================+==================+=============+=============+
-| base      | R12 | 0.038% (0.45 mV) | 0.039% (0.47 mV) | 0.46%       | 35.3 mW     |
+| base      | R14 | 0.038% (0.45 mV) | 0.039% (0.47 mV) | 0.46%       | 35.3 mW     |
 +-----------+-----+------------------+------------------+-------------+-------------+
-| reduced   | R12 | 0.041% (0.49 mV) | 0.062% (0.75 mV) | 0.44%       | 36.0 mW     |
+| reduced   | R14 | 0.041% (0.49 mV) | 0.062% (0.75 mV) | 0.44%       | 36.0 mW     |
 +-----------+-----+------------------+------------------+-------------+-------------+
 
 The SoC's remainder is 1.5% of VDD on each rail whatever the block's
@@ -314,7 +314,7 @@ functional port from the mean arrival.
 | Revision  | Run | Clock        | Corner | Insertion | Skew (ns) | Port registers   |
 |           |     |              |        | (ns)      |           | from mean (ns)   |
 +===========+=====+==============+========+===========+===========+==================+
-| base      | R12 | ``clk_core`` | slow   | 1.739     | 0.285     | 0.068            |
+| base      | R14 | ``clk_core`` | slow   | 1.739     | 0.285     | 0.068            |
 |           |     |              +--------+-----------+-----------+------------------+
 |           |     |              | fast   | 0.718     | 0.158     | 0.034            |
 |           |     +--------------+--------+-----------+-----------+------------------+
@@ -322,7 +322,7 @@ functional port from the mean arrival.
 |           |     |              +--------+-----------+-----------+------------------+
 |           |     |              | fast   | 0.211     | 0.006     | 0.004            |
 +-----------+-----+--------------+--------+-----------+-----------+------------------+
-| reduced   | R12 | ``clk_core`` | slow   | 1.832     | 0.241     | 0.099            |
+| reduced   | R14 | ``clk_core`` | slow   | 1.832     | 0.241     | 0.099            |
 |           |     |              +--------+-----------+-----------+------------------+
 |           |     |              | fast   | 0.765     | 0.135     | 0.050            |
 |           |     +--------------+--------+-----------+-----------+------------------+
@@ -358,7 +358,7 @@ their lengths, which the table gives.
 
 +--------------------+--------------+-----------------+-----------------+
 | Chains             | Clock        | Flops, base     | Flops, reduced  |
-|                    |              | (R12)           | (R12)           |
+|                    |              | (R14)           | (R14)           |
 +====================+==============+=================+=================+
 | 0                  | ``clk_reg``  | 75              | 75              |
 +--------------------+--------------+-----------------+-----------------+

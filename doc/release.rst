@@ -20,8 +20,18 @@ Release 1.1 changes the hand-off views and the integration notes only
 (section 2). Its layouts are those of release 1.0: the RTL, the
 constraints that layout and sign-off read (apart from one comment in
 ``constraints/shift.sdc``) and every layout stage are unchanged, and the
-final DEFs come out byte-identical. Run R13 signs it off
-(``runs/r13-release-1.1.rst``).
+final DEFs come out byte-identical.
+
+Release 1.1 is commit f56914c, signed off by run R14: one ``make
+signoff`` from a clean checkout with the release bars, which printed::
+
+    SIGNOFF PASS bonito-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS bonito-reduced: 31 passed; not applicable: rebuilt, levels, faults
+
+and in which every own check of both revisions passed, the new views
+checks included (``runs/r14-release-1.1.rst``). A first release run, R13,
+failed on a fault of the new views check alone
+(``runs/r13-release-attempt.rst``).
 
 Release 1.0 is commit 0d461d9, signed off by run R12: one ``make
 signoff`` from a clean checkout, with the sign-off's release bars
@@ -66,7 +76,7 @@ and H-2). A third finding (H-3) concerned the test program.
 - Checks. The views check gains a timing part that reads each hand-off SDC
   in OpenSTA alone and compares every interface's worst setup and hold
   slack with the sign-off's, a plain-SDC part, and clearance and access
-  rules for the abstract. Each part fails on the 1.0 views (run R13).
+  rules for the abstract. Each part fails on the 1.0 views (run R14).
 
 3. Views
 ========
@@ -151,7 +161,7 @@ The list gives each limitation of the release with its reason.
 - The hand-off SDCs count the port budgets from a register clock pin of
   the revision's own netlist, chosen nearest the mean arrival at the three
   corners together; the sign-off chooses one in each corner's session.
-  The interface slacks of the two agree within 73 ps (views check, R13).
+  The interface slacks of the two agree within 73 ps (views check, R14).
 - The views' parasitics are the layout flow's extraction, while the
   sign-off extracts the layout again; the hand-off SDC check therefore
   compares within a tolerance and not exactly.

@@ -49,3 +49,13 @@ revisions, the figure before the slash is the base's.
 |      | both  | SIGNOFF PASS    | +0.674    |          | +0.079    |           |           | 858,612     |
 |      |       | both, release   |           |          |           |           |           |             |
 +------+-------+-----------------+-----------+----------+-----------+-----------+-----------+-------------+
+| R13  | 40,   | release run     | +0.814 /  | 0        | +0.083 /  | 1 / 5     | 0         | 854,711 /   |
+|      | both  | 1.1, SIGNOFF    | +0.674    |          | +0.079    |           |           | 858,612     |
+|      |       | PASS both; FAIL |           |          |           |           |           |             |
+|      |       | views checks    |           |          |           |           |           |             |
++------+-------+-----------------+-----------+----------+-----------+-----------+-----------+-------------+
+| R14  | 40,   | release run     | +0.814 /  | 0        | +0.083 /  | 1 / 5     | 0         | 854,711 /   |
+|      | both  | 1.1, SIGNOFF    | +0.674    |          | +0.079    |           |           | 858,612     |
+|      |       | PASS both, all  |           |          |           |           |           |             |
+|      |       | own checks pass |           |          |           |           |           |             |
++------+-------+-----------------+-----------+----------+-----------+-----------+-----------+-------------+
