@@ -25,7 +25,8 @@ and the integration notes: the constraints of each mode are plain SDC that
 a timer reads without the sign-off installed, and the abstract leaves
 every pin and supply strap reachable (`doc/release.rst`, section 2). The
 layouts are release 1.0's: the final DEFs of R14 are byte-identical to a
-rebuild of the release 1.0 commit, and the GDS files identical but for
+rebuild of release 1.0's layout inputs (commit 2820ab1, which differs
+from 0d461d9 in documents only), and the GDS files identical but for
 their write dates. A first run of this release, R13, failed on a fault of
 the new views check alone (`runs/r13-release-attempt.rst`). Release 1.0
 is commit 0d461d9, run R12. The figures below come from R14 unless the
