@@ -3,8 +3,14 @@
 // Bonito-RDP range-Doppler processor top level
 // ==========================================================================
 
+// The derivative's build sets the gate count here, since no bench or
+// sign-off run overrides a parameter of the top.
+`ifndef BONITO_GATES
+`define BONITO_GATES 40
+`endif
+
 module bonito #(
-    parameter GATES = 40
+    parameter GATES = `BONITO_GATES
 ) (
     // clocks and resets
     input  wire         clk_core,
