@@ -3,9 +3,9 @@
 # Build of bonito from RTL to GDS and hand-off views
 # ==========================================================================
 
-DESIGN   := bonito
+BLOCK    ?= bonito
+DESIGN   := $(BLOCK)
 REVISION ?= base
-THREADS  := 8
 BUILD    := build/$(DESIGN)/$(REVISION)
 LOGS     := $(BUILD)/logs
 VIEWS    := $(BUILD)/views
@@ -18,6 +18,25 @@ RTL_LIST  := rtl/files.f
 RTL_FILES := $(shell sed -e 's/[\#].*//' $(RTL_LIST) 2>/dev/null)
 FUNC_SDC  := constraints/func.sdc
 SRAM_LIBS_SLOW := $(foreach sram,256x16 512x32 512x64,$(KIT_LIB)/sg13g2_sram/lib/RM_IHPSG13_1P_$(sram)_c2_bm_bist_slow_1p08V_125C.lib)
+
+# The 48-gate derivative is the same RTL with its gate count set by a
+# define. Its files carry the block's name, so that both blocks build side
+# by side, and the 40-gate block keeps the names it was released with. The
+# thread count of each block is pinned, because the layout follows it.
+ifeq ($(BLOCK),bonito)
+RTL_DEFINES :=
+VIEW_CELL   := bonito
+FILE_PREFIX :=
+THREADS     := 8
+else ifeq ($(BLOCK),bonito48)
+RTL_DEFINES := BONITO_GATES=48
+VIEW_CELL   := bonito48
+FILE_PREFIX := bonito48_
+THREADS     := 7
+else
+$(error BLOCK is bonito or bonito48, not $(BLOCK))
+endif
+export RTL_DEFINES VIEW_CELL
 
 include tools/tools.mk
 
@@ -53,7 +72,7 @@ VIEWS_INPUTS     := $(COMMON_INPUTS) constraints/shift.sdc flow/views.tcl flow/s
                     flow/handoff.tcl flow/handoff_sdc.tcl flow/abstract.py
 
 $(BUILD)/stamps/synth.sha256:     STAMP_INPUTS = $(SYNTH_INPUTS)
-$(BUILD)/stamps/synth.sha256:     STAMP_TOOLS  = $(SYNTH_VERSION)
+$(BUILD)/stamps/synth.sha256:     STAMP_TOOLS  = $(SYNTH_VERSION) $(RTL_DEFINES) threads $(THREADS)
 $(BUILD)/stamps/floorplan.sha256: STAMP_INPUTS = $(FLOORPLAN_INPUTS)
 $(BUILD)/stamps/place.sha256:     STAMP_INPUTS = $(PLACE_INPUTS)
 $(BUILD)/stamps/cts.sha256:       STAMP_INPUTS = $(CTS_INPUTS)
@@ -132,22 +151,22 @@ $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v: $(BUILD)/6_final.g
 # flow/handoff.tcl in a session that holds every corner.
 VIEW_CORNERS := slow typ fast
 VIEW_MODES   := func shift
-VIEW_FILES   := $(VIEWS)/bonito.lef $(VIEWS)/bonito.v $(VIEWS)/bonito_pins.tsv \
-                $(foreach mode,$(VIEW_MODES),$(VIEWS)/bonito_$(mode).sdc) \
-                $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/bonito_$(corner).lib $(VIEWS)/bonito_$(corner).spef)
+VIEW_FILES   := $(VIEWS)/$(VIEW_CELL).lef $(VIEWS)/$(VIEW_CELL).v $(VIEWS)/$(VIEW_CELL)_pins.tsv \
+                $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(VIEW_CELL)_$(mode).sdc) \
+                $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(VIEW_CELL)_$(corner).lib $(VIEWS)/$(VIEW_CELL)_$(corner).spef)
 
-views: $(VIEWS)/bonito_pins.tsv
-$(VIEWS)/bonito_pins.tsv: $(BUILD)/6_final.gds $(BUILD)/stamps/views.sha256
+views: $(VIEWS)/$(VIEW_CELL)_pins.tsv
+$(VIEWS)/$(VIEW_CELL)_pins.tsv: $(BUILD)/6_final.gds $(BUILD)/stamps/views.sha256
 	@mkdir -p $(VIEWS)
-	@rm -f $(VIEWS)/bonito.sdc $(VIEWS)/views_input.sdc
+	@rm -f $(VIEWS)/$(VIEW_CELL).sdc $(VIEWS)/views_input.sdc
 	grep -v -e '^ *set_driving_cell' -e '^ *set_timing_derate' $(FUNC_SDC) > $(BUILD)/views_input.sdc
 	@for corner in $(VIEW_CORNERS); do \
-	    echo "views, $$corner -> $(VIEWS)/bonito_$$corner.lib"; \
+	    echo "views, $$corner -> $(VIEWS)/$(VIEW_CELL)_$$corner.lib"; \
 	    $(call run_stage,8_views_$$corner,env CORNERS=$$corner VIEW_SDC=$(BUILD)/views_input.sdc \
 	        $(LAYOUT_RUN) flow/views.tcl) || exit 1; \
 	done
 	@for mode in $(VIEW_MODES); do \
-	    echo "views, $$mode -> $(VIEWS)/bonito_$$mode.sdc"; \
+	    echo "views, $$mode -> $(VIEWS)/$(VIEW_CELL)_$$mode.sdc"; \
 	    $(call run_stage,8_views_$$mode,env CORNERS="$(VIEW_CORNERS)" HANDOFF_MODE=$$mode HANDOFF_REVISION=$(REVISION) \
 	        $(LAYOUT_RUN) flow/handoff.tcl) || exit 1; \
 	done

@@ -5,7 +5,7 @@
 
 export FLOW_HOME ?= /opt/orfs/flow
 
-SIGNOFF_CONFIG := signoff/bonito.toml
+SIGNOFF_CONFIG := signoff/$(BLOCK).toml
 SIGNOFF_OUT    := build/signoff
 
 .PHONY: ci model-test bench early signoff signoff-base-layout signoff-reduced-layout signoff-base signoff-reduced power-sources \
@@ -20,7 +20,7 @@ model-test:
 	python3 -m unittest discover -s model
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/$(BLOCK)-bench
 
 # --------------------------------------------------------------------------
 # Constraints on the placed design
@@ -33,18 +33,40 @@ early: $(BUILD)/3_place.def
 # Continuous integration
 # --------------------------------------------------------------------------
 
-ci: model-test bench ci-flow scan-chains equiv early
+# CI takes both blocks through the same list. The two placements run side
+# by side, each at its block's pinned thread count, and the 40-gate block's
+# synthesized netlist and placed DEF must equal those of release 1.1.
+ci: model-test
+	$(MAKE) --no-print-directory BLOCK=bonito bench
+	$(MAKE) --no-print-directory BLOCK=bonito48 bench
+	$(MAKE) --no-print-directory -j 2 ci-flow-bonito ci-flow-bonito48
+	$(MAKE) --no-print-directory release-1.1-hashes
+	$(MAKE) --no-print-directory BLOCK=bonito scan-chains equiv early
+	$(MAKE) --no-print-directory BLOCK=bonito48 scan-chains equiv early
+
+.PHONY: ci-flow-bonito ci-flow-bonito48 release-1.1-hashes
+ci-flow-bonito ci-flow-bonito48: ci-flow-%:
+	$(MAKE) --no-print-directory BLOCK=$* ci-flow > build/ci_flow_$*.log 2>&1 || { tail -30 build/ci_flow_$*.log; exit 1; }
+	@tail -3 build/ci_flow_$*.log
+
+# sha256 of release 1.1's synthesized netlist and placed DEF, from its
+# release build
+release-1.1-hashes:
+	$(MAKE) --no-print-directory BLOCK=bonito place
+	sha256sum -c tests/cases/bonito_release_1.1.sha256
 
 # --------------------------------------------------------------------------
 # Sign-off of both revisions
 # --------------------------------------------------------------------------
 
-# make signoff lays out the base and then the reduced revision, runs the
+# make signoff takes each block in turn, the 40-gate block and then the
+# derivative. It lays out the base and then the reduced revision, runs the
 # whole sign-off on each and then each revision's own checks. One failing
 # part fails the target, but every part still runs. SIGNOFF_FLAGS passes
-# --record or --release to both sign-off runs. The wall time of each part
+# --record or --release to every sign-off run. The wall time of each part
 # goes to build/signoff_times.txt.
 SIGNOFF_FLAGS ?=
+SIGNOFF_BLOCKS := bonito bonito48
 TIMES := build/signoff_times.txt
 
 # timed(label, command): runs a command and appends its wall time
@@ -54,28 +76,30 @@ timed = start=$$(date +%s); $(2); status=$$?; \
 signoff:
 	@mkdir -p build && echo "make signoff $$(date -u +%FT%TZ) $$(git rev-parse --short HEAD 2>/dev/null)" > $(TIMES)
 	@status=0; \
-	for part in signoff-base-layout signoff-reduced-layout signoff-base signoff-reduced \
-	            own-checks reduced-own-checks; do \
-	    $(MAKE) --no-print-directory $$part || status=1; \
+	for block in $(SIGNOFF_BLOCKS); do \
+	    for part in signoff-base-layout signoff-reduced-layout signoff-base signoff-reduced \
+	                own-checks reduced-own-checks; do \
+	        $(MAKE) --no-print-directory BLOCK=$$block $$part || status=1; \
+	    done; \
 	done; \
 	cat $(TIMES); \
 	if [ $$status -ne 0 ]; then echo "make signoff: a part failed"; exit 1; fi
 
 signoff-base-layout:
-	@$(call timed,base-layout,$(MAKE) --no-print-directory finish views power-sources)
+	@$(call timed,$(BLOCK) base-layout,$(MAKE) --no-print-directory finish views power-sources)
 
 signoff-reduced-layout:
-	@$(call timed,reduced-layout,$(MAKE) --no-print-directory reduced-views reduced-base-final reduced-base-place reduced-power-sources)
+	@$(call timed,$(BLOCK) reduced-layout,$(MAKE) --no-print-directory reduced-views reduced-base-final reduced-base-place reduced-power-sources)
 
 signoff-base:
-	@$(call timed,base-signoff,signoff run $(SIGNOFF_CONFIG) -D variant=base $(SIGNOFF_FLAGS))
+	@$(call timed,$(BLOCK) base-signoff,signoff run $(SIGNOFF_CONFIG) -D variant=base $(SIGNOFF_FLAGS))
 
 signoff-reduced:
-	@$(call timed,reduced-signoff,signoff run $(SIGNOFF_CONFIG) -D variant=reduced $(SIGNOFF_FLAGS))
+	@$(call timed,$(BLOCK) reduced-signoff,signoff run $(SIGNOFF_CONFIG) -D variant=reduced $(SIGNOFF_FLAGS))
 
 # feed points of the IR-drop analysis, from the revision's TopMetal1 straps
 power-sources: $(BUILD)/6_final.def
-	python3 scripts/power_sources.py $(BUILD)/6_final.def signoff/$(REVISION).power.toml
+	python3 scripts/power_sources.py $(BUILD)/6_final.def signoff/$(FILE_PREFIX)$(REVISION).power.toml
 
 # --------------------------------------------------------------------------
 # Own checks
@@ -88,12 +112,12 @@ REDUCED_CHECKS := reduced-scan-shift reduced-floorplan reduced-check-pins reduce
 
 own-checks:
 	@status=0; for check in $(BASE_CHECKS); do \
-	    ( $(call timed,base-$$check,$(MAKE) --no-print-directory $$check) ) || status=1; \
+	    ( $(call timed,$(BLOCK) base-$$check,$(MAKE) --no-print-directory $$check) ) || status=1; \
 	done; exit $$status
 
 reduced-own-checks:
 	@status=0; for check in $(REDUCED_CHECKS); do \
-	    ( $(call timed,$$check,$(MAKE) --no-print-directory $$check) ) || status=1; \
+	    ( $(call timed,$(BLOCK) $$check,$(MAKE) --no-print-directory $$check) ) || status=1; \
 	done; exit $$status
 
 xcheck:

@@ -4,7 +4,7 @@
 # Obstructions of the hand-off abstract, from the final layout's shapes
 # ==========================================================================
 
-"""Usage: abstract.py PIN_LEF SHAPES LEF
+"""Usage: abstract.py PIN_LEF SHAPES LEF [CELL]
 
 PIN_LEF is the layout tool's abstract of the block, whose pins (shapes,
 direction, use and antenna figures) are kept as written. SHAPES is the
@@ -21,6 +21,8 @@ of the block's nets. LEF is written with the obstructions replaced:
 - TopMetal1 is obstructed only where the block has a shape that is not a
   supply strap; the straps are the VDD and VSS pins and stay clear.
 - TopMetal2 carries nothing.
+
+CELL renames the macro, for a derivative of the block (default bonito).
 """
 
 import re
@@ -123,7 +125,7 @@ def obstructions(shapes):
     return result
 
 
-def write_lef(pin_lef, shapes, blocked, path):
+def write_lef(pin_lef, shapes, blocked, path, cell):
     with open(pin_lef) as handle:
         text = handle.read()
     # the tool's obstructions end the macro; keep everything before them
@@ -146,7 +148,9 @@ def write_lef(pin_lef, shapes, blocked, path):
     lines.append("  END")
     body = text[:match.start()] + "\n".join(lines) + "\n" + text[match.end():]
     body = re.sub(r"^# generated-by:.*\n", "", body, flags=re.M)
-    header = ("# bonito abstract: pins as the layout tool writes them; obstructions by\n"
+    if cell != "bonito":
+        body = re.sub(r"^(MACRO|END|\s*FOREIGN)(\s+)bonito\b", rf"\1\2{cell}", body, flags=re.M)
+    header = (f"# {cell} abstract: pins as the layout tool writes them; obstructions by\n"
               "# flow/abstract.py from the final layout (Metal1 to Metal5 blocked but for\n"
               "# each signal pin's access window, TopMetal1 supply straps clear)\n")
     with open(path, "w") as handle:
@@ -154,12 +158,13 @@ def write_lef(pin_lef, shapes, blocked, path):
 
 
 def main():
-    if len(sys.argv) != 4:
+    if len(sys.argv) not in (4, 5):
         sys.exit(__doc__)
-    pin_lef, shapes_path, lef = sys.argv[1:]
+    pin_lef, shapes_path, lef = sys.argv[1:4]
+    cell = sys.argv[4] if len(sys.argv) == 5 else "bonito"
     shapes = read_shapes(shapes_path)
     blocked = obstructions(shapes)
-    write_lef(pin_lef, shapes, blocked, lef)
+    write_lef(pin_lef, shapes, blocked, lef, cell)
     counts = ", ".join(f"{layer} {len(boxes)}" for layer, boxes in blocked.items())
     print(f"abstract {lef}: obstruction rectangles {counts}")
 

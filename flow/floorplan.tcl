@@ -241,20 +241,76 @@ set row4_places [row_places $row4_macros $row4_y [expr {2 * $back_halo}] $pin_ha
 set west_channel 9.6
 set west_x [expr {$margin_x + $west_channel}]
 
+# Six banks put two in row 3, whose west bank would reach channel A only
+# round the west or east end of rows 2 and 3. Both rows are therefore split
+# by a slot under the middle of channel A, free of cells and open to
+# routing, through which the buses of banks 4 and 5 run north to the bank
+# mux and the FFT's input stage at its mouth. The profile bus from the
+# derotator in the main band to the corner-turn writer crosses it too.
+# Like channel A, it leaves a third of its tracks spare.
+proc signal_nets {macros} {
+    set nets [dict create]
+    foreach macro $macros {
+        foreach iterm [$macro getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$iterm isSpecial]} {
+                continue
+            }
+            set tied 0
+            foreach pin [$net getITerms] {
+                if {[$pin isOutputSignal] && [string match sg13g2_tie* [[[$pin getInst] getMaster] getName]]} {
+                    set tied 1
+                }
+            }
+            if {!$tied} {
+                dict set nets [$net getName] 1
+            }
+        }
+    }
+    return $nets
+}
+set split_rows [expr {$bank_count == 6}]
+set slot_width 0.0
+set split_gap  $row_gap
+if {$split_rows} {
+    set slot_nets [signal_nets $row3_macros]
+    foreach net [$block getNets] {
+        set ends {}
+        foreach iterm [$net getITerms] {
+            regexp {^u_back\.u_(derot|cturn)\.} [[$iterm getInst] getName] -> unit
+            if {[info exists unit]} {
+                dict set ends $unit 1
+                unset unit
+            }
+        }
+        if {[dict size $ends] == 2} {
+            dict set slot_nets [$net getName] 1
+        }
+    }
+    set slot_width [expr {$site_width * ceil([dict size $slot_nets] / (2.0 / 3.0 * 2.5) / $site_width)}]
+    set split_gap  $slot_width
+}
+
 # Row 3 ends flush with the east end of rows 1 and 2. With a single bank
 # in it, that bank then sits beside the east column, and its read and
 # write buses reach the bank mux in channel A through the column. Flush
 # with the west edge, its buses ran up the west margin instead, the only
 # short way past row 2, and overflowed it.
-set row2_east [expr {[lindex [row_places $row2_macros 0 $row_gap 0 0 $west_x] end 1] + $bank_width}]
+set row2_east [expr {[lindex [row_places $row2_macros 0 $split_gap 0 0 $west_x] end 1] + $bank_width}]
 set row3_length [expr {[llength $row3_macros] * $bank_width + ([llength $row3_macros] - 1) * $row_gap}]
 set row3_x [expr {$site_width * floor(($row2_east - $row3_length) / $site_width)}]
+if {$split_rows} {
+    set row3_x $west_x
+}
 while {1} {
     set row2_y [expr {$row1_y - $channel_a - $bank_height}]
     set row3_y [expr {$row2_y - 2 * $back_halo - $bank_height}]
-    set row3_places [row_places $row3_macros $row3_y $row_gap $pin_halo $pin_halo $row3_x]
+    set row3_places [row_places $row3_macros $row3_y $split_gap $pin_halo $pin_halo $row3_x]
     set band_box  [list $margin_x $row4_y [expr {$margin_x + $core_width}] [expr {$row2_y - $back_halo}]]
     set band_area [free_area $band_box [concat $row3_places $row4_places]]
+    if {$split_rows} {
+        set band_area [expr {$band_area - $slot_width * ($row2_y - $back_halo - $row3_y)}]
+    }
     if {$band_area * $target_density >= $band_cells || $channel_a - $row_height < $channel_floor} {
         break
     }
@@ -267,7 +323,7 @@ if {$main_band < 4 * $pin_halo || $band_area * $target_density < $band_cells} {
 }
 
 foreach place [concat [row_places $row1_macros $row1_y $row_gap $pin_halo $pin_halo $west_x] \
-                      [row_places $row2_macros $row2_y $row_gap $pin_halo $pin_halo $west_x] \
+                      [row_places $row2_macros $row2_y $split_gap $pin_halo $pin_halo $west_x] \
                       $row3_places $row4_places] {
     lassign $place macro x y
     set orientation [expr {$macro in [concat $row2_macros $row4_macros] ? "MX" : "R0"}]
@@ -300,7 +356,11 @@ proc um_to_dbu {value} {
 
 # The slot between two macros of a row is closed to routing on the layers
 # that the macros block, so that no wire is led into it.
-foreach row [list $row1_macros $row2_macros $row3_macros] {
+set closed_rows [list $row1_macros $row2_macros $row3_macros]
+if {$split_rows} {
+    set closed_rows [list $row1_macros]
+}
+foreach row $closed_rows {
     foreach left [lrange $row 0 end-1] right [lrange $row 1 end] {
         set x0 [[$left getBBox] xMax]
         set x1 [[$right getBBox] xMin]
@@ -343,7 +403,18 @@ set lane_width  [expr {$site_width * ceil([dict size $lane_nets] / 2.5 / $site_w
 set row1_bottom [tcl::mathfunc::min {*}[lmap inst $row1_macros {[$inst getBBox] yMin}]]
 set lane_x      [tcl::mathfunc::max {*}[lmap inst $row2_macros {[$inst getBBox] xMax}]]
 set lane_bottom [tcl::mathfunc::min {*}[lmap inst $row3_macros {[$inst getBBox] yMin}]]
-odb::dbBlockage_create $block $lane_x $lane_bottom [expr {$lane_x + [um_to_dbu $lane_width]}] $row1_bottom
+if {!$split_rows} {
+    odb::dbBlockage_create $block $lane_x $lane_bottom [expr {$lane_x + [um_to_dbu $lane_width]}] $row1_bottom
+}
+
+# Split rows: the slot between the west and east pairs, from the foot of
+# row 3 to the top of row 2
+if {$split_rows} {
+    set slot_x0 [[[lindex $row2_macros 0] getBBox] xMax]
+    set slot_x1 [[[lindex $row2_macros 1] getBBox] xMin]
+    set slot_y1 [[[lindex $row2_macros 0] getBBox] yMax]
+    odb::dbBlockage_create $block $slot_x0 $lane_bottom $slot_x1 $slot_y1
+}
 
 # Buses also turn the corner at the east end of row 4, where a strip of
 # two routing cells is kept free of cells.
@@ -392,7 +463,11 @@ puts $report [format "%-28s %12.0f" "main band area (um2)" $band_area]
 puts $report [format "%-28s %12.0f" "main band cells (um2)" $band_cells]
 puts $report [format "%-28s %12d" "corner-turn banks" $bank_count]
 puts $report [format "%-28s %12d" "east lane buses (nets)" [dict size $lane_nets]]
-puts $report [format "%-28s %12.2f" "east lane (um)" $lane_width]
+puts $report [format "%-28s %12.2f" "east lane (um)" [expr {$split_rows ? 0.0 : $lane_width}]]
+if {$split_rows} {
+    puts $report [format "%-28s %12d" "slot buses (nets)" [dict size $slot_nets]]
+    puts $report [format "%-28s %12.2f" "slot (um)" $slot_width]
+}
 close $report
 
 # TopMetal1 straps for the chip's grid above: net, centre and width, in um

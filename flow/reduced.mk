@@ -92,18 +92,18 @@ $(REDUCED)/6_final.odb $(REDUCED)/6_final.def $(REDUCED)/6_final.v: $(REDUCED)/6
 
 REDUCED_VIEWS := $(REDUCED)/views
 
-reduced-views: $(REDUCED_VIEWS)/bonito_pins.tsv
-$(REDUCED_VIEWS)/bonito_pins.tsv: $(REDUCED)/6_final.gds $(REDUCED)/stamps/views.sha256
+reduced-views: $(REDUCED_VIEWS)/$(VIEW_CELL)_pins.tsv
+$(REDUCED_VIEWS)/$(VIEW_CELL)_pins.tsv: $(REDUCED)/6_final.gds $(REDUCED)/stamps/views.sha256
 	@mkdir -p $(REDUCED_VIEWS)
-	@rm -f $(REDUCED_VIEWS)/bonito.sdc $(REDUCED_VIEWS)/views_input.sdc
+	@rm -f $(REDUCED_VIEWS)/$(VIEW_CELL).sdc $(REDUCED_VIEWS)/views_input.sdc
 	grep -v -e '^ *set_driving_cell' -e '^ *set_timing_derate' $(FUNC_SDC) > $(REDUCED)/views_input.sdc
 	@for corner in $(VIEW_CORNERS); do \
-	    echo "views, $$corner -> $(REDUCED_VIEWS)/bonito_$$corner.lib"; \
+	    echo "views, $$corner -> $(REDUCED_VIEWS)/$(VIEW_CELL)_$$corner.lib"; \
 	    $(call reduced_stage,8_views_$$corner,$(REDUCED_ENV) CORNERS=$$corner VIEW_SDC=$(REDUCED)/views_input.sdc \
 	        $(LAYOUT_RUN) flow/views.tcl) || exit 1; \
 	done
 	@for mode in $(VIEW_MODES); do \
-	    echo "views, $$mode -> $(REDUCED_VIEWS)/bonito_$$mode.sdc"; \
+	    echo "views, $$mode -> $(REDUCED_VIEWS)/$(VIEW_CELL)_$$mode.sdc"; \
 	    $(call reduced_stage,8_views_$$mode,$(REDUCED_ENV) CORNERS="$(VIEW_CORNERS)" HANDOFF_MODE=$$mode \
 	        HANDOFF_REVISION=reduced $(LAYOUT_RUN) flow/handoff.tcl) || exit 1; \
 	done
@@ -134,7 +134,7 @@ $(REDUCED)/base_place.def: $(REDUCED)/stamps/stitched.sha256
 
 # feed points of the IR-drop analysis, from the revision's TopMetal1 straps
 reduced-power-sources: $(REDUCED)/6_final.def
-	python3 scripts/power_sources.py $(REDUCED)/6_final.def signoff/reduced.power.toml
+	python3 scripts/power_sources.py $(REDUCED)/6_final.def signoff/$(FILE_PREFIX)reduced.power.toml
 
 reduced-check-pins: $(REDUCED)/base_final.def $(REDUCED)/6_final.def
 	python3 scripts/compare_pins.py $(REDUCED)/base_final.def $(REDUCED)/6_final.def

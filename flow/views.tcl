@@ -17,6 +17,23 @@ read_sdc $::env(VIEW_SDC)
 set views $results/views
 file mkdir $views
 
+# The derivative's views carry its own cell name, so that one library can
+# hold both blocks.
+set cell [expr {[info exists ::env(VIEW_CELL)] ? $::env(VIEW_CELL) : "bonito"}]
+
+proc rename_cell {path pattern replacement} {
+    if {$::cell eq "bonito"} {
+        return
+    }
+    set channel [open $path r]
+    set text [read $channel]
+    close $channel
+    regsub -line $pattern $text $replacement text
+    set channel [open $path w]
+    puts -nonewline $channel $text
+    close $channel
+}
+
 # --------------------------------------------------------------------------
 # Timing model and parasitics of one corner
 # --------------------------------------------------------------------------
@@ -25,10 +42,11 @@ file mkdir $views
 # output into the fast view, so each corner has a session of its own.
 if {![info exists ::env(VIEW_SHARED)]} {
     set corner [lindex $corners 0]
-    extract_corners $views/bonito
-    file rename -force $views/bonito.$corner.spef $views/bonito_$corner.spef
-    file delete $views/bonito.spef
-    write_timing_model -corner $corner -library_name bonito_$corner -cell_name bonito $views/bonito_$corner.lib
+    extract_corners $views/$cell
+    file rename -force $views/$cell.$corner.spef $views/${cell}_$corner.spef
+    file delete $views/$cell.spef
+    rename_cell $views/${cell}_$corner.spef {^\*DESIGN "bonito"$} "*DESIGN \"$cell\""
+    write_timing_model -corner $corner -library_name ${cell}_$corner -cell_name $cell $views/${cell}_$corner.lib
     exit
 }
 
@@ -97,8 +115,9 @@ set work $results/abstract
 file mkdir $work
 write_abstract_lef -bloat_occupied_layers $work/tool_abstract.lef
 write_abstract_shapes $work/shapes.tsv
-puts [exec python3 flow/abstract.py $work/tool_abstract.lef $work/shapes.tsv $views/bonito.lef]
-write_verilog $views/bonito.v
+puts [exec python3 flow/abstract.py $work/tool_abstract.lef $work/shapes.tsv $views/$cell.lef $cell]
+write_verilog $views/$cell.v
+rename_cell $views/$cell.v {^module bonito\(} "module $cell\("
 
 # --------------------------------------------------------------------------
 # Pin list
@@ -131,7 +150,7 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
-set channel [open $views/bonito_pins.tsv w]
+set channel [open $views/${cell}_pins.tsv w]
 puts $channel "port\tdirection\tedge\tlayer\tx_um\ty_um"
 foreach edge {west east south north top} {
     set on_edge [lsearch -all -inline -index 2 $pins $edge]

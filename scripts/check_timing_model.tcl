@@ -7,6 +7,7 @@ set mode    $::env(TIMING_MODE)
 set corner  $::env(TIMING_CORNER)
 set layout  $::env(TIMING_LAYOUT)
 set views   $::env(TIMING_VIEWS)
+set cell    $::env(TIMING_CELL)
 set figures $::env(TIMING_FIGURES)
 
 # --------------------------------------------------------------------------
@@ -43,7 +44,7 @@ if {$mode eq "flat"} {
         read_liberty $kit/sg13g2_sram/lib/${sram}_$sram_view.lib
     }
     read_def $layout/6_final.def
-    read_spef $views/bonito_$corner.spef
+    read_spef $views/${cell}_$corner.spef
 
     # A SPEF of another layout leaves nets without parasitics.
     with_output_to_variable annotation { report_parasitic_annotation }
@@ -52,10 +53,10 @@ if {$mode eq "flat"} {
     }
 } elseif {$mode eq "model"} {
     read_lef $platform_lef/sg13g2_tech.lef
-    read_lef $views/bonito.lef
-    read_liberty $views/bonito_$corner.lib
+    read_lef $views/$cell.lef
+    read_liberty $views/${cell}_$corner.lib
     read_verilog $::env(TIMING_WRAPPER)
-    link_design bonito_wrapper
+    link_design ${cell}_wrapper
 } else {
     error "TIMING_MODE is flat or model, not $mode"
 }

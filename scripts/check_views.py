@@ -13,6 +13,7 @@ import sys
 import time
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CELL = "bonito"
 CORNERS = ("slow", "typ", "fast")
 
 # Liberty views of each corner, cells and SRAMs, as the layout flow reads them
@@ -333,11 +334,11 @@ def free_layer_vias(tech_lef, def_path):
 def check_abstract(layout, views, tech_lef, report):
     def_path = os.path.join(layout, "6_final.def")
     units, die, def_pins, free_wiring = read_def_pins(def_path, free_layer_vias(tech_lef, def_path))
-    lef = read_lef_macro(os.path.join(views, "bonito.lef"), "bonito", units)
+    lef = read_lef_macro(os.path.join(views, f"{CELL}.lef"), CELL, units)
     width, height = die[2] - die[0], die[3] - die[1]
     outline = (0, 0, width, height)
     report.note(f"layout   {def_path}")
-    report.note(f"abstract {os.path.join(views, 'bonito.lef')}")
+    report.note(f"abstract {os.path.join(views, CELL + '.lef')}")
     report.note(f"outline  {width / units:.3f} x {height / units:.3f} um, {len(def_pins)} pins in the DEF")
     report.note("")
 
@@ -412,7 +413,7 @@ def check_abstract(layout, views, tech_lef, report):
                        read_def_wiring(def_path, SUPPLY_LAYER), def_shape, report)
 
     # pin table against the DEF
-    check_pin_table(os.path.join(views, "bonito_pins.tsv"), units, die, def_pins, report)
+    check_pin_table(os.path.join(views, f"{CELL}_pins.tsv"), units, die, def_pins, report)
 
 
 def read_spacing(tech_lef):
@@ -718,10 +719,12 @@ def read_netlist(path):
 
 
 def check_netlist(layout, views, report):
-    view_path = os.path.join(views, "bonito.v")
+    view_path = os.path.join(views, f"{CELL}.v")
     final_path = os.path.join(layout, "6_final.v")
     view = read_netlist(view_path)
     final = read_netlist(final_path)
+    if CELL != "bonito" and "bonito" in final:
+        final[CELL] = final.pop("bonito")
     report.note(f"view   {view_path}")
     report.note(f"layout {final_path}")
     report.note("")
@@ -730,8 +733,8 @@ def check_netlist(layout, views, report):
     report.note("")
     for name in sorted(set(view) ^ set(final)):
         report.fail(f"module {name} is in only one of the two netlists")
-    if "bonito" not in final:
-        report.fail("the final netlist has no module bonito")
+    if CELL not in final:
+        report.fail(f"the final netlist has no module bonito (the view's {CELL})")
     for name in sorted(set(view) & set(final)):
         ours, theirs = view[name], final[name]
         for label, module in (("view", ours), ("final netlist", theirs)):
@@ -833,7 +836,7 @@ def plain_sdc_faults(path):
 
 def check_constraints(views, constraints, report):
     files = sorted(name for name in os.listdir(views) if name.endswith(".sdc"))
-    expected = [f"bonito_{mode}.sdc" for mode in HANDOFF_MODES]
+    expected = [f"{CELL}_{mode}.sdc" for mode in HANDOFF_MODES]
     report.note(f"views {views}")
     report.note("")
     report.note("Each mode's hand-off SDC must be plain: only standard SDC commands, only")
@@ -924,9 +927,10 @@ def handoff_session(mode, corner, layout, views, out, kit, flow_home):
     with open(script, "w") as handle:
         handle.write("# session of scripts/check_views.py\n")
         handle.write("set handoff(libraries) {" + " ".join(os.path.abspath(path) for path in libraries) + "}\n")
-        handle.write(f"set handoff(netlist) {{{os.path.abspath(os.path.join(views, 'bonito.v'))}}}\n")
-        handle.write(f"set handoff(spef) {{{os.path.abspath(os.path.join(views, f'bonito_{corner}.spef'))}}}\n")
-        handle.write(f"set handoff(sdc) {{{os.path.abspath(os.path.join(views, f'bonito_{mode}.sdc'))}}}\n")
+        handle.write(f"set handoff(cell) {CELL}\n")
+        handle.write(f"set handoff(netlist) {{{os.path.abspath(os.path.join(views, CELL + '.v'))}}}\n")
+        handle.write(f"set handoff(spef) {{{os.path.abspath(os.path.join(views, f'{CELL}_{corner}.spef'))}}}\n")
+        handle.write(f"set handoff(sdc) {{{os.path.abspath(os.path.join(views, f'{CELL}_{mode}.sdc'))}}}\n")
         handle.write(f"set handoff(figures) {{{os.path.abspath(figures)}}}\n")
         handle.write(f"source {{{os.path.join(REPOSITORY, 'scripts', 'handoff_timing.tcl')}}}\n")
     start = time.time()
@@ -957,7 +961,7 @@ def check_handoff(layout, views, signoff, out, kit, flow_home, report):
         raise ValueError(f"no sign-off folder with timing tables: {signoff}")
     sys.path.insert(0, os.path.join(REPOSITORY, "scripts"))
     import interface_slacks
-    report.note(f"hand-off SDCs in {views}, with bonito.v and bonito_CORNER.spef of the same folder")
+    report.note(f"hand-off SDCs in {views}, with {CELL}.v and {CELL}_CORNER.spef of the same folder")
     report.note(f"sign-off figures from {signoff}/timing/MODE/CORNER/sta.tsv (scripts/interface_slacks.py)")
     report.note("")
     report.note("Each session is OpenSTA alone (sta -no_init, empty environment): the corner's")
@@ -980,7 +984,7 @@ def check_handoff(layout, views, signoff, out, kit, flow_home, report):
     for (mode, corner), (_, messages, seconds) in sorted(sessions.items()):
         report.note(f"session {mode:<6} {corner:<5} {seconds:6.1f} s, {len(messages)} warnings or errors reading the SDC")
         for message in messages[:5]:
-            report.fail(f"{mode}, {corner}: reading bonito_{mode}.sdc: {message}")
+            report.fail(f"{mode}, {corner}: reading {CELL}_{mode}.sdc: {message}")
     report.note("")
     report.note(f"{'interface':<30} {'mode':<6} {'check':<6} {'sign-off':>9} {'hand-off':>9} {'diff':>8} {'toler.':>7}  result")
     table = ["interface\tmode\tcheck\tsignoff_ns\thandoff_ns\tdifference_ns\ttolerance_ns\tresult"]
@@ -1031,9 +1035,9 @@ def write_wrapper(netlist, path):
     if not declarations:
         raise ValueError(f"{netlist}: no port declarations")
     names = [name for _, _, name in declarations]
-    lines = [f"module bonito_wrapper ({', '.join(names)});"]
+    lines = [f"module {CELL}_wrapper ({', '.join(names)});"]
     lines += [f"  {direction} {width + ' ' if width else ''}{name};" for direction, width, name in declarations]
-    lines += ["  bonito u_block (" + ", ".join(f".{name}({name})" for name in names) + ");", "endmodule"]
+    lines += [f"  {CELL} u_block (" + ", ".join(f".{name}({name})" for name in names) + ");", "endmodule"]
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
@@ -1060,7 +1064,7 @@ def run_session(mode, corner, layout, views, out, threads, wrapper):
     if os.path.exists(figures):
         os.remove(figures)
     environment = dict(os.environ, TIMING_MODE=mode, TIMING_CORNER=corner, TIMING_LAYOUT=os.path.abspath(layout),
-                       TIMING_VIEWS=os.path.abspath(views),
+                       TIMING_VIEWS=os.path.abspath(views), TIMING_CELL=CELL,
                        TIMING_FIGURES=os.path.abspath(figures), TIMING_WRAPPER=os.path.abspath(wrapper),
                        THREADS=str(threads))
     start = time.time()
@@ -1135,12 +1139,12 @@ def compare_corner(corner, flat_path, model_path, report, table, notes):
 
 def check_timing(layout, views, out, threads, report):
     wrapper = os.path.join(out, "timing_wrapper.v")
-    write_wrapper(os.path.join(views, "bonito.v"), wrapper)
+    write_wrapper(os.path.join(views, f"{CELL}.v"), wrapper)
     jobs = [(mode, corner) for corner in CORNERS for mode in ("flat", "model")]
     workers = max(1, min(threads, len(jobs) // 2))
     session_threads = max(1, threads // workers)
-    report.note(f"layout {os.path.join(layout, '6_final.def')} with views/bonito_CORNER.spef against")
-    report.note("views/bonito_CORNER.lib, one corner a session, with the comparison constraints of")
+    report.note(f"layout {os.path.join(layout, '6_final.def')} with views/{CELL}_CORNER.spef against")
+    report.note(f"views/{CELL}_CORNER.lib, one corner a session, with the comparison constraints of")
     report.note("scripts/check_timing_model.tcl (ideal ports, no derate, no uncertainty).")
     report.note("")
     report.note(TOLERANCE_NOTE)
@@ -1193,7 +1197,10 @@ def main():
     parser.add_argument("--kit", default=os.environ.get("KIT_LIB", os.path.join(
         os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")))
     parser.add_argument("--constraints", default=os.path.join(REPOSITORY, "constraints"))
+    parser.add_argument("--cell", default="bonito", help="cell name of the views, bonito48 for the derivative")
     arguments = parser.parse_args()
+    global CELL
+    CELL = arguments.cell
 
     os.makedirs(arguments.out, exist_ok=True)
     views = arguments.views or os.path.join(arguments.layout, "views")

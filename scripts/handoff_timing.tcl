@@ -4,7 +4,7 @@
 # ==========================================================================
 
 # Sourced by a session script that scripts/check_views.py writes for one
-# mode and corner. That script sets handoff(libraries), handoff(netlist),
+# mode and corner. That script sets handoff(cell), handoff(libraries), handoff(netlist),
 # handoff(spef), handoff(sdc) and handoff(figures), and runs in OpenSTA
 # with no start-up file and no environment, so the SDC gets nothing that
 # the SoC's timer would not give it.
@@ -13,7 +13,7 @@ foreach library $handoff(libraries) {
     read_liberty $library
 }
 read_verilog $handoff(netlist)
-link_design bonito
+link_design $handoff(cell)
 read_spef $handoff(spef)
 
 # A SPEF of another layout leaves nets without parasitics.

@@ -1,0 +1,99 @@
+{
+  "top": "bonito",
+  "files": [
+    "rtl/bonito_sync.v",
+    "rtl/bonito_reset_sync.v",
+    "rtl/bonito_clock_gate.v",
+    "rtl/bonito_sram_256x16.v",
+    "rtl/bonito_sram_512x32.v",
+    "rtl/bonito_sram_512x64.v",
+    "rtl/bonito_reg_front.v",
+    "rtl/bonito_reg_file.v",
+    "rtl/bonito_sequencer.v",
+    "rtl/bonito_code_store.v",
+    "rtl/bonito_broadcast.v",
+    "rtl/bonito_correlator.v",
+    "rtl/bonito_correlator_bank.v",
+    "rtl/bonito_psum_buffer.v",
+    "rtl/bonito_derotator.v",
+    "rtl/bonito_corner_turn.v",
+    "rtl/bonito_fft_stage.v",
+    "rtl/bonito_fft.v",
+    "rtl/bonito_map_output.v",
+    "rtl/bonito_back_end.v",
+    "rtl/bonito.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    },
+    {
+      "port": "clk_reg",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_reg_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "bonito_tb",
+    "files": [
+      "tb/bonito_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=worst",
+      "+test=stalls",
+      "+test=overrun",
+      "+test=reset_core",
+      "+test=reset_reg",
+      "+test=config",
+      "+test=sync",
+      "+test=edges",
+      "+test=regs"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/bonito_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_256x16_c2_bm_bist",
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_frame_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  },
+  "defines": {
+    "BONITO_GATES": "48"
+  }
+}

@@ -1,0 +1,4 @@
+# ==========================================================================
+# bonito48_base.toml
+# Sign-off settings of the derivative's base revision
+# ==========================================================================
