@@ -52,7 +52,7 @@ EQUIV_JOB := tools/equiv.yaml
 define run_equiv
 	@rm -rf $(2) && mkdir -p $(2)/inputs
 	gatesyn ref --top bonito --lib $(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	    $(addprefix --lib ,$(SRAM_LIBS_SLOW)) --remove-port scan_out \
+	    $(addprefix --lib ,$(SRAM_LIBS_SLOW)) --remove-port scan_out $(addprefix -D ,$(RTL_DEFINES)) \
 	    -o $(2)/inputs/reference.v $(RTL_FILES) > $(2)/reference.log 2>&1
 	perl -0pe 's/\n\s*scan_out,//; s/,\s*\n\s*scan_out\);/);/; s/output \[15:0\] scan_out;/wire [15:0] scan_out;/' \
 	    $(1) > $(2)/inputs/netlist.v
@@ -105,12 +105,13 @@ mutant-proof:
 	sed -i 's/wire idle = ~run_q & seq_stopped/wire idle = seq_stopped/' $(MUTANT_DIR)/rtl/bonito_reg_file.v
 	! cmp -s rtl/bonito_reg_file.v $(MUTANT_DIR)/rtl/bonito_reg_file.v
 	gatesyn ref --top bonito $(MUTANT_LIBS) $(addprefix --blackbox ,$(MUTANT_BOXES)) --boxes-by-parameters \
-	    -o $(MUTANT_DIR)/inputs/reference.v $(RTL_FILES) > $(MUTANT_DIR)/reference.log 2>&1
+	    $(addprefix -D ,$(RTL_DEFINES)) -o $(MUTANT_DIR)/inputs/reference.v $(RTL_FILES) > $(MUTANT_DIR)/reference.log 2>&1
 	gatesyn --top bonito $(MUTANT_LIBS) $(addprefix --blackbox ,$(MUTANT_BOXES)) --boxes-by-parameters \
 	    --registers keep --same-polarity --dont-use 'sg13g2_sdf*' --dont-use 'sg13g2_dl*' --dont-use sg13g2_lgcp_1 --threads 4 \
+	    $(addprefix -D ,$(RTL_DEFINES)) \
 	    --stages $(MUTANT_DIR)/inputs/stages -o $(MUTANT_DIR)/inputs/mutant.v $(MUTANT_RTL) > $(MUTANT_DIR)/synth.log 2>&1
 	sed -e 's#@KIT@#$(KIT_LIB)#g' tools/mutant_proof.yaml > $(MUTANT_DIR)/job.yaml
-	sed -e 's#@KIT@#$(KIT_LIB)#g' -e 's#@SOURCES@#$(notdir $(RTL_FILES))#' \
+	sed -e 's#@KIT@#$(KIT_LIB)#g' -e 's#@SOURCES@#$(notdir $(RTL_FILES))#' -e 's#@DEFINES@#$(addprefix -D ,$(RTL_DEFINES))#' \
 	    -e 's#@BOXES@#$(addprefix --blackboxed-module ,$(MUTANT_BOXES))#' \
 	    scripts/mutant_proof.sby > $(MUTANT_DIR)/invariant.sby
 	printf '%s\n' $(abspath $(RTL_FILES) scripts/mutant_proof.sv) >> $(MUTANT_DIR)/invariant.sby
