@@ -51,8 +51,10 @@ at a butterfly output counts once for that stage.
 =============
 
 The generator (``model/make_cases.py``) writes one folder for each case under
-``tests/cases``. The files are plain hex text for ``$readmemh``, with one
-lower-case value a line and no header.
+``tests/cases`` for 40 gates, and under ``tests/cases/gatesN`` for another
+gate count N (``tests/cases/gates48`` for the derivative). The files are
+plain hex text for ``$readmemh``, with one lower-case value a line and no
+header.
 
 The files of a case are listed below.
 
@@ -91,7 +93,10 @@ In ``targets`` and ``saturate`` the phasor of hypothesis h and block b is
 hypothesis has a random slope within pi/8 rad a block, a random magnitude of
 1,200 to 2,047 and a random start phase, and the targets follow those
 slopes. Targets are placed at most at gate ``GATES`` - 4, so the cases
-can be made again for 40 or 56 gates.
+can be made again for 40, 48 or 56 gates. The committed cases are made for
+40 and 48 gates from the same seeds. At 48 gates the targets beyond gate 36
+keep their own gate (40, 41 and 44), so their samples differ from those of
+the 40-gate cases.
 
 The four cases are listed below, with the saturation counts of the model at
 40 gates.
@@ -116,6 +121,9 @@ The four cases are listed below, with the saturation counts of the model at
 |              |                 |                 |              |        | stage                                    |
 +--------------+-----------------+-----------------+--------------+--------+------------------------------------------+
 
+At 48 gates ``saturate`` has 671 values limited at the derotator and 599
+to 1,379 at each FFT stage, and ``mixed`` has the counts given above.
+
 The generator is deterministic. Its random values come from numpy's
 ``RandomState``, whose streams do not change between releases, with a fixed
 seed for each case.
@@ -131,11 +139,15 @@ The commands below are run from the top of the repository.
 | ``python3 model/make_cases.py``                          | writes all cases at 40 gates and prints   |
 |                                                          | the saturation counts of every frame      |
 +----------------------------------------------------------+-------------------------------------------+
+| ``python3 model/make_cases.py --gates 48``               | writes all cases at 48 gates into         |
+|                                                          | ``tests/cases/gates48``                   |
++----------------------------------------------------------+-------------------------------------------+
 | ``python3 model/make_cases.py --gates 56 --out DIR``     | writes the cases for another window size  |
 |                                                          | into another folder                       |
 +----------------------------------------------------------+-------------------------------------------+
 | ``python3 model/bonito_model.py tests/cases/*``          | recomputes every map from the config and  |
-|                                                          | sample files and compares it to the file  |
+|                                                          | sample files and compares it to the file, |
+|                                                          | for both gate counts                      |
 +----------------------------------------------------------+-------------------------------------------+
 | ``python3 -m unittest discover -s model -v``             | runs the tests of the model               |
 +----------------------------------------------------------+-------------------------------------------+
@@ -145,7 +157,10 @@ the specification: a loop over the correlation and derotation sums, a
 butterfly-by-butterfly FFT for random values of ``FFT_MASK``, the floating
 point DFT divided by 32 (within 3 LSB at ``FFT_MASK`` = 0x1F), values worked
 out by hand for ``rnd``, ``sat16`` and the first two FFT stages, and the
-twiddle formula. They also recompute gates of the committed cases with the
-loop reference, check the saturation counts of ``saturate`` and ``mixed``,
-and regenerate every case in a temporary folder, which must give identical
-files.
+twiddle formula. The checks of the case files run once for the 40-gate and
+once for the 48-gate cases. They recompute gates of the committed cases
+with the loop reference, the last gate included, check the saturation
+counts of ``saturate`` and ``mixed``, and regenerate every case in a
+temporary folder, which must give identical files. A further test checks
+that the map of a frame at 48 gates begins with its maps at 8 and 40
+gates.

@@ -18,6 +18,11 @@ no parameter override, no hierarchical reference into the design, no DPI
 and writes no file. Each run is selected by a plusarg (``+test=NAME``) and
 ends with ``BENCH PASS`` or ``BENCH FAIL`` as its last line.
 
+The bench is compiled for one gate count. It takes that count from the
+define ``BONITO_GATES``, which also sets the top's ``GATES``, and uses 40
+when the define is absent. The 48-gate derivative (``bonito48``) is built
+with ``BONITO_GATES=48`` for the RTL and the bench alike.
+
 ``clk_core`` takes its period from ``+period_ns`` (8.333 ns by default).
 ``clk_reg`` runs at 20 ns with an offset of 3.1 ns, so the two clocks sweep
 through every phase during a run. Within a few accesses, however, the
@@ -78,9 +83,9 @@ acted.
 |                       | within 4,000 ``clk_reg`` cycles.                              |
 +-----------------------+---------------------------------------------------------------+
 | identity and size     | ``ID`` reads 0x5244_01nn at the start of every run, with nn   |
-|                       | a multiple of 8 up to 56. The bench takes ``GATES`` from it   |
-|                       | and fails unless every case it loads was written for the same |
-|                       | ``GATES``.                                                    |
+|                       | equal to the gate count the bench was compiled for. The bench |
+|                       | takes ``GATES`` from it and fails unless every case it loads  |
+|                       | was written for the same ``GATES``.                           |
 +-----------------------+---------------------------------------------------------------+
 | watchdog              | A run that passes 6 ms of simulated time fails.               |
 +-----------------------+---------------------------------------------------------------+
@@ -88,9 +93,11 @@ acted.
 3. Cases
 ========
 
-The reference model writes four cases, at present for ``GATES`` = 40.
-Each holds the configuration, the samples of each frame and the expected
-map of each frame.
+The reference model writes four cases for each gate count. The cases for
+40 gates are in ``tests/cases`` and those for 48 gates in
+``tests/cases/gates48``, and the bench loads the folder of its own gate
+count. Each case holds the configuration, the samples of each frame and
+the expected map of each frame.
 
 +------------+--------+-------------+--------------+----------+-------------------------------+
 | Case       | Frames | RANGE_START | DEROT_SHIFT  | FFT_MASK | Purpose                       |
@@ -346,8 +353,10 @@ unknown and after a core reset alone with ``smp_valid`` unknown. It fails
 when ``map_valid`` or ``reg_ack`` is unknown at any edge from the fourth
 edge of the first reset on, when ``map_gate`` or ``map_bin`` is unknown
 with ``map_valid`` high, when ``reg_rdata`` is unknown with ``reg_ack``
-high, or when a read of ``ID`` fails. ``tools/run_xcheck.sh`` runs it and
-exits non-zero on any failure.
+high, or when a read of ``ID`` does not return the gate count of the
+build. ``tools/run_xcheck.sh`` runs it and exits non-zero on any failure.
+The script passes the words of ``RTL_DEFINES`` (``BONITO_GATES=48`` for
+the derivative, which the Makefile exports) to the RTL and the bench.
 
 The check was seen to fail with ``rst_core_n`` held unknown during the
 reset, where ``map_valid`` stays unknown, and on a scratch copy of the RTL
@@ -449,6 +458,12 @@ in the table below.
 | ``idle`` without ``~run_q`` and              | mutant proof   | equivalence tool exit 1, model check     |
 | ``~back_busy``                               |                | counterexample, non-zero exit            |
 +----------------------------------------------+----------------+------------------------------------------+
+| bench compiled for 48 gates on a copy of the | every run      | ID gives 40 gates, the bench was built   |
+| RTL with ``GATES`` = 40                      |                | for 48                                   |
++----------------------------------------------+----------------+------------------------------------------+
+| reset check compiled for 48 gates on the     | reset check    | ``ID`` reads 0x5244_0128, expected       |
+| same copy                                    |                | 0x5244_0130, non-zero exit               |
++----------------------------------------------+----------------+------------------------------------------+
 
 10. Run times
 =============
@@ -460,6 +475,12 @@ the flag sweep 0.07 ms to ``sync`` (1.84 ms before). The workload run
 prints ``FIGURE frame_cycles 68242`` against the limit of 73,728. Every
 run also passes in the four-state simulator, and in Verilator from
 all-ones and from three random start states.
+
+At ``GATES`` = 48 the workload run prints ``FIGURE frame_cycles 68763``
+against the same limit, and every run passes in Verilator and in the
+four-state simulator. The sign-off bench check gave 12.0 s of simulation
+for the ten runs at 48 gates, against 10.5 s at 40 gates on the same
+machine.
 
 +----------------+-------------------+---------------+
 | Run            | Simulated (ms)    | Wall time (s) |
@@ -520,7 +541,6 @@ The following behaviour is not checked by these runs:
 * Two frames dropped in a row, and the 16-bit wrap of ``FRAMES``.
 * Map stalls longer than 16 cycles with frames 73,728 cycles apart, other
   than the forced overrun.
-* ``GATES`` other than the one the design is built with, other seeds,
-  and other clock periods.
+* ``GATES`` other than 40 and 48, other seeds, and other clock periods.
 * Scan (``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``). These are
   held low here and are covered by the scan shift simulation.

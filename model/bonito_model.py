@@ -317,13 +317,25 @@ def check_case(folder):
         computed = [int(word) for word in map_words(map_i, map_q)]
         wrong = sum(1 for a, b in zip(expected, computed) if a != b)
         wrong += abs(len(expected) - len(computed))
-        print(f"{folder.name} frame {frame}: {len(computed) - wrong} of {len(computed)} values match")
+        print(f"{folder} frame {frame}: {len(computed) - wrong} of {len(computed)} values match")
         failures += wrong
     return failures
+
+
+def case_folders(paths):
+    """Case folders among the paths, a folder of cases standing for its cases."""
+    for path in map(Path, paths):
+        if (path / "case.txt").exists():
+            yield path
+        else:
+            yield from sorted(text.parent for text in path.glob("*/case.txt"))
 
 
 if __name__ == "__main__":
     if len(sys.argv) < 2:
         sys.exit("usage: bonito_model.py CASE_FOLDER ...")
-    total = sum(check_case(folder) for folder in sys.argv[1:])
+    folders = list(case_folders(sys.argv[1:]))
+    if not folders:
+        sys.exit("no case folder found")
+    total = sum(check_case(folder) for folder in folders)
     sys.exit(1 if total else 0)

@@ -17,6 +17,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import bonito_model as model
 
 GENERATOR = "model/make_cases.py"
+CASES_ROOT = Path("tests/cases")
 
 # --------------------------------------------------------------------------
 # Scenario description
@@ -178,6 +179,13 @@ def synthesize(case, targets, chips, slopes, gates, rng):
 # Case folder
 # --------------------------------------------------------------------------
 
+def case_root(gates):
+    """Folder of the cases for a gate count, relative to the repository root."""
+    if gates == model.GATES:
+        return CASES_ROOT
+    return CASES_ROOT / f"gates{gates}"
+
+
 def case_text(case, gates):
     lines = [
         f"gates {gates}",
@@ -224,9 +232,13 @@ def report(case, counts_by_frame):
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench case files.")
     parser.add_argument("--gates", type=int, default=model.GATES)
-    parser.add_argument("--out", default="tests/cases")
+    parser.add_argument("--out", help="case folder, tests/cases or tests/cases/gatesN by default")
     parser.add_argument("--case", action="append", help="case name, all when omitted")
     args = parser.parse_args()
+
+    if args.gates % 8 or not 8 <= args.gates <= 56:
+        sys.exit(f"gates {args.gates} is not a multiple of 8 from 8 to 56")
+    out = args.out or case_root(args.gates)
 
     names = [case.name for case in CASES]
     selected = args.case or names
@@ -236,7 +248,7 @@ def main():
 
     for case in CASES:
         if case.name in selected:
-            report(case, write_case(case, args.gates, args.out))
+            report(case, write_case(case, args.gates, out))
 
 
 if __name__ == "__main__":

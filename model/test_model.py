@@ -15,7 +15,7 @@ import numpy as np
 import bonito_model as model
 import make_cases
 
-CASES_ROOT = Path(__file__).resolve().parent.parent / "tests" / "cases"
+REPOSITORY = Path(__file__).resolve().parent.parent
 
 # --------------------------------------------------------------------------
 # Scalar reference, written from the arithmetic rules alone
@@ -390,13 +390,40 @@ class SelectionTest(unittest.TestCase):
 
 
 # --------------------------------------------------------------------------
+# Window size
+# --------------------------------------------------------------------------
+
+class WindowTest(unittest.TestCase):
+
+    def test_gates_extend_the_map(self):
+        folder = REPOSITORY / make_cases.case_root(48) / "targets"
+        config = model.Config.from_register_words(model.read_hex(folder / "config.hex"))
+        smp_data = model.read_hex(folder / "samples_0.hex")
+        maps = {gates: model.process_frame(smp_data, config, gates) for gates in (8, 40, 48)}
+        for gates, (map_i, map_q) in maps.items():
+            self.assertEqual(map_i.shape, (gates, 32))
+            self.assertEqual(map_q.shape, (gates, 32))
+        for gates in (8, 40):
+            self.assertEqual(maps[48][0][:gates].tolist(), maps[gates][0].tolist())
+            self.assertEqual(maps[48][1][:gates].tolist(), maps[gates][1].tolist())
+
+    def test_case_roots(self):
+        self.assertEqual(make_cases.case_root(40), Path("tests/cases"))
+        self.assertEqual(make_cases.case_root(48), Path("tests/cases/gates48"))
+
+
+# --------------------------------------------------------------------------
 # Case files
 # --------------------------------------------------------------------------
 
-class CaseTest(unittest.TestCase):
+# Run once for each gate count below, on the cases of its own folder.
+class CaseChecks:
+
+    def root(self):
+        return REPOSITORY / make_cases.case_root(self.gates)
 
     def load(self, name, frame):
-        folder = CASES_ROOT / name
+        folder = self.root() / name
         config = model.Config.from_register_words(model.read_hex(folder / "config.hex"))
         smp_data = model.read_hex(folder / f"samples_{frame}.hex")
         expected = model.read_hex(folder / f"map_{frame}.hex")
@@ -404,10 +431,11 @@ class CaseTest(unittest.TestCase):
 
     def test_file_shapes(self):
         for name, frames in (("targets", 3), ("wrap", 2), ("saturate", 1), ("mixed", 1)):
-            folder = CASES_ROOT / name
+            folder = self.root() / name
             info = model.read_case_text(folder / "case.txt")
             self.assertEqual(int(info["frames"]), frames)
-            gates = int(info["gates"])
+            self.assertEqual(int(info["gates"]), self.gates)
+            self.assertIn(f"--gates {self.gates},", info["origin"])
             lines = (folder / "config.hex").read_text().splitlines()
             self.assertEqual(len(lines), 290)
             self.assertTrue(all(len(line) == 8 and line == line.lower() for line in lines))
@@ -416,7 +444,7 @@ class CaseTest(unittest.TestCase):
                 self.assertEqual(len(lines), 65536)
                 self.assertTrue(all(len(line) == 6 for line in lines))
                 lines = (folder / f"map_{frame}.hex").read_text().splitlines()
-                self.assertEqual(len(lines), gates * 32)
+                self.assertEqual(len(lines), self.gates * 32)
                 self.assertTrue(all(len(line) == 8 for line in lines))
 
     def test_case_settings(self):
@@ -426,13 +454,13 @@ class CaseTest(unittest.TestCase):
             config, smp_data, _ = self.load(name, 0)
             self.assertEqual((config.range_start, config.derot_shift, config.fft_mask),
                              (range_start, derot_shift, fft_mask))
-            info = model.read_case_text(CASES_ROOT / name / "case.txt")
+            info = model.read_case_text(self.root() / name / "case.txt")
             self.assertEqual(int(info["range_start"]), range_start)
             self.assertEqual(int(info["derot_shift"]), derot_shift)
             self.assertEqual(int(info["fft_mask"]), fft_mask)
 
     def test_gates_against_loop(self):
-        for name, frame, gates in (("targets", 0, (3, model.GATES - 1)), ("wrap", 1, (25, 26)), ("saturate", 0, (5,))):
+        for name, frame, gates in (("targets", 0, (3, self.gates - 1)), ("wrap", 1, (25, 26)), ("saturate", 0, (5,))):
             config, smp_data, expected = self.load(name, frame)
             for gate in gates:
                 beats = ref_gate(smp_data, config, gate)
@@ -440,18 +468,21 @@ class CaseTest(unittest.TestCase):
                     word = ((value_i & 0xFFFF) << 16) | (value_q & 0xFFFF)
                     self.assertEqual(expected[gate * 32 + m], word, f"{name} gate {gate} bin {m}")
 
+    # The fourth target sits at gate 40, or at gate GATES - 4 where the
+    # window ends before it.
     def test_targets_visible(self):
         config, smp_data, expected = self.load("targets", 0)
         magnitude = {}
         for line, word in enumerate(expected):
             magnitude[line] = abs(complex(ref_signed(word >> 16, 16), ref_signed(word, 16)))
-        strongest = sorted(magnitude, key=magnitude.get, reverse=True)[:3]
-        self.assertEqual(sorted((line // 32, line % 32) for line in strongest), [(3, 10), (17, 3), (31, 27)])
+        strongest = sorted(magnitude, key=magnitude.get, reverse=True)[:4]
+        self.assertEqual(sorted((line // 32, line % 32) for line in strongest[:3]), [(3, 10), (17, 3), (31, 27)])
+        self.assertEqual(strongest[3] // 32, min(40, self.gates - 4))
 
     def test_saturate_counts(self):
         config, smp_data, _ = self.load("saturate", 0)
         counts = model.new_counts()
-        model.process_frame(smp_data, config, model.GATES, counts)
+        model.process_frame(smp_data, config, self.gates, counts)
         self.assertGreater(counts["derotator"], 0)
         stages = [stage for stage in range(5) if counts[f"fft stage {stage}"] > 0]
         self.assertGreaterEqual(len(stages), 2)
@@ -459,7 +490,7 @@ class CaseTest(unittest.TestCase):
     def test_mixed_counts(self):
         config, smp_data, expected = self.load("mixed", 0)
         counts = model.new_counts()
-        model.process_frame(smp_data, config, model.GATES, counts)
+        model.process_frame(smp_data, config, self.gates, counts)
         self.assertGreater(sum(counts.values()), 0)
         limited = sum(1 for word in expected
                       if ref_signed(word >> 16, 16) in (-32768, 32767) or ref_signed(word, 16) in (-32768, 32767))
@@ -469,13 +500,21 @@ class CaseTest(unittest.TestCase):
     def test_regenerated_files_identical(self):
         with tempfile.TemporaryDirectory() as folder:
             for case in make_cases.CASES:
-                make_cases.write_case(case, model.GATES, folder)
-                names = sorted(path.name for path in (CASES_ROOT / case.name).iterdir())
+                make_cases.write_case(case, self.gates, folder)
+                names = sorted(path.name for path in (self.root() / case.name).iterdir())
                 fresh = sorted(path.name for path in (Path(folder) / case.name).iterdir())
                 self.assertEqual(names, fresh)
-                match, mismatch, errors = filecmp.cmpfiles(CASES_ROOT / case.name, Path(folder) / case.name,
+                match, mismatch, errors = filecmp.cmpfiles(self.root() / case.name, Path(folder) / case.name,
                                                            names, shallow=False)
                 self.assertEqual(mismatch + errors, [], case.name)
+
+
+class Cases40Test(CaseChecks, unittest.TestCase):
+    gates = 40
+
+
+class Cases48Test(CaseChecks, unittest.TestCase):
+    gates = 48
 
 
 if __name__ == "__main__":

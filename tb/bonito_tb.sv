@@ -11,6 +11,13 @@ module bonito_tb;
     // Sizes and register map
     // ======================================================================
 
+    // Gate count of the build, from the same define as the RTL
+`ifdef BONITO_GATES
+    localparam int BUILD_GATES  = `BONITO_GATES;
+`else
+    localparam int BUILD_GATES  = 40;
+`endif
+
     localparam int MAX_GATES    = 56;
     localparam int MAX_BEATS    = MAX_GATES * 32;
     localparam int PULSE_PAIRS  = 2048;
@@ -159,7 +166,8 @@ module bonito_tb;
     // Errors and reporting
     // ======================================================================
 
-    // GATES comes from ID[7:0] and must match the gates line of every case.
+    // GATES comes from ID[7:0]. It must equal the build's gate count and
+    // the gates line of every case.
     int    gates      = 0;
     int    beats      = 0;
 
@@ -244,6 +252,14 @@ module bonito_tb;
     logic [31:0] map_store    [0:SLOTS*MAX_BEATS-1];
     logic [31:0] config_store [0:4*CONFIG_WORDS-1];
 
+    // Cases of the 40-gate block lie in tests/cases, those of other gate
+    // counts in a folder of their own below it.
+    function automatic string case_root();
+        if (BUILD_GATES == 40)
+            return "tests/cases/";
+        return $sformatf("tests/cases/gates%0d/", BUILD_GATES);
+    endfunction
+
     function automatic string case_name(input int case_index);
         case (case_index)
             CASE_TARGETS:  return "targets";
@@ -313,7 +329,7 @@ module bonito_tb;
     task automatic load_case(input int case_index);
         string folder;
         int    slot;
-        folder = {"tests/cases/", case_name(case_index), "/"};
+        folder = {case_root(), case_name(case_index), "/"};
         check_case_size({folder, "case.txt"});
         read_hex_file({folder, "config.hex"}, 0, case_index * CONFIG_WORDS, case_index * CONFIG_WORDS + CONFIG_WORDS - 1);
         for (int frame = 0; frame < case_frames(case_index); frame++) begin
@@ -321,7 +337,7 @@ module bonito_tb;
             read_hex_file($sformatf("%ssamples_%0d.hex", folder, frame), 1, slot * PAIRS, slot * PAIRS + PAIRS - 1);
             read_hex_file($sformatf("%smap_%0d.hex", folder, frame), 2, slot * MAX_BEATS, slot * MAX_BEATS + beats - 1);
         end
-        note($sformatf("case %s loaded, %0d frames", case_name(case_index), case_frames(case_index)));
+        note($sformatf("case %s loaded from %s, %0d frames", case_name(case_index), folder, case_frames(case_index)));
     endtask
 
     function automatic logic [31:0] config_word(input int case_index, input int line);
@@ -2176,6 +2192,10 @@ module bonito_tb;
         beats = gates * 32;
         if (value[31:8] !== ID_UPPER || gates < 8 || gates > MAX_GATES || gates % 8 != 0) begin
             fail($sformatf("ID reads %08h", value));
+            finish_run();
+        end
+        if (gates != BUILD_GATES) begin
+            fail($sformatf("ID gives %0d gates, the bench was built for %0d", gates, BUILD_GATES));
             finish_run();
         end
         note($sformatf("GATES = %0d", gates));

@@ -7,7 +7,14 @@
 
 module bonito_xcheck_tb;
 
-    localparam logic [23:0] ID_UPPER = 24'h52_4401;
+    // Gate count of the build, from the same define as the RTL
+`ifdef BONITO_GATES
+    localparam int BUILD_GATES = `BONITO_GATES;
+`else
+    localparam int BUILD_GATES = 40;
+`endif
+
+    localparam logic [31:0] ID_VALUE = {24'h52_4401, 8'(BUILD_GATES)};
 
     // ======================================================================
     // Ports
@@ -134,8 +141,8 @@ module bonito_xcheck_tb;
         end
         if (reg_ack !== 1'b1)
             problem({"no reg_ack for the ID read ", when});
-        else if (reg_rdata[31:8] !== ID_UPPER || !(reg_rdata[7:0] inside {8'd40, 8'd48, 8'd56}))
-            problem($sformatf("ID reads %08h %s", reg_rdata, when));
+        else if (reg_rdata !== ID_VALUE)
+            problem($sformatf("ID reads %08h %s, expected %08h", reg_rdata, when, ID_VALUE));
         reg_req   = 1'b0;
         reg_write = 1'bx;
         reg_addr  = 'x;
