@@ -7,6 +7,8 @@
 # Usage: tools/run_xcheck.sh [extra poppy options]
 # Runs from the repository root. Exits non-zero when any control output is
 # unknown after reset, when the ID read fails, or when poppy fails.
+# RTL_DEFINES holds the build's defines as NAME=VALUE words, for example
+# BONITO_GATES=48, and reaches the RTL and the testbench alike.
 
 set -u
 
@@ -26,6 +28,9 @@ mkdir -p "$work" || exit 2
 # are elaborated.
 {
     echo "+define+FUNCTIONAL"
+    for define in ${RTL_DEFINES:-}; do
+        echo "+define+$define"
+    done
     for macro in 256x16 512x32 512x64; do
         echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_${macro}_c2_bm_bist.v"
     done
