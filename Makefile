@@ -179,7 +179,8 @@ $(VIEWS)/$(VIEW_CELL)_pins.tsv: $(BUILD)/6_final.gds $(BUILD)/stamps/views.sha25
 # --------------------------------------------------------------------------
 
 check-floorplan: $(BUILD)/3_place.def
-	env CHECK_DEF=$(BUILD)/3_place.def openroad -no_splash -exit scripts/check_floorplan.tcl
+	env CHECK_DEF=$(BUILD)/3_place.def CHECK_FLOORPLAN_REPORT=$(BUILD)/reports/floorplan.rpt \
+	    openroad -no_splash -exit scripts/check_floorplan.tcl
 
 # The CI flow ends at detailed placement. It fails on an unconstrained
 # endpoint, a constraint that matches nothing, an illegal macro or

@@ -10,7 +10,7 @@ SIGNOFF_OUT    := build/signoff
 
 .PHONY: ci model-test bench early signoff signoff-base-layout signoff-reduced-layout signoff-base signoff-reduced power-sources \
         own-checks reduced-own-checks xcheck scan-chains scan-shift reduced-scan-shift clock-report reduced-clock-report \
-        final-floorplan reduced-floorplan compare-layouts
+        final-floorplan reduced-floorplan compare-layouts liberty-copies
 
 # --------------------------------------------------------------------------
 # Model and testbench
@@ -142,11 +142,31 @@ reduced-clock-report: $(REDUCED)/6_final.def
 	    openroad -no_splash -exit scripts/clock_report.tcl
 
 final-floorplan: $(BUILD)/6_final.def
-	env CHECK_DEF=$(BUILD)/6_final.def openroad -no_splash -exit scripts/check_floorplan.tcl
+	env CHECK_DEF=$(BUILD)/6_final.def CHECK_FLOORPLAN_REPORT=$(BUILD)/reports/floorplan.rpt \
+	    openroad -no_splash -exit scripts/check_floorplan.tcl
 
 reduced-floorplan: $(REDUCED)/6_final.def $(REDUCED)/base_final.def
 	env CHECK_DEF=$(REDUCED)/6_final.def CHECK_BASE_DEF=$(REDUCED)/base_final.def \
 	    openroad -no_splash -exit scripts/check_floorplan.tcl
+
+# Worst setup (slow) and hold (fast) of the revision's final layout in
+# each mode, under the kit's own copy of the cell Liberty and under the
+# layout flow platform's copy that the sign-off reads, with the sign-off's
+# extraction of that layout. Reads build/signoff/BLOCK-REVISION.
+LIBERTY_DIR    = $(BUILD)/liberty_copies
+LIBERTY_SPEFS := slow:slow_1p08V_125C fast:fast_1p32V_m40C
+
+liberty-copies: $(BUILD)/6_final.def
+	@rm -rf $(LIBERTY_DIR) && mkdir -p $(LIBERTY_DIR)
+	@status=0; for mode in func shift; do for entry in $(LIBERTY_SPEFS); do for copy in kit platform; do \
+	    corner=$${entry%%:*}; name=$$mode.$$corner.$$copy; \
+	    env LIBERTY_LAYOUT=$(BUILD) LIBERTY_SPEF=$(SIGNOFF_OUT)/$(DESIGN)-$(REVISION)/parasitics/$${entry#*:}.spef \
+	        LIBERTY_MODE=$$mode LIBERTY_CORNER=$$corner LIBERTY_COPY=$$copy LIBERTY_FIGURES=$(LIBERTY_DIR)/$$name.tsv \
+	        openroad -no_splash -exit scripts/liberty_copies.tcl > $(LIBERTY_DIR)/$$name.log 2>&1 \
+	        || { echo "liberty-copies: $$name failed, see $(LIBERTY_DIR)/$$name.log"; status=1; }; \
+	done; done; done; \
+	cat $(LIBERTY_DIR)/*.tsv | sort > $(LIBERTY_DIR)/summary.tsv; \
+	column -t -s '	' $(LIBERTY_DIR)/summary.tsv; exit $$status
 
 # Compares both revisions' final DEF and GDS with those of another build
 # folder (REFERENCE, the folder that holds bonito/base and bonito/reduced).

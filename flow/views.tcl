@@ -117,7 +117,7 @@ write_abstract_lef -bloat_occupied_layers $work/tool_abstract.lef
 write_abstract_shapes $work/shapes.tsv
 puts [exec python3 flow/abstract.py $work/tool_abstract.lef $work/shapes.tsv $views/$cell.lef $cell]
 write_verilog $views/$cell.v
-rename_cell $views/$cell.v {^module bonito\(} "module $cell\("
+rename_cell $views/$cell.v {^module bonito\M} "module $cell"
 
 # --------------------------------------------------------------------------
 # Pin list

@@ -40,10 +40,10 @@ proc um {value} {
     return [format %.2f [expr {$value / double($::dbu)}]]
 }
 
-# The reduced revision's strip is 17 rows of 3.78 um, the fewest whole rows
-# that reach 5% of the base's height.
+# The reduced revision's strip is the fewest whole rows of 3.78 um that
+# reach 5% of the base's height: 17 rows (64.26 um) at 40 gates, 18 rows
+# (68.04 um) at 48.
 set reduced [info exists ::env(CHECK_BASE_DEF)]
-set strip_um 64.26
 
 # Base outline and macro placements, read from the base's DEF text
 if {$reduced} {
@@ -71,6 +71,8 @@ if {$reduced} {
         puts "check_floorplan: $base_def has no outline or macros in the units of $def_file"
         exit 1
     }
+    set base_height [expr {([lindex $base_die 3] - [lindex $base_die 1]) / double($dbu)}]
+    set strip_um [format %.2f [expr {3.78 * ceil(0.05 * $base_height / 3.78 - 1e-9)}]]
 }
 
 # --------------------------------------------------------------------------
@@ -269,6 +271,39 @@ if {$reduced} {
     fail [format "utilization %.1f%% outside %.0f%% to %.0f%%" $utilization $least_utilization $most_utilization]
 } else {
     pass [format "utilization %.1f%% (cells over core less macros, halos free)" $utilization]
+}
+
+# The base's outline follows the sizing rule of specification section 6.1
+# from the areas that the floorplan stage measured: a core of the macro
+# area plus twice the scan-inserted cell area, 1.6 times as wide as tall,
+# which starts at 50% utilization less the rounding to whole rows and
+# sites. A looser outline passes the band above after repair, so the start
+# is held to 49 to 51%.
+if {!$reduced && [info exists ::env(CHECK_FLOORPLAN_REPORT)]} {
+    set measured [dict create]
+    set channel [open $::env(CHECK_FLOORPLAN_REPORT) r]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^(cell area, scan|macro area) \(um2\)\s+([0-9.]+)$} $line -> name value]} {
+            dict set measured $name $value
+        }
+    }
+    close $channel
+    if {[dict size $measured] != 2} {
+        fail "$::env(CHECK_FLOORPLAN_REPORT) gives no cell and macro areas"
+    } else {
+        set start_cells [dict get $measured "cell area, scan"]
+        set start_macros [dict get $measured "macro area"]
+        set core_um2 [expr {$core_area / $dbu / $dbu}]
+        set start [expr {100.0 * $start_cells / ($core_um2 - $start_macros)}]
+        set rule_height [expr {3.78 * round(sqrt(($start_macros + 2.0 * $start_cells) / 1.6) / 3.78)}]
+        if {abs([$core dy] / double($dbu) - $rule_height) > 0.005 || $start < 49.0 || $start > 51.0} {
+            fail [format "start utilization %.1f%% on a core %s um high, the rule gives %.2f um and 49 to 51%%" \
+                $start [um [$core dy]] $rule_height]
+        } else {
+            pass [format "start utilization %.1f%% (%.0f um2 of scan-inserted cells), core height %.2f um by the rule" \
+                $start $start_cells $rule_height]
+        }
+    }
 }
 
 # The base has the planned aspect. The reduced revision has the base's width

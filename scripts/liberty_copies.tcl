@@ -1,0 +1,103 @@
+# ==========================================================================
+# liberty_copies.tcl
+# Final-layout slack under either copy of the cell Liberty
+# ==========================================================================
+
+# Run with openroad, once per mode and corner. COPY is kit (the PDK's own
+# libs.ref views, which the layout flow reads) or platform (the layout
+# flow platform's copy of the cell Liberty, which the sign-off reads). The
+# parasitics are the sign-off's extraction of the same layout.
+
+set layout  $::env(LIBERTY_LAYOUT)
+set spef    $::env(LIBERTY_SPEF)
+set mode    $::env(LIBERTY_MODE)
+set corner  $::env(LIBERTY_CORNER)
+set copy    $::env(LIBERTY_COPY)
+set figures $::env(LIBERTY_FIGURES)
+
+set kit          $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform     $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set_thread_count $::env(THREADS)
+
+# --------------------------------------------------------------------------
+# Libraries
+# --------------------------------------------------------------------------
+
+set sram_names {
+    RM_IHPSG13_1P_256x16_c2_bm_bist
+    RM_IHPSG13_1P_512x32_c2_bm_bist
+    RM_IHPSG13_1P_512x64_c2_bm_bist
+}
+set corner_views {
+    slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
+    fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
+}
+lassign [dict get $corner_views $corner] cell_view sram_view
+
+switch $copy {
+    kit      { read_liberty $kit/sg13g2_stdcell/lib/$cell_view.lib }
+    platform { read_liberty $platform/lib/$cell_view.lib }
+    default  { error "LIBERTY_COPY is kit or platform, not $copy" }
+}
+foreach sram $sram_names {
+    read_liberty $kit/sg13g2_sram/lib/${sram}_$sram_view.lib
+}
+
+# --------------------------------------------------------------------------
+# Layout and parasitics
+# --------------------------------------------------------------------------
+
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach sram $sram_names {
+    read_lef $kit/sg13g2_sram/lef/$sram.lef
+}
+read_def $layout/6_final.def
+
+# The extraction names its hierarchy with its own divider.
+set divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+sta::set_path_divider $divider
+read_spef $spef
+sta::set_path_divider /
+
+# Only input ports that drive nothing (the unread reg_wdata bits) may lack
+# parasitics.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+if {![regexp {Found 0 partially unannotated drivers.} $annotation]} {
+    error "the SPEF does not cover the layout: $annotation"
+}
+foreach line [split $annotation \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} {
+        continue
+    }
+    set net [get_nets -quiet $name]
+    if {[get_ports -quiet $name] eq "" || ($net ne "" && [llength [get_pins -quiet -of_objects $net]] > 0)} {
+        error "the SPEF does not cover the layout: $name has no parasitics"
+    }
+}
+
+# --------------------------------------------------------------------------
+# Constraints as signed off
+# --------------------------------------------------------------------------
+
+set ::env(SIGNOFF_MODE) $mode
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
+
+# --------------------------------------------------------------------------
+# Worst slack
+# --------------------------------------------------------------------------
+
+set check [expr {$corner eq "slow" ? "setup" : "hold"}]
+set delay [expr {$corner eq "slow" ? "max" : "min"}]
+set path  [lindex [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack] 0]
+if {$path eq ""} {
+    error "no constrained path in mode $mode"
+}
+set slack [get_property $path slack]
+set channel [open $figures w]
+puts $channel [join [list $mode $corner $copy $check [format %.4f $slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]] \t]
+close $channel
+report_checks -path_delay $delay -format full_clock_expanded
