@@ -59,7 +59,13 @@ foreach line [split [read $channel] \n] {
 }
 close $channel
 
-read_rtl -top bonito {*}$sources
+set defines {}
+if {[info exists ::env(RTL_DEFINES)]} {
+    foreach define $::env(RTL_DEFINES) {
+        lappend defines -define $define
+    }
+}
+read_rtl -top bonito {*}$defines {*}$sources
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # --------------------------------------------------------------------------
