@@ -189,11 +189,11 @@ ci-flow: place
 	@$(call run_stage,3_gates,$(LAYOUT_RUN) flow/gates.tcl)
 	@$(MAKE) --no-print-directory check-floorplan
 
-pictures: runs/placed.png runs/routed.png
-runs/placed.png: $(BUILD)/3_place.def flow/picture.tcl
+pictures: runs/$(FILE_PREFIX)placed.png runs/$(FILE_PREFIX)routed.png
+runs/$(FILE_PREFIX)placed.png: $(BUILD)/3_place.def flow/picture.tcl
 	env QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/3_place.def PNG=$@ \
 	    openroad -no_splash -exit flow/picture.tcl > $(LOGS)/picture_placed.log 2>&1
-runs/routed.png: $(BUILD)/6_final.def flow/picture.tcl
+runs/$(FILE_PREFIX)routed.png: $(BUILD)/6_final.def flow/picture.tcl
 	env QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/6_final.def PNG=$@ \
 	    openroad -no_splash -exit flow/picture.tcl > $(LOGS)/picture_routed.log 2>&1
 

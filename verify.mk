@@ -82,8 +82,18 @@ signoff:
 	        $(MAKE) --no-print-directory BLOCK=$$block $$part || status=1; \
 	    done; \
 	done; \
+	$(MAKE) --no-print-directory checkout-unchanged || status=1; \
 	cat $(TIMES); \
 	if [ $$status -ne 0 ]; then echo "make signoff: a part failed"; exit 1; fi
+
+# No target may write a committed file, so that one block's files never
+# overwrite the other's and a clean checkout stays clean.
+.PHONY: checkout-unchanged
+checkout-unchanged:
+	@git rev-parse --is-inside-work-tree > /dev/null 2>&1 || { echo "checkout-unchanged: not a git checkout"; exit 1; }
+	@changed=$$(git status --porcelain --untracked-files=no); \
+	if [ -n "$$changed" ]; then echo "checkout-unchanged: committed files changed:"; echo "$$changed"; exit 1; fi; \
+	echo "checkout-unchanged: no committed file changed"
 
 signoff-base-layout:
 	@$(call timed,$(BLOCK) base-layout,$(MAKE) --no-print-directory finish views power-sources)

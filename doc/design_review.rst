@@ -136,7 +136,101 @@ with a number names a run record.
 |       |          | captures it                           | constraint is unchanged               |                             |
 +-------+----------+---------------------------------------+---------------------------------------+-----------------------------+
 
-2. Scan enable tree
+2. The 48-gate derivative
+=========================
+
+The plan of the derivative ``bonito48`` was reviewed before any of its
+files were written, and its floorplan and macro arrangement once more
+before its first layout, by a reader who had only the requirements and
+the floorplan plan. The first table gives the findings on the plan (DV),
+the second those on the floorplan (FR). Each check that the first table
+names was seen to fail once on a bad input, as its last column says.
+
++------+----------+-----------------------------------+-----------------------------------+-----------------------------------+
+| No.  | Severity | Failing case                      | Fix                               | Covered by, and seen to fail      |
++======+==========+===================================+===================================+===================================+
+| DV-1 | high     | The gate count is a parameter     | A design file of the derivative,  | The 48-gate bench on a copy of    |
+|      |          | with a default of 40, and no      | ``designs/bonito48.json``, with   | the RTL fixed at 40 gates stops   |
+|      |          | bench or sign-off run overrides   | ``BONITO_GATES`` = 48 for RTL and | with "ID gives 40 gates, the      |
+|      |          | it. The derivative's bench,       | bench. The top's default comes    | bench was built for 48". CI's     |
+|      |          | coverage, mutants and RTL proof   | from the define, 40 when unset.   | comparison shows the 40-gate      |
+|      |          | would all run on 40 gates.        | Cases, equivalence references and | synthesized netlist unchanged     |
+|      |          |                                   | synthesis take the same define.   | (sha256 8e3299f1...40d4).         |
++------+----------+-----------------------------------+-----------------------------------+-----------------------------------+
+| DV-2 | high     | Per-revision files named by       | Every file of the derivative is   | ``make checkout-unchanged`` at    |
+|      |          | revision alone: the derivative    | named by its block                | the end of ``make signoff``.      |
+|      |          | would read the 40-gate reduced    | (``bonito48_reduced.toml``,       | A derivative feed-point run       |
+|      |          | goal and frozen start, and its    | ``bonito48_base.power.toml``),    | writing ``signoff/base.power.     |
+|      |          | feed points would overwrite the   | builds in ``build/bonito48``, and | toml`` failed it with             |
+|      |          | 40-gate block's.                  | its views name the cell bonito48. | "committed files changed".        |
++------+----------+-----------------------------------+-----------------------------------+-----------------------------------+
+| DV-3 | high     | The 40-gate outline has 95 um2    | Choices for nine macros in        | ``make release-1.1-hashes`` in    |
+|      |          | of margin to its goal, and a      | branches that the 40-gate build   | CI. A pin pitch of 4.62 um in     |
+|      |          | shared flow edit could move it    | does not take. CI compares the    | place of 4.2 failed it on         |
+|      |          | unseen until a release run.       | 40-gate synthesized netlist and   | ``3_place.def``.                  |
+|      |          |                                   | placed DEF with release 1.1's     |                                   |
+|      |          |                                   | sha256 figures.                   |                                   |
++------+----------+-----------------------------------+-----------------------------------+-----------------------------------+
+| DV-4 | medium   | CI covering the derivative only   | CI runs the 40-gate list for the  | CI's list and time in run R17.    |
+|      |          | through synthesis and its lock    | derivative, with both placements  |                                   |
+|      |          | and design checks.                | side by side.                     |                                   |
++------+----------+-----------------------------------+-----------------------------------+-----------------------------------+
+| DV-5 | medium   | No outline goal, and a floorplan  | ``die_area_um2`` at most          | The sign-off's goals check, and   |
+|      |          | check of 45 to 56% that a 45%     | 2,914,000 um2 in the locked       | the floorplan check: an outline   |
+|      |          | start (about 3.3 mm2) passes.     | limits. The floorplan check holds | sized with 2.25 times the cell    |
+|      |          |                                   | the base to the outline rule and  | area started at 43.9% and failed  |
+|      |          |                                   | a start of 49 to 51%.             | it, though it read 46.1% after    |
+|      |          |                                   |                                   | repair.                           |
++------+----------+-----------------------------------+-----------------------------------+-----------------------------------+
+
+The floorplan findings refer to the plan of specification section 6.4 as
+it stood before the fixes, with a slot of 74.88 um sized from the nets of
+banks 4 and 5 alone.
+
++------+----------+-----------------------------------+-----------------------------------+-----------------------------------+
+| No.  | Severity | Failing case                      | Fix                               | Covered by                        |
++======+==========+===================================+===================================+===================================+
+| FR-1 | high     | The slot's 187 tracks were all    | The slot also counts the 38 nets  | R15: the probe overflows by 20    |
+|      |          | taken by the 187 nets of banks 4  | between the derotator and the     | tracks at the slot's mouths and   |
+|      |          | and 5, while the profile bus from | corner turn (222 nets in all) and | none on the west margin; R16:     |
+|      |          | the derotator to the writer also  | leaves a third of its tracks      | routing with no violation.        |
+|      |          | crosses it: at least 220 nets.    | spare, like channel A: 133.44 um. |                                   |
++------+----------+-----------------------------------+-----------------------------------+-----------------------------------+
+| FR-2 | medium   | The main band's free area could   | The band box is stated: the       | The floorplan stage's report      |
+|      |          | not be reproduced; as drawn, the  | core's width from the south edge  | (932,363 um2 for 557,276 um2 of   |
+|      |          | band alone held its cells at 68%. | to the foot of row 2, less        | cells, 59.8%) and the placement   |
+|      |          |                                   | macros, halos and slot, east      | of R15.                           |
+|      |          |                                   | column included.                  |                                   |
++------+----------+-----------------------------------+-----------------------------------+-----------------------------------+
+| FR-3 | medium   | Bank 1 at x = 807.52 um would lie | None needed: the floorplan script | The final DEF of R16.             |
+|      |          | off the 0.48 um track grid.       | rounds every macro origin up to   |                                   |
+|      |          |                                   | the site grid, and bank 1 stands  |                                   |
+|      |          |                                   | at 807.84 um.                     |                                   |
++------+----------+-----------------------------------+-----------------------------------+-----------------------------------+
+| FR-4 | medium   | The six banks hold one frame, so  | None needed: interface section    | The bench's ``overrun`` run at    |
+|      |          | a map held low too long overwrites| 6.3 drops the next frame whole,   | both gate counts.                 |
+|      |          | unread data.                      | sets ``FLAGS.OVERRUN`` and counts |                                   |
+|      |          |                                   | it in ``FRAMES``.                 |                                   |
++------+----------+-----------------------------------+-----------------------------------+-----------------------------------+
+| FR-5 | low      | The bank select drives 384 mux    | No RTL change. With the slot the  | R15 (+0.719 ns on the bank-4      |
+|      |          | inputs, and a weak driver, not    | path met before repair, and the   | read to stage 0, ideal clocks)    |
+|      |          | the detour alone, made the        | repair after the tree sizes the   | and the sign-off of R16.          |
+|      |          | trial's -1.636 ns.                | drivers.                          |                                   |
++------+----------+-----------------------------------+-----------------------------------+-----------------------------------+
+| FR-6 | low      | With 0.42 um vertical pitches,    | None needed: the floorplan script | R16 routing.                      |
+|      |          | as one flow setup has them,       | makes 0.48 x 0.42 um tracks on    |                                   |
+|      |          | channel A would need 203.6 um.    | Metal1 to Metal5, the pitches the |                                   |
+|      |          |                                   | channel sizes assume.             |                                   |
++------+----------+-----------------------------------+-----------------------------------+-----------------------------------+
+| FR-7 | low      | The reduced revision's            | Stated in specification section   | The reduced floorplan check's     |
+|      |          | utilization (53.7% at the start)  | 8: 53.7% at the start and 58.3%   | utilization note.                 |
+|      |          | was not stated.                   | after repair.                     |                                   |
++------+----------+-----------------------------------+-----------------------------------+-----------------------------------+
+| FR-8 | low      | The die area is 2,913,538 um2,    | Figure corrected. It lies 462 um2 | The sign-off's goals check.       |
+|      |          | not 2,913,518 as the plan gave.   | under the goal of 2,914,000 um2.  |                                   |
++------+----------+-----------------------------------+-----------------------------------+-----------------------------------+
+
+3. Scan enable tree
 ===================
 
 The table gives the ``scan_en`` tree of each final layout, counted from the
@@ -163,7 +257,7 @@ Run R10 gives the rest of the figures and the cause of each change.
 | fast corner (ns)                |           |           |           |           |
 +---------------------------------+-----------+-----------+-----------+-----------+
 
-3. Open points
+4. Open points
 ==============
 
 The testbench cannot disturb the code memory during a core reset, because

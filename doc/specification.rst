@@ -130,6 +130,13 @@ all gates, about 65,536 + 40 + 32 x 40 + 64 x 40 cycles plus the pipelines.
 The workload run measures it as ``frame_cycles``, 68,242 cycles at 40
 gates against the limit of 73,728.
 
+At 48 gates the same rule leaves about 1,984 - 32 x 47 - 36 = 444 cycles
+for the last gate, and the frame rate is unchanged, because the frame still
+lasts 65,536 sample cycles and the readout of 48 gates (3,072 cycles) ends
+well inside the 8,192 cycles between frames. The workload run of the
+48-gate build measures ``frame_cycles`` at 68,763 cycles, 4,965 below the
+limit.
+
 2.6 Size
 --------
 
@@ -139,6 +146,9 @@ standard cells, as the sign-off counts them, and eight SRAMs: one 256x16 code st
 partial-sum banks and five 512x64 corner-turn banks. This is the planned
 size of the block. The design is neither padded nor cut to approach the
 estimate, and every unit holds only the logic that its function needs.
+The 48-gate derivative ``bonito48`` is the same RTL built with
+``BONITO_GATES`` = 48. Its synthesized netlist holds 49,320 cells and
+7,458 registers, with a sixth 512x64 bank for nine SRAMs.
 
 The synthesized netlist is flat and names most of its cells by number, so
 it cannot be split by unit. The split below comes from a second synthesis
@@ -146,35 +156,42 @@ of the same RTL, constraints and settings with the units kept as modules
 (``make unit-sizes``), which optimizes across the module borders like the
 first and then returns each cell to its unit. It gives 45,583 cells,
 0.2% fewer than the flat netlist. Both figures are those of the RTL and
-constraints of runs R10 to R12. The plan's estimate at 48 gates stands
-beside each unit.
+constraints of runs R10 to R12. The same synthesis at 48 gates
+(``make unit-sizes BLOCK=bonito48``, with the RTL of release 1.2) gives
+49,391 cells, 0.1% more than its flat netlist. The plan's estimate at 48
+gates stands beside each unit.
 
-+-----------------------------------+--------+-------+-----------+-------------+
-| Unit                              | Cells  | Share | Registers | Plan at 48  |
-|                                   |        |       |           | gates       |
-+===================================+========+=======+===========+=============+
-| Correlator bank                   | 16,501 | 36.2% | 2,560     | 13,500      |
-+-----------------------------------+--------+-------+-----------+-------------+
-| Doppler FFT                       | 16,502 | 36.2% | 1,931     | 9,000       |
-+-----------------------------------+--------+-------+-----------+-------------+
-| Derotator                         | 7,604  | 16.7% | 1,120     | 4,000       |
-+-----------------------------------+--------+-------+-----------+-------------+
-| Corner turn, five SRAMs aside     | 850    | 1.9%  | 440       | 1,100       |
-+-----------------------------------+--------+-------+-----------+-------------+
-| Registers and sequencer           | 1,419  | 3.1%  | 200       | 2,500       |
-+-----------------------------------+--------+-------+-----------+-------------+
-| Map output                        | 796    | 1.7%  | 180       | 200         |
-+-----------------------------------+--------+-------+-----------+-------------+
-| Sample and code broadcast         | 597    | 1.3%  | 227       | 600         |
-+-----------------------------------+--------+-------+-----------+-------------+
-| Partial-sum buffer, code store,   | 516    | 1.1%  | 168       | 700         |
-| three SRAMs aside                 |        |       |           |             |
-+-----------------------------------+--------+-------+-----------+-------------+
-| Top level, clock gates and reset  | 798    | 1.8%  | 4         |             |
-| synchronizers                     |        |       |           |             |
-+-----------------------------------+--------+-------+-----------+-------------+
-| Total                             | 45,583 | 100%  | 6,830     | 31,600      |
-+-----------------------------------+--------+-------+-----------+-------------+
++-----------------------------------+--------+-------+-----------+--------+-----------+-------------+
+| Unit                              | Cells  | Share | Registers | Cells  | Registers | Plan at 48  |
+|                                   | at 40  | at 40 | at 40     | at 48  | at 48     | gates       |
++===================================+========+=======+===========+========+===========+=============+
+| Correlator bank                   | 16,501 | 36.2% | 2,560     | 20,045 | 3,072     | 13,500      |
++-----------------------------------+--------+-------+-----------+--------+-----------+-------------+
+| Doppler FFT                       | 16,502 | 36.2% | 1,931     | 16,496 | 1,931     | 9,000       |
++-----------------------------------+--------+-------+-----------+--------+-----------+-------------+
+| Derotator                         | 7,604  | 16.7% | 1,120     | 7,618  | 1,120     | 4,000       |
++-----------------------------------+--------+-------+-----------+--------+-----------+-------------+
+| Corner turn, SRAMs aside          | 850    | 1.9%  | 440       | 992    | 515       | 1,100       |
++-----------------------------------+--------+-------+-----------+--------+-----------+-------------+
+| Registers and sequencer           | 1,419  | 3.1%  | 200       | 1,414  | 200       | 2,500       |
++-----------------------------------+--------+-------+-----------+--------+-----------+-------------+
+| Map output                        | 796    | 1.7%  | 180       | 787    | 180       | 200         |
++-----------------------------------+--------+-------+-----------+--------+-----------+-------------+
+| Sample and code broadcast         | 597    | 1.3%  | 227       | 685    | 267       | 600         |
++-----------------------------------+--------+-------+-----------+--------+-----------+-------------+
+| Partial-sum buffer, code store,   | 516    | 1.1%  | 168       | 518    | 169       | 700         |
+| three SRAMs aside                 |        |       |           |        |           |             |
++-----------------------------------+--------+-------+-----------+--------+-----------+-------------+
+| Top level, clock gates and reset  | 798    | 1.8%  | 4         | 836    | 4         |             |
+| synchronizers                     |        |       |           |        |           |             |
++-----------------------------------+--------+-------+-----------+--------+-----------+-------------+
+| Total                             | 45,583 | 100%  | 6,830     | 49,391 | 7,458     | 31,600      |
++-----------------------------------+--------+-------+-----------+--------+-----------+-------------+
+
+Eight more gates add 3,544 cells and 512 registers to the correlator bank,
+88 cells and 40 registers to the broadcast, and a sixth bank with its 64
+capture flops and a wider bank mux to the corner turn. The FFT and the
+derotator do not depend on the gate count.
 
 The correlator bank is 40 copies of 407 cells, with 221 buffers and
 gates that fan the samples and controls out to them. Each gate holds 64
@@ -271,6 +288,8 @@ park the BIST port and tie ``A_DLY`` high.
 +----------------+---------------------------------+-------+------------------+
 | corner turn    | RM_IHPSG13_1P_512x64_c2_bm_bist | 5     | 784.5 x 191.3    |
 +----------------+---------------------------------+-------+------------------+
+
+The 48-gate derivative has six corner-turn banks, one for each eight gates.
 
 The read access at the slow corner is about 6.4 ns, which leaves about
 1.2 ns of the period after uncertainty and derate. Every read output is
@@ -382,6 +401,82 @@ centred on the main band, the map leaves on the east edge between rows 2
 and 3, and the clocks, resets, register port and scan ports sit on the
 south edge east of row 4. The north edge carries no pin.
 
+6.4 The 48-gate derivative
+--------------------------
+
+The derivative ``bonito48`` follows the same outline rule from its own
+synthesized netlist. The table gives the figures of the floorplan stage.
+
++-------------------------------------+-----------------------------+
+| Figure                              | Value                       |
++=====================================+=============================+
+| macro area, nine SRAMs              | 1,088,181 um2               |
++-------------------------------------+-----------------------------+
+| cell area, flops as scan flops      | 860,272 um2                 |
++-------------------------------------+-----------------------------+
+| core                                | 2,136.00 x 1,326.78 um      |
++-------------------------------------+-----------------------------+
+| die                                 | 2,159.04 x 1,349.46 um,     |
+|                                     | 2.914 mm2                   |
++-------------------------------------+-----------------------------+
+| utilization at the floorplan        | 49.3%                       |
++-------------------------------------+-----------------------------+
+| utilization after tree and repair   | 53.1%                       |
++-------------------------------------+-----------------------------+
+
+The nine macros keep the four rows of section 6.2, with banks 4 and 5 in
+row 3. Along the data flow, the samples enter the main band from the west,
+the partial sums sit on the south edge under the correlators, the
+derotator writes all six banks through one writer, and the reads of all
+six meet in the bank mux at the centre of channel A, from where the FFT
+runs east to the map pins. With two banks in row 3, rows 2 and 3 would form
+one wall 1,570 um long between channel A and the main band. In a trial of
+that arrangement the mux gates of banks 4 and 5 sat under row 3, and their
+outputs ran round the east end of the wall to the FFT's input stage in
+channel A, about 1.7 mm of detour (slow setup -1.636 ns at placement). The
+buses between channel A and the main band crowded the west margin, where
+the global-route probe found 1,147 of its 1,153 tracks of overflow.
+
+Rows 2 and 3 are therefore split into a west pair (banks 2 and 4) and an
+east pair (banks 3 and 5), with a slot between them under the middle of
+channel A. The slot is closed to cells and open to routing. It carries the
+buses of banks 4 and 5 and the profile bus from the derotator to the
+writer, 222 distinct nets, at 2.5 free vertical tracks a micron on Metal2
+and Metal4 with a third left spare, which gives 133.44 um. Row 1 is not
+split, since channel A already lies below it.
+
++-------------------+-----------------------------+-------------+--------------------------------+
+| Row, north to     | Macros, west to east        | Lower edge  | Orientation                    |
+| south             |                             | (um)        |                                |
++===================+=============================+=============+================================+
+| 1                 | banks 0 and 1, abutting     | 1,077.30    | R0, pins down into channel A   |
++-------------------+-----------------------------+-------------+--------------------------------+
+| 2                 | bank 2, slot, bank 3        | 712.08      | MX, pins up into channel A     |
++-------------------+-----------------------------+-------------+--------------------------------+
+| 3                 | bank 4, slot, bank 5        | 513.18      | R0, pins down into the main    |
+|                   |                             |             | band                           |
++-------------------+-----------------------------+-------------+--------------------------------+
+| 4                 | code store, partial sums 0  | 11.34       | MX, pins up into the main band |
+|                   | and 1, on the south edge    |             |                                |
++-------------------+-----------------------------+-------------+--------------------------------+
+
+The west pair starts 9.6 um inside the core edge, as in section 6.2, and
+the east pair at x = 939.36 um. Channel A is sized as in section 6.2 from
+the 339 nets of banks 0 to 3 and then gives up height to the main band
+until the band holds its cells at 60%, which leaves 173.88 um against a
+floor of 128.62 um. The main band is 287.82 um tall. Its free area, the
+core's full width from the south edge to the foot of row 2 less the
+macros, halos and slot, is 932,363 um2 for 557,276 um2 of cells, 59.8%.
+The east column, 423.68 um wide beside rows 1 to 3, holds the rest of the
+FFT and the map output. With the slot, the first placement met setup by
++0.541 ns at the slow corner and its probe overflowed by 20 tracks, at
+the two mouths of the slot (run R15).
+
+The pins follow the rules of section 6.3 and keep the 40-gate block's
+order on each edge: the samples from y = 303.24 to 412.44 um on the west
+edge, the map from y = 619.50 to 804.30 um on the east edge, and the south
+pins from x = 1,137.12 to 2,104.80 um.
+
 7. Clock tree, scan and power
 =============================
 
@@ -431,3 +526,7 @@ Its sign-off uses the same limits, with a frozen comparison of logic, pins
 and pin order against the base's placed netlist, and the project's pin
 comparison holds the west, east and south edges to the base's final
 layout.
+
+The derivative's reduced revision gives up 68.04 um, 18 rows, for a die
+of 2,159.04 x 1,281.42 um. Its cells fill 53.7% of the reduced core that
+the macros leave at the start and 58.3% after repair.

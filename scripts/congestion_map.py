@@ -6,7 +6,8 @@
 
 """Usage: congestion_map.py DEF CONGESTION_REPORT PNG
 
-Draws the die of a placed DEF with its macros in grey and each gcell edge
+Draws the die of a placed DEF with its macros in grey, its standard cells
+as green shading by the number of cells in each pixel, and each gcell edge
 of the congestion report that exceeds its adjusted capacity as a square,
 red for vertical and blue for horizontal overflow, darker with more
 tracks over. The scale is 4 um a pixel.
@@ -21,7 +22,8 @@ SCALE = 4.0
 
 
 def read_def(path):
-    units, die, macros = 1000.0, None, []
+    units, die, macros, cells = 1000.0, None, [], []
+    cell = re.compile(r"^\s*-\s+\S+\s+sg13g2_(?!fill|decap)\S+\s+\+\s*(?:FIXED|PLACED)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)")
     pattern = re.compile(r"^\s*-\s+\S+\s+(RM_IHPSG13_1P_(\d+)x(\d+)\S*)\s+\+\s*(?:FIXED|PLACED|FIRM)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)")
     sizes = {"256x16": (236.8, 118.78), "512x32": (416.64, 191.34), "512x64": (784.48, 191.34)}
     with open(path) as handle:
@@ -32,6 +34,10 @@ def read_def(path):
                 numbers = [float(value) for value in re.findall(r"-?\d+", line)]
                 die = (numbers[2] / units, numbers[3] / units)
             else:
+                match = cell.match(line)
+                if match:
+                    cells.append((float(match.group(1)) / units, float(match.group(2)) / units))
+                    continue
                 match = pattern.match(line)
                 if match:
                     width, height = sizes[f"{match.group(2)}x{match.group(3)}"]
@@ -39,7 +45,7 @@ def read_def(path):
                     macros.append((x, y, x + width, y + height))
     if die is None:
         raise ValueError(f"{path}: no DIEAREA")
-    return die, macros
+    return die, macros, cells
 
 
 def read_report(path):
@@ -70,7 +76,7 @@ def write_png(path, pixels, width, height):
 def main():
     if len(sys.argv) != 4:
         sys.exit(__doc__)
-    die, macros = read_def(sys.argv[1])
+    die, macros, cells_placed = read_def(sys.argv[1])
     cells = read_report(sys.argv[2])
     width, height = int(die[0] / SCALE) + 1, int(die[1] / SCALE) + 1
     pixels = bytearray([255] * (width * height * 3))
@@ -86,6 +92,15 @@ def main():
     fill((0, die[1], die[0], die[1]), (0, 0, 0))
     fill((0, 0, 0, die[1]), (0, 0, 0))
     fill((die[0], 0, die[0], die[1]), (0, 0, 0))
+    counts = {}
+    for x, y in cells_placed:
+        key = (int(x / SCALE), int(y / SCALE))
+        counts[key] = counts.get(key, 0) + 1
+    for (x, y), count in counts.items():
+        if 0 <= x < width and 0 <= y < height:
+            level = min(1.0, count / 3.0)
+            shade = (int(255 - 175 * level), int(255 - 75 * level), int(255 - 175 * level))
+            pixels[((height - 1 - y) * width + x) * 3:((height - 1 - y) * width + x) * 3 + 3] = bytes(shade)
     for macro in macros:
         fill(macro, (200, 200, 200))
     worst = max([congestion for _, congestion, _ in cells] or [1])
