@@ -33,6 +33,7 @@ RTL_DEFINES := BONITO_GATES=48
 VIEW_CELL   := bonito48
 FILE_PREFIX := bonito48_
 THREADS     := 7
+export ECO_HOLD_FLOOR := 0.05
 else
 $(error BLOCK is bonito or bonito48, not $(BLOCK))
 endif
@@ -78,6 +79,7 @@ $(BUILD)/stamps/place.sha256:     STAMP_INPUTS = $(PLACE_INPUTS)
 $(BUILD)/stamps/cts.sha256:       STAMP_INPUTS = $(CTS_INPUTS)
 $(BUILD)/stamps/route.sha256:     STAMP_INPUTS = $(ROUTE_INPUTS)
 $(BUILD)/stamps/eco.sha256:       STAMP_INPUTS = $(ECO_INPUTS)
+$(BUILD)/stamps/eco.sha256:       STAMP_TOOLS  = $(LAYOUT_VERSION) threads $(THREADS) hold floor $(ECO_HOLD_FLOOR)
 $(BUILD)/stamps/finish.sha256:    STAMP_INPUTS = $(FINISH_INPUTS)
 $(BUILD)/stamps/views.sha256:     STAMP_INPUTS = $(VIEWS_INPUTS)
 $(BUILD)/stamps/%.sha256:         STAMP_TOOLS ?= $(LAYOUT_VERSION) threads $(THREADS)

@@ -41,6 +41,7 @@ $(REDUCED)/stamps/place.sha256:  STAMP_INPUTS = $(COMMON_INPUTS) flow/reduce.tcl
 $(REDUCED)/stamps/cts.sha256:    STAMP_INPUTS = $(CTS_INPUTS)
 $(REDUCED)/stamps/route.sha256:  STAMP_INPUTS = $(ROUTE_INPUTS)
 $(REDUCED)/stamps/eco.sha256:    STAMP_INPUTS = $(COMMON_INPUTS) flow/reduced_eco.tcl flow/scale_spef.py $(REDUCED_HOOKS)
+$(REDUCED)/stamps/eco.sha256:    STAMP_TOOLS  = $(LAYOUT_VERSION) threads $(THREADS) hold floor $(ECO_HOLD_FLOOR)
 $(REDUCED)/stamps/finish.sha256: STAMP_INPUTS = $(FINISH_INPUTS)
 $(REDUCED)/stamps/views.sha256:  STAMP_INPUTS = $(VIEWS_INPUTS)
 $(REDUCED)/stamps/base.sha256:   STAMP_INPUTS = $(BASE_FINAL)

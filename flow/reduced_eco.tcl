@@ -26,6 +26,18 @@ proc worst_of_corners {} {
     return $worst
 }
 
+# The derivative's hold into its SRAM address pins came out of routing a
+# few picoseconds above zero, so its build asks for repair below a floor
+# (ECO_HOLD_FLOOR, ns) as well. Without it the floor is zero.
+set hold_floor [expr {[info exists ::env(ECO_HOLD_FLOOR)] ? $::env(ECO_HOLD_FLOOR) : 0.0}]
+proc worst_hold {} {
+    set worst 1e9
+    foreach corner $::corners {
+        set worst [expr {min($worst, [worst_slack -min -corner $corner])}]
+    }
+    return $worst
+}
+
 # The reduced route left one net over the capacitance limit with timing
 # met, so a route is also repaired for a slew or capacitance violation.
 proc limit_violations {} {
@@ -39,8 +51,8 @@ proc limit_violations {} {
 # The repair keeps a small margin, since the fill and the final extraction
 # still move slack by a few picoseconds.
 set setup_margin 0.02
-set hold_margin  0.03
-set repaired [expr {[worst_of_corners] < 0 || [limit_violations] > 0}]
+set hold_margin  [expr {max(0.03, $hold_floor)}]
+set repaired [expr {[worst_of_corners] < 0 || [worst_hold] < $hold_floor || [limit_violations] > 0}]
 file delete $reports/eco_drc.rpt
 if {$repaired} {
     if {![run_hook eco_repair]} {
