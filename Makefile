@@ -39,6 +39,9 @@ $(error BLOCK is bonito or bonito48, not $(BLOCK))
 endif
 export RTL_DEFINES VIEW_CELL
 
+# The derivative's views also hold its GDS under the block's name.
+VIEW_GDS := $(if $(filter-out bonito,$(VIEW_CELL)),$(VIEWS)/$(VIEW_CELL).gds)
+
 include tools/tools.mk
 
 # Settings that every layout stage reads
@@ -70,7 +73,7 @@ ROUTE_INPUTS     := $(COMMON_INPUTS) flow/route.tcl flow/scale_spef.py
 ECO_INPUTS       := $(COMMON_INPUTS) flow/eco.tcl flow/scale_spef.py $(LAYOUT_HOOKS)
 FINISH_INPUTS    := $(COMMON_INPUTS) flow/finish.tcl flow/merge_gds.py
 VIEWS_INPUTS     := $(COMMON_INPUTS) constraints/shift.sdc flow/views.tcl flow/scale_spef.py \
-                    flow/handoff.tcl flow/handoff_sdc.tcl flow/abstract.py
+                    flow/handoff.tcl flow/handoff_sdc.tcl flow/abstract.py $(if $(VIEW_GDS),flow/rename_gds.py)
 
 $(BUILD)/stamps/synth.sha256:     STAMP_INPUTS = $(SYNTH_INPUTS)
 $(BUILD)/stamps/synth.sha256:     STAMP_TOOLS  = $(SYNTH_VERSION) $(RTL_DEFINES) threads $(THREADS)
@@ -153,7 +156,7 @@ $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v: $(BUILD)/6_final.g
 # flow/handoff.tcl in a session that holds every corner.
 VIEW_CORNERS := slow typ fast
 VIEW_MODES   := func shift
-VIEW_FILES   := $(VIEWS)/$(VIEW_CELL).lef $(VIEWS)/$(VIEW_CELL).v $(VIEWS)/$(VIEW_CELL)_pins.tsv \
+VIEW_FILES   := $(VIEW_GDS) $(VIEWS)/$(VIEW_CELL).lef $(VIEWS)/$(VIEW_CELL).v $(VIEWS)/$(VIEW_CELL)_pins.tsv \
                 $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(VIEW_CELL)_$(mode).sdc) \
                 $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(VIEW_CELL)_$(corner).lib $(VIEWS)/$(VIEW_CELL)_$(corner).spef)
 
@@ -174,6 +177,8 @@ $(VIEWS)/$(VIEW_CELL)_pins.tsv: $(BUILD)/6_final.gds $(BUILD)/stamps/views.sha25
 	done
 	@echo "views -> $(VIEWS)"
 	@$(call run_stage,8_views,env VIEW_SHARED=1 VIEW_SDC=$(BUILD)/views_input.sdc $(LAYOUT_RUN) flow/views.tcl)
+	@$(if $(VIEW_GDS),$(call run_stage,8_views_gds,klayout -b -r flow/rename_gds.py \
+	    -rd gds=$(BUILD)/6_final.gds -rd out=$(VIEWS)/$(VIEW_CELL).gds -rd cell=$(VIEW_CELL)),true)
 	@ls $(VIEW_FILES) > /dev/null
 
 # --------------------------------------------------------------------------

@@ -111,6 +111,8 @@ $(REDUCED_VIEWS)/$(VIEW_CELL)_pins.tsv: $(REDUCED)/6_final.gds $(REDUCED)/stamps
 	@echo "views -> $(REDUCED_VIEWS)"
 	@$(call reduced_stage,8_views,$(REDUCED_ENV) VIEW_SHARED=1 VIEW_SDC=$(REDUCED)/views_input.sdc \
 	    $(LAYOUT_RUN) flow/views.tcl)
+	@$(if $(VIEW_GDS),$(call reduced_stage,8_views_gds,klayout -b -r flow/rename_gds.py \
+	    -rd gds=$(REDUCED)/6_final.gds -rd out=$(REDUCED_VIEWS)/$(VIEW_CELL).gds -rd cell=$(VIEW_CELL)),true)
 	@ls $(subst $(VIEWS),$(REDUCED_VIEWS),$(VIEW_FILES)) > /dev/null
 
 # --------------------------------------------------------------------------
