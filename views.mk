@@ -12,7 +12,7 @@
 # sign-off's) and timing models, with the reports in the folder's
 # views_check/
 check_views = python3 scripts/check_views.py --layout $(1) --out $(1)/views_check --signoff $(2) \
-                  --threads $(THREADS) --flow-home $(FLOW_HOME) --kit $(KIT_LIB)
+                  --threads $(THREADS) --flow-home $(FLOW_HOME) --kit $(KIT_LIB) --cell $(VIEW_CELL)
 
 views-check:
 	$(call check_views,$(BUILD),$(SIGNOFF_OUT)/$(DESIGN)-base)

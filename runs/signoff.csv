@@ -27,3 +27,31 @@ bonito-reduced,setup_slack_ns,0.674344
 bonito-reduced,synth_cells,45692
 bonito-reduced,timed_endpoints,49446
 bonito-reduced,wire_length_um,2.93257e+06
+bonito48-base,bench_frame_cycles,68763
+bonito48-base,cell_area_um2,926554
+bonito48-base,core_area_um2,2.834e+06
+bonito48-base,die_area_um2,2.91354e+06
+bonito48-base,excepted_endpoints,18388
+bonito48-base,exceptions,15
+bonito48-base,hold_slack_ns,0.078177
+bonito48-base,max_delays_ns,8.333
+bonito48-base,period_ns,8.333
+bonito48-base,power_mw,41.8891
+bonito48-base,setup_slack_ns,0.839941
+bonito48-base,synth_cells,49311
+bonito48-base,timed_endpoints,54120
+bonito48-base,wire_length_um,3.21825e+06
+bonito48-reduced,bench_frame_cycles,68763
+bonito48-reduced,cell_area_um2,933384
+bonito48-reduced,core_area_um2,2.68867e+06
+bonito48-reduced,die_area_um2,2.76664e+06
+bonito48-reduced,excepted_endpoints,18388
+bonito48-reduced,exceptions,15
+bonito48-reduced,hold_slack_ns,0.083558
+bonito48-reduced,max_delays_ns,8.333
+bonito48-reduced,period_ns,8.333
+bonito48-reduced,power_mw,43.0994
+bonito48-reduced,setup_slack_ns,0.825471
+bonito48-reduced,synth_cells,49311
+bonito48-reduced,timed_endpoints,54120
+bonito48-reduced,wire_length_um,3.06522e+06
