@@ -10,7 +10,7 @@ SIGNOFF_OUT    := build/signoff
 
 .PHONY: ci model-test bench early signoff signoff-base-layout signoff-reduced-layout signoff-base signoff-reduced power-sources \
         own-checks reduced-own-checks xcheck scan-chains scan-shift reduced-scan-shift clock-report reduced-clock-report \
-        final-floorplan reduced-floorplan compare-layouts liberty-copies
+        final-floorplan reduced-floorplan compare-layouts liberty-copies reduced-liberty-copies
 
 # --------------------------------------------------------------------------
 # Model and testbench
@@ -116,9 +116,10 @@ power-sources: $(BUILD)/6_final.def
 # --------------------------------------------------------------------------
 
 # Each revision's checks all run, and any failure fails the list.
-BASE_CHECKS    := xcheck scan-shift final-floorplan equiv-final mutant-proof views-check clock-report
+BASE_CHECKS    := xcheck scan-shift final-floorplan equiv-final mutant-proof views-check clock-report \
+                  liberty-copies
 REDUCED_CHECKS := reduced-scan-shift reduced-floorplan reduced-check-pins reduced-equiv equiv-revisions \
-                  reduced-views-check reduced-clock-report
+                  reduced-views-check reduced-clock-report reduced-liberty-copies
 
 own-checks:
 	@status=0; for check in $(BASE_CHECKS); do \
@@ -159,24 +160,32 @@ reduced-floorplan: $(REDUCED)/6_final.def $(REDUCED)/base_final.def
 	env CHECK_DEF=$(REDUCED)/6_final.def CHECK_BASE_DEF=$(REDUCED)/base_final.def \
 	    openroad -no_splash -exit scripts/check_floorplan.tcl
 
-# Worst setup (slow) and hold (fast) of the revision's final layout in
-# each mode, under the kit's own copy of the cell Liberty and under the
-# layout flow platform's copy that the sign-off reads, with the sign-off's
-# extraction of that layout. Reads build/signoff/BLOCK-REVISION.
-LIBERTY_DIR    = $(BUILD)/liberty_copies
+# Worst setup (slow) and hold (fast) of a revision's final layout in each
+# mode, under the kit's own copy of the cell Liberty and under the layout
+# flow platform's copy that the sign-off reads, with the sign-off's
+# extraction of that layout. Like the views checks, these read what the
+# folders hold and build nothing.
 LIBERTY_SPEFS := slow:slow_1p08V_125C fast:fast_1p32V_m40C
 
-liberty-copies: $(BUILD)/6_final.def
-	@rm -rf $(LIBERTY_DIR) && mkdir -p $(LIBERTY_DIR)
+# liberty_copies(revision folder, its sign-off folder)
+define liberty_copies
+	@rm -rf $(1)/liberty_copies && mkdir -p $(1)/liberty_copies
 	@status=0; for mode in func shift; do for entry in $(LIBERTY_SPEFS); do for copy in kit platform; do \
 	    corner=$${entry%%:*}; name=$$mode.$$corner.$$copy; \
-	    env LIBERTY_LAYOUT=$(BUILD) LIBERTY_SPEF=$(SIGNOFF_OUT)/$(DESIGN)-$(REVISION)/parasitics/$${entry#*:}.spef \
-	        LIBERTY_MODE=$$mode LIBERTY_CORNER=$$corner LIBERTY_COPY=$$copy LIBERTY_FIGURES=$(LIBERTY_DIR)/$$name.tsv \
-	        openroad -no_splash -exit scripts/liberty_copies.tcl > $(LIBERTY_DIR)/$$name.log 2>&1 \
-	        || { echo "liberty-copies: $$name failed, see $(LIBERTY_DIR)/$$name.log"; status=1; }; \
+	    env LIBERTY_LAYOUT=$(1) LIBERTY_SPEF=$(2)/parasitics/$${entry#*:}.spef \
+	        LIBERTY_MODE=$$mode LIBERTY_CORNER=$$corner LIBERTY_COPY=$$copy LIBERTY_FIGURES=$(1)/liberty_copies/$$name.tsv \
+	        openroad -no_splash -exit scripts/liberty_copies.tcl > $(1)/liberty_copies/$$name.log 2>&1 \
+	        || { echo "liberty-copies: $$name failed, see $(1)/liberty_copies/$$name.log"; status=1; }; \
 	done; done; done; \
-	cat $(LIBERTY_DIR)/*.tsv | sort > $(LIBERTY_DIR)/summary.tsv; \
-	column -t -s '	' $(LIBERTY_DIR)/summary.tsv; exit $$status
+	cat $(1)/liberty_copies/*.tsv | sort > $(1)/liberty_copies/summary.tsv; \
+	column -t -s '	' $(1)/liberty_copies/summary.tsv; exit $$status
+endef
+
+liberty-copies:
+	$(call liberty_copies,$(BUILD),$(SIGNOFF_OUT)/$(DESIGN)-base)
+
+reduced-liberty-copies:
+	$(call liberty_copies,build/$(DESIGN)/reduced,$(SIGNOFF_OUT)/$(DESIGN)-reduced)
 
 # Compares both revisions' final DEF and GDS with those of another build
 # folder (REFERENCE, the folder that holds bonito/base and bonito/reduced).
