@@ -59,3 +59,11 @@ revisions, the figure before the slash is the base's.
 |      |       | PASS both, all  |           |          |           |           |           |             |
 |      |       | own checks pass |           |          |           |           |           |             |
 +------+-------+-----------------+-----------+----------+-----------+-----------+-----------+-------------+
+| R15  | 48    | placement, rows | -1.636 /  | -19.6 /  |           | 1,153 /   |           |             |
+|      |       | unsplit / split | +0.541,   | 0        |           | 20, probe |           |             |
+|      |       |                 | estimate  |          |           |           |           |             |
++------+-------+-----------------+-----------+----------+-----------+-----------+-----------+-------------+
+| R16  | 48,   | GDS; reduced    | +0.840 /  | 0        | +0.078 /  | 15 / 11   | 0         | 926,550 /   |
+|      | both  | SIGNOFF PASS at |  +0.825   |          | +0.084    |           |           | 933,384     |
+|      |       | release bars    |           |          |           |           |           |             |
++------+-------+-----------------+-----------+----------+-----------+-----------+-----------+-------------+
