@@ -428,8 +428,8 @@ The nine macros keep the four rows of section 6.2, with banks 4 and 5 in
 row 3. Along the data flow, the samples enter the main band from the west,
 the partial sums sit on the south edge under the correlators, the
 derotator writes all six banks through one writer, and the reads of all
-six meet in the bank mux at the centre of channel A, from where the FFT
-runs east to the map pins. With two banks in row 3, rows 2 and 3 would form
+six meet in the bank mux in channel A beside the mouth of the slot
+described below, from where the FFT runs east to the map pins. With two banks in row 3, rows 2 and 3 would form
 one wall 1,570 um long between channel A and the main band. In a trial of
 that arrangement the mux gates of banks 4 and 5 sat under row 3, and their
 outputs ran round the east end of the wall to the FFT's input stage in
