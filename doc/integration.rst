@@ -529,3 +529,127 @@ rules and the north abutment, and the SoC must then check the following:
 - Clock balancing. The insertion delays of section 5 do not depend on the
   orientation, but the clock pins move, so the SoC's trees to each copy are
   balanced for that copy's pin positions.
+
+10. The 48-gate derivative
+==========================
+
+``bonito48`` is the same design built for a window of 48 range gates, with
+nine SRAMs. It is a block of its own, with its own outline, views and
+sign-off, and an SoC library can hold it beside ``bonito``, since every
+view names its cell ``bonito48``. It has the same ports, modes, clocks,
+resets, scan chains and register map as ``bonito``, and its ID register
+gives 48 gates. Everything in sections 1 to 9 holds for it, except the
+figures of this section.
+
+10.1 Outline and views
+----------------------
+
+The two revisions of the derivative differ only in the height of the
+outline, as those of ``bonito`` do. The table gives both outlines.
+
++-----------+-----------------------+-----------+-------------------------+
+| Revision  | Die (um)              | Area      | Core (um), inset from   |
+|           |                       | (mm2)     | the die edges           |
++===========+=======================+===========+=========================+
+| base      | 2,159.04 x 1,349.46   | 2.914     | 2,136.00 x 1,326.78,    |
+|           |                       |           | 11.52 west and east,    |
+|           |                       |           | 11.34 south and north   |
++-----------+-----------------------+-----------+-------------------------+
+| reduced   | 2,159.04 x 1,281.42   | 2.767     | 2,136.00 x 1,258.74,    |
+|           |                       |           | same insets             |
++-----------+-----------------------+-----------+-------------------------+
+
+``make views BLOCK=bonito48`` and ``make reduced-views BLOCK=bonito48``
+write the views into ``build/bonito48/base/views`` and
+``build/bonito48/reduced/views``. They are the views of section 2.2 with
+``bonito48`` in place of ``bonito`` in each file name and cell name, and
+one more: ``bonito48.gds``, the layout with its top cell renamed from
+``bonito`` to ``bonito48``. The cells below the top are the kit's cells
+and the via cells that the layout's GDS refers to by name.
+
+10.2 Pins
+---------
+
+The pins keep the rules and the order of section 3 on each edge. Their
+positions follow from the derivative's macro rows and die width, and both
+revisions have them in the same places. The table gives the spans.
+
++-------+--------+-------+---------------------------------+--------------------------+
+| Edge  | Layer  | Pins  | Ports                           | Span of the centres (um) |
++=======+========+=======+=================================+==========================+
+| west  | Metal3 | 27    | ``smp_data``, ``smp_valid``,    | y 303.24 to 412.44,      |
+|       |        |       | ``smp_pulse``, ``smp_frame``    | pitch 4.2                |
++-------+--------+-------+---------------------------------+--------------------------+
+| east  | Metal3 | 45    | ``map_data``, ``map_gate``,     | y 619.50 to 804.30,      |
+|       |        |       | ``map_bin``, ``map_valid``,     | pitch 4.2                |
+|       |        |       | ``map_ready``                   |                          |
++-------+--------+-------+---------------------------------+--------------------------+
+| south | Metal2 | 113   | clocks, resets, register port,  | x 1,137.12 to 2,104.80   |
+|       |        |       | ``scan_en``, ``test_mode``,     |                          |
+|       |        |       | ``scan_in``, ``scan_out``       |                          |
++-------+--------+-------+---------------------------------+--------------------------+
+| north | none   | 0     | abuts the angle processor       |                          |
++-------+--------+-------+---------------------------------+--------------------------+
+
+10.3 Power
+----------
+
+The supply straps are those of section 4.1 on the wider outline: 43 VSS
+straps from x = 24.12 to 2,140.92 um and 42 VDD straps from 49.32 to
+2,115.72 um, 3.0 um wide, each net every 50.4 um. The SoC's TopMetal2
+straps keep the heights and pitch of section 4.2, so the block has these
+supply points.
+
++-------+------------------------------+------------------------------+
+| Net   | Straps and supply points,    | Straps and supply points,    |
+|       | base                         | reduced                      |
++=======+==============================+==============================+
+| VDD   | 14, at 25.2 to 1,335.6,      | 13, at 25.2 to 1,234.8,      |
+|       | 588 points                   | 546 points                   |
++-------+------------------------------+------------------------------+
+| VSS   | 13, at 75.6 to 1,285.2,      | 12, at 75.6 to 1,184.4,      |
+|       | 559 points                   | 516 points                   |
++-------+------------------------------+------------------------------+
+
+The block keeps the share of section 4.3, 0.5% of each rail for its own
+grid and 1.5% for the SoC. The sign-off's static analysis of release 1.2
+gives the drops below.
+
++-----------+-----+------------------+------------------+-------------+-------------+
+| Revision  | Run | Drop, VDD        | Drop, VSS        | Left of the | Power at    |
+|           |     |                  |                  | block share | workload    |
++===========+=====+==================+==================+=============+=============+
+| base      | R17 | 0.048% (0.58 mV) | 0.037% (0.44 mV) | 0.45%       | 41.9 mW     |
++-----------+-----+------------------+------------------+-------------+-------------+
+| reduced   | R17 | 0.044% (0.52 mV) | 0.039% (0.47 mV) | 0.46%       | 43.1 mW     |
++-----------+-----+------------------+------------------+-------------+-------------+
+
+10.4 Clocks
+-----------
+
+The clocks are balanced as section 5 describes. The project's clock
+report gives the insertion delay over the registers of each final layout,
+SRAMs aside, from its own extraction.
+
++----------------+----------+--------------------------+-----------------------------+
+| Clock          | Corner   | Base mean, spread (ns)   | Reduced mean, spread (ns)   |
++================+==========+==========================+=============================+
+| ``clk_core``   | slow     | 1.829, 0.336             | 1.684, 0.397                |
++----------------+----------+--------------------------+-----------------------------+
+| ``clk_core``   | fast     | 0.762, 0.161             | 0.710, 0.159                |
++----------------+----------+--------------------------+-----------------------------+
+| ``clk_reg``    | slow     | 0.509, 0.006             | 0.493, 0.011                |
++----------------+----------+--------------------------+-----------------------------+
+| ``clk_reg``    | fast     | 0.214, 0.008             | 0.208, 0.008                |
++----------------+----------+--------------------------+-----------------------------+
+
+10.5 Placement
+--------------
+
+A copy of ``bonito48`` takes the place of a copy of ``bonito`` where the
+SoC wants a window of 48 gates. Its base outline is 114.72 um wider and
+71.82 um taller than that of ``bonito``, so the two do not share a slot.
+The orientations of section 9 apply. In FN a pin at x in the pin table lies
+at 2,159.04 - x, the south pins span x 54.24 to 1,021.92, and a VSS strap
+comes first from the west at 18.12 um. The north edge abuts the angle
+processor, and in the reduced revision the strip given up is 68.04 um.

@@ -4,11 +4,33 @@
 .. ==========================================================================
 
 ==========================
-Bonito-RDP release 1.1
+Bonito-RDP release 1.2
 ==========================
 
 1. Release
 ==========
+
+Release 1.2 holds two blocks built from one RTL. ``bonito`` has a window
+of 40 range gates and eight SRAMs, and its two revisions are exactly those
+of release 1.1. ``bonito48`` has 48 gates and nine SRAMs, the size that the
+requirements plan, in a base revision of 2,159.04 x 1,349.46 um and a
+reduced revision whose north edge lies 68.04 um further south
+(2,159.04 x 1,281.42 um). Each block has its own views, sign-off
+configuration and build folder, and every view of the derivative names
+its cell ``bonito48``.
+
+Release 1.2 is commit 90d33bd, signed off by run R17: one ``make
+signoff`` from a clean checkout with the release bars, which printed::
+
+    SIGNOFF PASS bonito-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS bonito-reduced: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS bonito48-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS bonito48-reduced: 31 passed; not applicable: rebuilt, levels, faults
+
+Every own check of the four layouts passed, and no committed file changed
+(``runs/r17-release-1.2.rst``). The 40-gate layouts of R17 compare equal to
+release 1.1's: the synthesized netlists, placed and final DEFs and views
+byte-identical, and the GDS files identical but for their write dates.
 
 Release 1.1 holds two revisions of the block, laid out from one RTL at
 ``GATES`` = 40. The base revision is 2,044.32 x 1,277.64 um. The reduced
@@ -43,7 +65,35 @@ signoff`` from a clean checkout, with the sign-off's release bars
 Every own check of both revisions passed in that run (section 3 of the run
 record R12).
 
-2. Changes in release 1.1
+2. Changes in release 1.2
+=========================
+
+- The derivative. ``make BLOCK=bonito48`` builds the RTL with
+  ``BONITO_GATES`` = 48 into ``build/bonito48``, and
+  ``signoff/bonito48.toml`` signs it off against its own locked limits,
+  which add an outline goal of 2,914,000 um2. The top's gate count is the
+  only RTL change: its default comes from the define, 40 when it is unset.
+  The bench, the cases, the model's tests, the equivalence references and
+  the synthesis take the same define (verification plan, section 1).
+- The derivative's floorplan keeps the four macro rows of the 40-gate
+  block but splits rows 2 and 3 by a slot under channel A, through which
+  the reads of banks 4 and 5 reach the bank mux (specification section
+  6.4, design review FR-1 to FR-8, run R15).
+- The derivative's routed-database repair runs below a hold floor of
+  50 ps, since its first route left the hold into one SRAM's address at
+  +0.010 ns.
+- The 40-gate block takes none of the derivative's branches. CI compares
+  its synthesized netlist and placed DEF with release 1.1's sha256
+  figures, and ``make compare-layouts`` compares its final DEFs and GDS
+  with another build's.
+- ``make signoff`` takes both blocks, adds the timing of each final layout
+  under both copies of the cell Liberty to each revision's own checks, and
+  fails when a committed file has changed. The floorplan check holds the
+  base's start to the outline rule and 49 to 51%.
+- CI runs the same list for both blocks, with the two placements side by
+  side.
+
+3. Changes in release 1.1
 =========================
 
 Release 1.0 was read as the SoC team would take it, and two of its views
@@ -78,7 +128,7 @@ and H-2). A third finding (H-3) concerned the test program.
   slack with the sign-off's, a plain-SDC part, and clearance and access
   rules for the abstract. Each part fails on the 1.0 views (run R14).
 
-3. Views
+4. Views
 ========
 
 ``make`` builds the base revision and ``make reduced-views`` the reduced
@@ -110,6 +160,13 @@ REVISION ``base`` or ``reduced``. None is committed. The table lists them.
 |                        |                               | of every pin shape                        |
 +------------------------+-------------------------------+-------------------------------------------+
 
+The derivative's views are built by ``make BLOCK=bonito48`` and ``make
+reduced-views BLOCK=bonito48`` into ``build/bonito48/REVISION/views``.
+They are the same files with ``bonito48`` in place of ``bonito`` in each
+file name, the LEF macro, the Liberty cell and library names, the
+netlist's module and the SPEF's design, and one more view,
+``bonito48.gds``: the final GDS with its top cell renamed to ``bonito48``.
+
 ``make views-check`` and ``make reduced-views-check`` compare the views
 with the layout they came from: the abstract with the final DEF and the
 pin table, with the clearance and access rules of integration notes
@@ -122,7 +179,7 @@ the revision's sign-off folder, so it runs after the sign-off (``make
 signoff`` runs it there) and fails without one. ``doc/integration.rst``
 describes how the views are used.
 
-4. Tools
+5. Tools
 ========
 
 The synthesis, layout, simulation and equivalence tools and their versions
@@ -142,22 +199,34 @@ Verilator             5.046
 Python                3.11.7
 ====================  ======================================
 
-5. Known limitations
+6. Known limitations
 ====================
 
 The list gives each limitation of the release with its reason.
 
-- The window is 40 gates, so the block has eight SRAMs and about 45,700
-  cells, where the requirements estimate nine SRAMs and about 33,000 cells
-  at 48 gates. The specification (section 2.6) gives the size of each
-  unit and the reason for each large one.
+- The requirements estimate about 33,000 cells at 48 gates. ``bonito48``
+  has 49,320 cells after synthesis and ``bonito`` 45,692 at 40 gates. The
+  specification (section 2.6) gives the size of each unit at both counts
+  and the reason for each large one. The locked cell limit of 66,000 is
+  twice the estimate and binds neither block.
+- The derivative's top cell is named ``bonito`` in its layout, netlist and
+  sign-off files, since the RTL's top module is shared. Only its views
+  carry the name ``bonito48``.
+- A release run of the sign-off leaves out the kit's extra DRC rules on a
+  block of over 10,000 cells. A full sign-off of the derivative's base,
+  with the extra rules, passed on the layout before its hold repair (53
+  minutes of DRC); the released layout adds 28 repair cells to it and was
+  judged at the release bars only.
 - The layout flow and the timing models use the kit's cell Liberty from
-  its own folder (``libs.ref``); the sign-off reads the layout flow's
-  platform copy, a different characterization of the same cells. Under
-  the kit's own copy the interfaces read up to 0.35 ns less setup slack
-  and 0.025 ns less hold slack than the sign-off gives (release 1.0
-  layout, base revision), so the models lean to the pessimistic side. The
-  views check compares the hand-off SDCs under the sign-off's set.
+  its own folder (``libs.ref``, revision 0.1.4); the sign-off reads the
+  layout flow's platform copy (revision 0.1.3), a different
+  characterization of the same cells. Under the kit's own copy the worst
+  setup slack of each of the four layouts is 25 to 41 ps lower and its
+  worst hold slack 13 to 28 ps lower than the sign-off gives, and none is
+  negative (README, R17). Single interfaces read up to 0.35 ns less setup
+  slack (release 1.0 layout, base revision), so the models lean to the
+  pessimistic side. The views check compares the hand-off SDCs under the
+  sign-off's set.
 - The hand-off SDCs count the port budgets from a register clock pin of
   the revision's own netlist, chosen nearest the mean arrival at the three
   corners together; the sign-off chooses one in each corner's session.

@@ -63,7 +63,13 @@ revisions, the figure before the slash is the base's.
 |      |       | unsplit / split | +0.541,   | 0        |           | 20, probe |           |             |
 |      |       |                 | estimate  |          |           |           |           |             |
 +------+-------+-----------------+-----------+----------+-----------+-----------+-----------+-------------+
-| R16  | 48,   | GDS; reduced    | +0.840 /  | 0        | +0.078 /  | 15 / 11   | 0         | 926,550 /   |
+| R16  | 48,   | GDS; reduced    | +0.840 /  | 0        | +0.078 /  | 15 / 11   | 0         | 926,554 /   |
 |      | both  | SIGNOFF PASS at |  +0.825   |          | +0.084    |           |           | 933,384     |
 |      |       | release bars    |           |          |           |           |           |             |
++------+-------+-----------------+-----------+----------+-----------+-----------+-----------+-------------+
+| R17  | 40,   | release run     | +0.814 /  | 0        | +0.083 /  | 1 / 5,    | 0         | 854,711 /   |
+|      | 48,   | 1.2, SIGNOFF    | +0.674;   |          | +0.079;   | 15 / 11   |           | 858,612;    |
+|      | all   | PASS all four,  | +0.840 /  |          | +0.078 /  |           |           | 926,554 /   |
+|      | four  | all own checks  | +0.825    |          | +0.084    |           |           | 933,384     |
+|      |       | pass            |           |          |           |           |           |             |
 +------+-------+-----------------+-----------+----------+-----------+-----------+-----------+-------------+

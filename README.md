@@ -2,73 +2,74 @@
 
 Bonito-RDP is the range-Doppler processor of one receive channel of a 77 GHz
 PMCW radar SoC. It correlates each pulse of 4,096 binary chips with the
-code for a window of 40 range gates, corrects fine Doppler across the
-code's eight blocks with four phasor hypotheses, corner-turns 32 pulses
-through SRAM and transforms each gate with a 32-point FFT. It is one flat
-block in IHP SG13G2 at 120 MHz, with eight SRAM macros at 40 gates.
+code for a window of range gates, corrects fine Doppler across the code's
+eight blocks with four phasor hypotheses, corner-turns 32 pulses through
+SRAM and transforms each gate with a 32-point FFT. It is one flat block in
+IHP SG13G2 at 120 MHz. Two blocks are built from the same RTL: `bonito`,
+with a window of 40 gates and eight SRAM macros, and the derivative
+`bonito48`, with 48 gates and nine SRAM macros.
 
-![Routed layout of the base revision](runs/routed.png)
+![Routed layout of the 40-gate base revision](runs/routed.png)
 
 ## Status
 
-**Release 1.1** is commit f56914c. Run R14 built it from a clean
-checkout with one `make signoff`: both revisions from RTL to GDS and
-views, the whole sign-off of each with the release bars, and then every
-own check of each. The sign-off gave
+**Release 1.2** is commit 90d33bd. Run R17 built it from a clean checkout
+with one `make signoff`: all four layouts from RTL to GDS and views, the
+whole sign-off of each with the release bars, every own check of each, and
+a final check that no committed file had changed. The sign-off gave
 
     SIGNOFF PASS bonito-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS bonito-reduced: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS bonito48-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS bonito48-reduced: 31 passed; not applicable: rebuilt, levels, faults
 
-and every own check passed, the new checks of the hand-off views included
-(`runs/r14-release-1.1.rst`). Release 1.1 changes only the hand-off views
-and the integration notes: the constraints of each mode are plain SDC that
-a timer reads without the sign-off installed, and the abstract leaves
-every pin and supply strap reachable (`doc/release.rst`, section 2). The
-layouts are release 1.0's: the final DEFs of R14 are byte-identical to a
-rebuild of release 1.0's layout inputs (commit 2820ab1, which differs
-from 0d461d9 in documents only), and the GDS files identical but for
-their write dates. A first run of this release, R13, failed on a fault of
-the new views check alone (`runs/r13-release-attempt.rst`). Release 1.0
-is commit 0d461d9, run R12. The figures below come from R14 unless the
-run column names another; every one equals R12's.
+and every own check passed (`runs/r17-release-1.2.rst`). Release 1.2 adds
+the 48-gate derivative and leaves the 40-gate block as released: its
+synthesized netlist, placed and final DEFs and views in R17 are
+byte-identical to release 1.1's (R14), and its GDS files identical but
+for their write dates. Release 1.1 is commit f56914c, run R14, and release
+1.0 commit 0d461d9, run R12. The 40-gate figures below come from R17 and
+equal R14's.
 
-The block has two revisions. The base is 2,044.32 x 1,277.64 um. The
-reduced revision keeps the base's width, pins, macros and scan-stitched
-logic, and its north edge lies 64.26 um (5.03%) further south. Its routed
-netlist is proved equal to the base's. `doc/release.rst` lists the views
-and the known limitations, and `doc/integration.rst` tells the SoC team
-how to place the eight copies.
+Each block has two revisions. The reduced revision keeps the base's
+width, pins, macros and scan-stitched logic, its north edge lies 5% of
+the base's height further south, and its routed netlist is proved equal
+to the base's. `doc/release.rst` lists the views and the known
+limitations, and `doc/integration.rst` tells the SoC team how to place
+the copies.
 
-## Targets and results
+## Targets and results, 40 gates
 
-Utilization follows the specification's definition (cells over the core
-left by the macros). Setup is at the slow corner and hold at the fast
+The 40-gate base is 2,044.32 x 1,277.64 um and its reduced revision
+2,044.32 x 1,213.38 um, 64.26 um (5.03%) lower. Utilization follows the
+specification's definition (cells over the core left by the macros).
+Setup is at the slow corner and hold at the fast
 corner unless stated.
 
 | Target | Limit | Base | Reduced | Run |
 |---|---|---|---|---|
-| core clock setup, func | 8.333 ns, 0.25 ns uncertainty | +0.814 ns | +0.674 ns | R14 |
-| setup, shift (40 ns) | 0.6 ns uncertainty | +2.040 ns | +2.049 ns | R14 |
-| hold, both modes | 0.05 ns uncertainty | +0.083 ns (fast), +0.234 ns (slow) | +0.079 ns (fast), +0.265 ns (slow) | R14 |
-| port registers against mean clock | 500 ps func, 1.2 ns shift (sign-off's bars with macros) | 68 ps func, 181 ps shift | 99 ps func, 138 ps shift | R14 |
-| static IR drop per rail | 2% (block's share 0.5%) | 0.038% VDD, 0.039% VSS | 0.041% VDD, 0.062% VSS | R14 |
-| utilization after repair | 50% base, about 56% reduced | 53.5% | 58.5% | R14 |
-| utilization, sign-off's measure (macros counted) | none | 70.7% | 74.7% | R14 |
-| outline | 1.6:1; reduced 5% less height | 2,044.32 x 1,277.64 um | 2,044.32 x 1,213.38 um | R14 |
-| die area goal | at most 2,612,000 um2; reduced its own outline | 2,611,905 um2 | 2,480,537 um2 | R14 |
-| pins west, east, south | reduced: unchanged | 185 signal pins | all 185 unchanged in layer, position and order | R14 |
-| cells | about 33,000 (estimate) | 45,692 synthesized, 52,851 placed | 45,692 synthesized, 53,207 placed | R14 |
+| core clock setup, func | 8.333 ns, 0.25 ns uncertainty | +0.814 ns | +0.674 ns | R17 |
+| setup, shift (40 ns) | 0.6 ns uncertainty | +2.040 ns | +2.049 ns | R17 |
+| hold, both modes | 0.05 ns uncertainty | +0.083 ns (fast), +0.234 ns (slow) | +0.079 ns (fast), +0.265 ns (slow) | R17 |
+| port registers against mean clock | 500 ps func, 1.2 ns shift (sign-off's bars with macros) | 68 ps func, 181 ps shift | 99 ps func, 138 ps shift | R17 |
+| static IR drop per rail | 2% (block's share 0.5%) | 0.038% VDD, 0.039% VSS | 0.041% VDD, 0.062% VSS | R17 |
+| utilization after repair | 50% base, about 56% reduced | 53.5% | 58.5% | R17 |
+| utilization, sign-off's measure (macros counted) | none | 70.7% | 74.7% | R17 |
+| outline | 1.6:1; reduced 5% less height | 2,044.32 x 1,277.64 um | 2,044.32 x 1,213.38 um | R17 |
+| die area goal | at most 2,612,000 um2; reduced its own outline | 2,611,905 um2 | 2,480,537 um2 | R17 |
+| pins west, east, south | reduced: unchanged | 185 signal pins | all 185 unchanged in layer, position and order | R17 |
+| cells | about 33,000 (estimate) | 45,692 synthesized, 52,851 placed | 45,692 synthesized, 53,207 placed | R17 |
 | SRAM macros | nine at 48 gates | eight at 40 gates | eight | R01 |
-| `frame_cycles` | 73,728 cycles | 68,242 cycles | 68,242 cycles | R14 |
-| DRC, LVS, antennas, routing | clean | 0 markers, LVS 12 of 12, 0 antenna faults | 0 markers, LVS 12 of 12, 0 antenna faults | R14 |
-| equivalence | proved | routed netlist to RTL | routed netlist to RTL and to the base's routed netlist | R14 |
-| power at the workload | none | 35.3 mW, typical corner | 36.0 mW | R14 |
-| line and branch coverage | 90% | 99.7% lines, 95.9% branches | same | R14 |
-| mutants caught | 26 of 30 and 14 of 20 | 100% and 95% (the one survivor shown unable to reach a port) | same | R14 |
-| hand-off views | agree with the layout and the sign-off | abstract with every pin reachable; plain SDCs give each interface slack of the sign-off within 73 ps; models within 35 ps of flat timing | within 47 ps; models within 31 ps | R14 |
+| `frame_cycles` | 73,728 cycles | 68,242 cycles | 68,242 cycles | R17 |
+| DRC, LVS, antennas, routing | clean | 0 markers, LVS 12 of 12, 0 antenna faults | 0 markers, LVS 12 of 12, 0 antenna faults | R17 |
+| equivalence | proved | routed netlist to RTL | routed netlist to RTL and to the base's routed netlist | R17 |
+| power at the workload | none | 35.3 mW, typical corner | 36.0 mW | R17 |
+| line and branch coverage | 90% | 99.7% lines, 95.9% branches | same | R17 |
+| mutants caught | 26 of 30 and 14 of 20 | 100% and 95% (the one survivor shown unable to reach a port) | same | R17 |
+| hand-off views | agree with the layout and the sign-off | abstract with every pin reachable; plain SDCs give each interface slack of the sign-off within 73 ps; models within 35 ps of flat timing | within 47 ps; models within 31 ps | R17 |
 
 The worst slack of each interface, from the sign-off's timing tables of
-R14 (`scripts/interface_slacks.py`), in ns. The views check times the
+R17 (`scripts/interface_slacks.py`), in ns. The views check times the
 hand-off SDCs alone and gets each figure back within 73 ps (base) and
 47 ps (reduced):
 
@@ -95,26 +96,119 @@ report (SRAMs aside), in ns:
 | `clk_reg` | slow | 0.497 | 0.008 | 0.481 | 0.011 |
 | `clk_reg` | fast | 0.211 | 0.006 | 0.202 | 0.008 |
 
+## The 48-gate derivative
+
+`bonito48` is the same RTL built with `BONITO_GATES` = 48, the window that
+the requirements plan, with six corner-turn banks for nine SRAMs. Its base
+is 2,159.04 x 1,349.46 um and its reduced revision 2,159.04 x 1,281.42 um,
+68.04 um (5.04%) lower. Its floorplan keeps the 40-gate block's four macro
+rows, and a slot through rows 2 and 3 lets the reads of banks 4 and 5
+reach the bank mux in channel A (specification, section 6.4; run R15).
+
+![Routed layout of the 48-gate base revision](runs/bonito48_routed.png)
+
+Every figure comes from the release run R17.
+
+| Target | Limit | Base | Reduced | Run |
+|---|---|---|---|---|
+| core clock setup, func | 8.333 ns, 0.25 ns uncertainty | +0.840 ns | +0.825 ns | R17 |
+| setup, shift (40 ns) | 0.6 ns uncertainty | +2.293 ns | +2.260 ns | R17 |
+| hold, both modes | 0.05 ns uncertainty | +0.078 ns (fast), +0.278 ns (slow) | +0.084 ns (fast), +0.303 ns (slow) | R17 |
+| port registers against mean clock | 500 ps func, 1.2 ns shift | 201 ps func, 210 ps shift | 92 ps func, 286 ps shift | R17 |
+| static IR drop per rail | 2% (block's share 0.5%) | 0.048% VDD, 0.037% VSS | 0.044% VDD, 0.039% VSS | R17 |
+| utilization at the floorplan | 50% base | 49.3% | 53.7% | R17 |
+| utilization after repair | 50% base, about 56% reduced | 53.1% | 58.3% | R17 |
+| utilization, sign-off's measure (macros counted) | none | 71.1% | 75.2% | R17 |
+| outline | 1.6:1; reduced 5% less height | 2,159.04 x 1,349.46 um | 2,159.04 x 1,281.42 um | R17 |
+| die area goal | at most 2,914,000 um2; reduced its own outline | 2,913,538 um2 | 2,766,637 um2 | R17 |
+| pins west, east, south | reduced: unchanged | 185 signal pins | all 185 unchanged in layer, position and order | R17 |
+| cells | about 33,000 (estimate) | 49,311 synthesized, 56,892 placed | 49,311 synthesized, 57,559 placed | R17 |
+| SRAM macros | nine at 48 gates | nine | nine | R17 |
+| `frame_cycles` | 73,728 cycles | 68,763 cycles | 68,763 cycles | R17 |
+| DRC, LVS, antennas, routing | clean | 0 markers, LVS 12 of 12, 0 antenna faults | 0 markers, LVS 12 of 12, 0 antenna faults | R17 |
+| equivalence | proved | routed netlist to the 48-gate RTL | routed netlist to the 48-gate RTL and to the base's routed netlist | R17 |
+| power at the workload | none | 41.9 mW, typical corner | 43.1 mW | R17 |
+| line and branch coverage | 90% | 99.7% lines, 95.9% branches | same | R17 |
+| mutants caught | 26 of 30 and 14 of 20 | 100% and 95% (the one survivor shown unable to reach a port) | same | R17 |
+| hand-off views | agree with the layout and the sign-off | plain SDCs give each interface slack of the sign-off within 52 ps; models within 35 ps of flat timing | within 60 ps; models within 6 ps | R17 |
+
+The worst slack of each interface of the derivative, from the sign-off's
+timing tables of R17, in ns:
+
+| Interface | Mode | Base setup | Base hold | Reduced setup | Reduced hold |
+|---|---|---|---|---|---|
+| samples in (3.3 ns budget) | func | +2.618 | +0.107 | +2.254 | +0.105 |
+| `map_ready` in (3.8 ns) | func | +1.435 | +0.169 | +1.440 | +0.181 |
+| map out (3.8 ns) | func | +2.954 | +0.154 | +2.546 | +0.154 |
+| register port in (9 ns) | func | +8.836 | +0.124 | +8.841 | +0.126 |
+| register port out (9 ns) | func | +9.688 | +0.159 | +9.458 | +0.161 |
+| `clk_reg` register to register (20 ns) | func | +15.856 | +0.158 | +16.863 | +0.158 |
+| `scan_in` in (10 ns) | shift | +27.991 | +0.103 | +27.812 | +0.103 |
+| `scan_en` in (10 ns) | shift | +21.241 | +0.377 | +18.774 | +0.281 |
+| `scan_out` out (10 ns) | shift | +27.991 | +0.185 | +27.508 | +0.252 |
+
+Clock insertion delay of the derivative, the sign-off's mean arrival at
+the registers, and skew, the spread of the registers' late arrivals from
+the project's clock report (SRAMs aside), in ns:
+
+| Clock | Corner | Base insertion | Base skew | Reduced insertion | Reduced skew |
+|---|---|---|---|---|---|
+| `clk_core` | slow | 1.716 | 0.336 | 1.577 | 0.397 |
+| `clk_core` | fast | 0.721 | 0.161 | 0.673 | 0.159 |
+| `clk_reg` | slow | 0.477 | 0.006 | 0.462 | 0.011 |
+| `clk_reg` | fast | 0.202 | 0.008 | 0.196 | 0.008 |
+
+## Both copies of the cell Liberty
+
+The sign-off reads the layout flow platform's copy of the cell Liberty,
+while the layout flow and the timing models read the kit's own copy. The
+table gives the worst slack of each final layout in both modes, setup at
+the slow corner and hold at the fast corner, under each copy, timed on the
+layout with the mode SDCs and the sign-off's extraction
+(`make liberty-copies`, R17). The figures under the platform's copy equal
+the sign-off's own to the printed digit. No slack is negative under either
+copy.
+
+| Layout | Setup, sign-off's copy | Setup, kit's copy | Hold, sign-off's copy | Hold, kit's copy |
+|---|---|---|---|---|
+| `bonito` base | +0.814 ns | +0.782 ns | +0.083 ns | +0.055 ns |
+| `bonito` reduced | +0.674 ns | +0.639 ns | +0.079 ns | +0.067 ns |
+| `bonito48` base | +0.840 ns | +0.815 ns | +0.078 ns | +0.061 ns |
+| `bonito48` reduced | +0.825 ns | +0.785 ns | +0.084 ns | +0.058 ns |
+
 ## Closed and open
 
-Closed in release 1.1: the hand-off constraints are plain SDC that state
-what the sign-off timed, and a timer without the sign-off installed reads
-them (finding H-1); the abstract keeps every signal pin and its strip to
-the edge clear and every supply strap clear (H-2); the integration notes
-state the capture rule that the shift mode's untimed hold between the
-clock domains relies on (H-3). Closed in release 1.0: the scan enable is
-timed at the shift clock in both directions (finding F-1, run R10), the
-reduced revision has its own floorplan check, outline goal and direct
-equivalence proof, the hand-off views are checked against their layout,
-and the testbench's listed weaknesses are closed as
-`doc/verification.rst` describes.
+Closed in release 1.2: the 48-gate derivative with nine SRAMs, both
+revisions signed off beside the unchanged 40-gate block. Its gate count
+reaches the sign-off through its own design file (finding DV-1), every
+file of it is named by its block (DV-2), CI compares the 40-gate netlist
+and placed DEF with release 1.1's (DV-3), CI runs the same list for both
+blocks (DV-4), and the floorplan check holds the base's start to the
+outline rule (DV-5). Closed in release 1.1: the hand-off constraints are
+plain SDC (finding H-1), the abstract keeps every pin and strap reachable
+(H-2), and the integration notes state the capture rule of shift mode
+(H-3). Closed in release 1.0: the scan enable is timed at the shift clock
+in both directions (F-1, run R10), the reduced revision has its own
+floorplan check, outline goal and direct equivalence proof, the hand-off
+views are checked against their layout, and the testbench's listed
+weaknesses are closed as `doc/verification.rst` describes.
 
-Open, each with its reason in `doc/release.rst`: the size is above the
-requirements' estimate because the window is 40 gates; the reduced
+Open, each with its reason in `doc/release.rst`: both blocks are above the
+requirements' estimate of about 33,000 cells; the 40-gate reduced
 revision's worst setup path lost 60 ps against R09 because one SRAM is
 clocked after its capture flops; DRC runs without density rules and no
-fill is added; the extraction corners are scaled nominal rules; the
-scan-shift simulation has no delays; the testbench cannot disturb the code memory during a core reset (review case R2-2); the proof that the one surviving control mutant changes no port comes from a model check, because the equivalence tool gives no answer on it; the layout flow and the timing models use the kit's own copy of the cell Liberty while the sign-off reads the flow platform's, under which the interfaces show up to 0.35 ns more setup slack; and the capture rule binds a test program that no check here covers.
+fill is added, and a release run leaves out the kit's extra rules; the
+extraction corners are scaled nominal rules; the scan-shift simulation
+has no delays; the testbench cannot disturb the code memory during a core
+reset (review case R2-2); the proof that the one surviving control mutant
+changes no port comes from a model check, because the equivalence tool
+gives no answer on it; the layout flow and the timing models use the
+kit's own copy of the cell Liberty while the sign-off reads the flow
+platform's, under which each layout's worst setup slack is up to 41 ps
+and its worst hold slack up to 28 ps higher (the shift mode's worst setup
+up to 173 ps, and single interfaces up to 0.35 ns, as release 1.1 found); the derivative's layout and sign-off files keep the
+top cell name `bonito`, and only its views are named `bonito48`; and the
+capture rule binds a test program that no check here covers.
 
 ## Layout of the repository
 
@@ -123,12 +217,13 @@ scan-shift simulation has no delays; the testbench cannot disturb the code memor
 | `rtl/` | Verilog, one module per file; `rtl/files.f` lists them in order |
 | `tb/` | top-level testbench, four-state check and scan-shift bench |
 | `model/` | bit-exact reference model and its tests |
-| `tests/cases/` | generated test cases (register values, samples, expected maps) |
+| `tests/cases/` | generated test cases (register values, samples, expected maps), those of 48 gates in `gates48/`, and release 1.1's sha256 figures |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | Tcl layout flow, one file per stage, and the reduced revision's stages |
 | `scripts/` | floorplan, scan-chain, pin, view and clock checks and reports |
 | `tools/` | tool-specific scripts and commands, see `tools/README.rst` |
-| `signoff/` | sign-off configuration of each revision and the locked limits |
+| `designs/` | design file of the 48-gate derivative |
+| `signoff/` | sign-off configuration of each block and revision, and the locked limits |
 | `doc/` | specification, interface, integration notes, review, verification plan, release notes |
 | `runs/` | run table, run records, layout picture and report excerpts |
 
@@ -138,24 +233,30 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the model's tests, the lock, design, testbench, coverage and
-mutant checks of the sign-off command, the flow through placement with its
-constraint, floorplan and scan-chain checks, the equivalence proof of the
-placed netlist against the RTL, and the early sign-off of the placed
-design.
+It runs the model's tests and then, for each block, the lock, design,
+testbench, coverage and mutant checks of the sign-off command, the flow
+through placement with its constraint, floorplan and scan-chain checks,
+the equivalence proof of the placed netlist against the RTL, and the
+early sign-off of the placed design. The two blocks' placements run side
+by side, and the 40-gate block's synthesized netlist and placed DEF must
+equal those of release 1.1 by their sha256 figures
+(`tests/cases/bonito_release_1.1.sha256`).
 
-`make` builds the base revision from RTL to GDS and the hand-off views in
-`build/bonito/base/`, and `make reduced-views` the reduced revision in
-`build/bonito/reduced/`. `make signoff` builds both, runs the whole
-sign-off on each (`SIGNOFF_FLAGS=--release` for the release bars) and then
-each revision's own checks: the four-state reset check, the scan-shift
-simulation of every chain, the floorplan check of the final layout, the
-equivalence proofs, the views check (abstract, netlist, plain hand-off
-SDCs timed in OpenSTA alone against the sign-off's interface slacks, and
-timing models against flat timing) and the clock report, and for the
-reduced revision the pin comparison and the proof against the base's
-routed netlist. It writes the wall time of each part to
-`build/signoff_times.txt`. The block is one flat level, so there is no
+`make` builds the 40-gate block's base revision from RTL to GDS and the
+hand-off views in `build/bonito/base/`, and `make reduced-views` its
+reduced revision in `build/bonito/reduced/`. `BLOCK=bonito48` does the same
+for the derivative in `build/bonito48/`. `make signoff` builds all four
+layouts, runs the whole sign-off on each (`SIGNOFF_FLAGS=--release` for
+the release bars) and then each revision's own checks: the four-state
+reset check, the scan-shift simulation of every chain, the floorplan
+check of the final layout, the equivalence proofs, the views check
+(abstract, netlist, plain hand-off SDCs timed in OpenSTA alone against
+the sign-off's interface slacks, and timing models against flat timing),
+the clock report and the timing of the final layout under both copies
+of the cell Liberty, and for the reduced revision the pin comparison and
+the proof against the base's routed netlist. It fails when any committed
+file has changed, and writes the wall time of each part to
+`build/signoff_times.txt`. Each block is one flat level, so there is no
 timing across a hierarchy to check and no script for it.
 
 Required tools, all installed on the build machine: the `signoff` command,
