@@ -210,3 +210,4 @@ clean:
 -include flow/reduced.mk
 -include verify.mk
 -include views.mk
+-include eco.mk

@@ -100,7 +100,10 @@ the pulse, the earlier one in the low half.
 +-----------+------------------------------------------------+
 
 Here j (0 to 2,047) is the index of the pair in its pulse, and n = 2j or
-2j+1 is the sample index (0 to 4,095). A pulse is exactly 2,048 pairs and a
+2j+1 is the sample index (0 to 4,095). In a block of stepping 2 (section
+6.4) with ``INPUT.IQ_SWAP`` set to 1, every pair is read with I and Q
+exchanged: bits 5:0 are I and 11:6 Q of sample 2j, bits 17:12 I and 23:18
+Q of sample 2j+1. A pulse is exactly 2,048 pairs and a
 frame is exactly 32 pulses. ``smp_valid`` may be low for any number of
 cycles anywhere, which delays the stream and loses nothing.
 
@@ -226,8 +229,9 @@ acknowledged.
 +---------+-----------------+------+---------------+-------------------------------------------+
 | Address | Name            | Type | Reset         | Fields                                    |
 +=========+=================+======+===============+===========================================+
-| 0x00    | ``ID``          | RO   | 0x5244_0128   | 31:16 0x5244, 15:8 revision 0x01,         |
-|         |                 |      | (GATES = 40)  | 7:0 ``GATES``                             |
+| 0x00    | ``ID``          | RO   | 0x5244_0128   | 31:16 0x5244, 15:8 revision (0x01, 0x02   |
+|         |                 |      | (GATES = 40)  | in stepping 2, section 6.4),              |
+|         |                 |      |               | 7:0 ``GATES``                             |
 +---------+-----------------+------+---------------+-------------------------------------------+
 | 0x01    | ``CTRL``        | RW   | 0             | 0 ``RUN``                                 |
 +---------+-----------------+------+---------------+-------------------------------------------+
@@ -248,6 +252,8 @@ acknowledged.
 +---------+-----------------+------+---------------+-------------------------------------------+
 | 0x08    | ``FRAMES``      | RO   | 0             | 15:0 frames delivered,                    |
 |         |                 |      |               | 31:16 frames dropped by overrun           |
++---------+-----------------+------+---------------+-------------------------------------------+
+| 0x09    | ``INPUT``       | cfg  | 0             | 0 ``IQ_SWAP`` (stepping 2 only)           |
 +---------+-----------------+------+---------------+-------------------------------------------+
 | 0x20 +  | ``PHASOR[k]``   | cfg  | 0x07FF_0000   | 27:16 I, 11:0 Q, signed;                  |
 | k       |                 |      |               | k = 8h + b, k = 0..31                     |
@@ -310,6 +316,30 @@ Frame f completes unchanged. The input side stays in phase, and the next
 frame is processed normally unless it overruns too. With ``map_ready``
 held high, no frame overruns, whatever the placement of the idle cycles in
 a frame period of 73,728 cycles.
+
+6.4 Steppings
+-------------
+
+The 40-gate block has two steppings, told apart by the revision field of
+``ID``. Stepping 2 is made by ECO 1 on the routed layouts of stepping 1 and
+adds the ``INPUT`` register. Everything else at the ports and registers is
+the same in both.
+
++----------+--------------+-----------------+------------------------------------------+
+| Stepping | ``ID``       | ``INPUT``       | Builds                                   |
++==========+==============+=================+==========================================+
+| 1        | 0x5244_0128  | reads 0,        | releases 1.0 to 1.2 (40 gates), and the  |
+|          | (GATES = 40) | ignores writes  | 48-gate derivative (0x5244_0130)         |
++----------+--------------+-----------------+------------------------------------------+
+| 2        | 0x5244_0228  | cfg register    | release 1.3, ECO 1, both revisions       |
++----------+--------------+-----------------+------------------------------------------+
+
+``INPUT`` is a cfg register like the others (section 6.2): a write while
+``STATUS.IDLE`` is 0 is acknowledged, changes nothing and sets
+``FLAGS.CONFIG``, and reads are always allowed. ``IQ_SWAP`` is applied to
+every pair taken after the cycle in which the write is served, so a change
+made while idle holds for the whole of the next frame. Only bit 0 is
+stored. In stepping 1, address 0x09 is an unlisted address.
 
 7. Data path arithmetic
 =======================
