@@ -9,6 +9,8 @@
 # unknown after reset, when the ID read fails, or when poppy fails.
 # RTL_DEFINES holds the build's defines as NAME=VALUE words, for example
 # BONITO_GATES=48, and reaches the RTL and the testbench alike.
+# XCHECK_RTL_LIST and XCHECK_TB name another file list and testbench, such
+# as the patched copies of an ECO.
 
 set -u
 
@@ -37,8 +39,8 @@ mkdir -p "$work" || exit 2
     echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
     echo "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
     echo "-v $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
-    cat rtl/files.f
-    echo "tb/bonito_xcheck_tb.sv"
+    cat "${XCHECK_RTL_LIST:-rtl/files.f}"
+    echo "${XCHECK_TB:-tb/bonito_xcheck_tb.sv}"
 } > "$work/files.f"
 
 # --------------------------------------------------------------------------
