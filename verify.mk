@@ -33,12 +33,15 @@ early: $(BUILD)/3_place.def
 # Continuous integration
 # --------------------------------------------------------------------------
 
-# CI takes both blocks through the same list. The two placements run side
+# CI takes both blocks through the same list, and ECO 1's patched sources
+# through the bench, coverage and mutant checks and a proof of their
+# synthesized netlist. The ECO's routed stage stays in make signoff. The two placements run side
 # by side, each at its block's pinned thread count, and the 40-gate block's
 # synthesized netlist and placed DEF must equal those of release 1.1.
 ci: model-test
 	$(MAKE) --no-print-directory BLOCK=bonito bench
 	$(MAKE) --no-print-directory BLOCK=bonito48 bench
+	$(MAKE) --no-print-directory BLOCK=bonito eco1-bench eco1-synth-equiv
 	$(MAKE) --no-print-directory -j 2 ci-flow-bonito ci-flow-bonito48
 	$(MAKE) --no-print-directory release-1.1-hashes
 	$(MAKE) --no-print-directory BLOCK=bonito scan-chains equiv early
@@ -59,14 +62,14 @@ release-1.1-hashes:
 # Sign-off of both revisions
 # --------------------------------------------------------------------------
 
-# make signoff takes each block in turn, the 40-gate block and then the
-# derivative. It lays out the base and then the reduced revision, runs the
-# whole sign-off on each and then each revision's own checks. One failing
-# part fails the target, but every part still runs. SIGNOFF_FLAGS passes
-# --record or --release to every sign-off run. The wall time of each part
-# goes to build/signoff_times.txt.
+# make signoff rebuilds the 40-gate block's release 1.2 layouts, checks
+# them against the released sha256 and applies ECO 1 to both revisions,
+# then lays out the derivative. It runs the whole sign-off on the two ECO
+# revisions and the derivative's two, and then every own check of those
+# four layouts. One failing part fails the target, but every part still
+# runs. SIGNOFF_FLAGS passes --record or --release to every sign-off run.
+# The wall time of each part goes to build/signoff_times.txt.
 SIGNOFF_FLAGS ?=
-SIGNOFF_BLOCKS := bonito bonito48
 TIMES := build/signoff_times.txt
 
 # timed(label, command): runs a command and appends its wall time
@@ -76,11 +79,19 @@ timed = start=$$(date +%s); $(2); status=$$?; \
 signoff:
 	@mkdir -p build && echo "make signoff $$(date -u +%FT%TZ) $$(git rev-parse --short HEAD 2>/dev/null)" > $(TIMES)
 	@status=0; \
-	for block in $(SIGNOFF_BLOCKS); do \
-	    for part in signoff-base-layout signoff-reduced-layout signoff-base signoff-reduced \
-	                own-checks reduced-own-checks; do \
-	        $(MAKE) --no-print-directory BLOCK=$$block $$part || status=1; \
-	    done; \
+	$(MAKE) --no-print-directory BLOCK=bonito eco1-layout || status=1; \
+	for part in signoff-base-layout signoff-reduced-layout; do \
+	    $(MAKE) --no-print-directory BLOCK=bonito48 $$part || status=1; \
+	done; \
+	for part in eco1-signoff-base eco1-signoff-reduced; do \
+	    $(MAKE) --no-print-directory BLOCK=bonito $$part || status=1; \
+	done; \
+	for part in signoff-base signoff-reduced; do \
+	    $(MAKE) --no-print-directory BLOCK=bonito48 $$part || status=1; \
+	done; \
+	$(MAKE) --no-print-directory BLOCK=bonito eco1-own-checks || status=1; \
+	for part in own-checks reduced-own-checks; do \
+	    $(MAKE) --no-print-directory BLOCK=bonito48 $$part || status=1; \
 	done; \
 	$(MAKE) --no-print-directory checkout-unchanged || status=1; \
 	cat $(TIMES); \

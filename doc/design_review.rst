@@ -230,7 +230,50 @@ banks 4 and 5 alone.
 |      |          | not 2,913,518 as the plan gave.   | under the goal of 2,914,000 um2.  |                                   |
 +------+----------+-----------------------------------+-----------------------------------+-----------------------------------+
 
-3. Scan enable tree
+3. ECO 1
+========
+
+The plan of ECO 1 (specification section 9) was reviewed before its files
+were written, against the requirements and the released layouts. Each
+check that the table names was seen to fail once on a bad input, as its
+last column says.
+
++------+----------+-----------------------------------+-----------------------------------+-----------------------------------+
+| No.  | Severity | Failing case                      | Fix                               | Covered by, and seen to fail      |
++======+==========+===================================+===================================+===================================+
+| E-1  | high     | Spare flops and the new flop      | The chain tracer and the          | Scan-shift simulation, floorplan  |
+|      |          | against the scan checks: the      | floorplan check accept a          | check and proof of both ECO       |
+|      |          | tracer and the floorplan check    | ``spare*`` cell only once its     | revisions. A spare with an output |
+|      |          | fail on an unchained spare, the   | inputs are seen on spare tie nets | on a net, or an input off its tie |
+|      |          | balance rule fails if ``INPUT``   | and its outputs open. ``INPUT``   | net, failed both checks; the new  |
+|      |          | joins a 451-flop chain, and the   | joins a 450-flop chain. One spare | flop moved to a 451-flop chain    |
+|      |          | reduced-to-base proof fails on    | list serves both revisions.       | failed the tracer ("450 to 452"). |
+|      |          | differently named spares.         |                                   |                                   |
++------+----------+-----------------------------------+-----------------------------------+-----------------------------------+
+| E-2  | high     | An incomplete patch: nothing      | The patch takes every endpoint    | Bench runs ``input_config`` and   |
+|      |          | decodes 0x09 as a configuration   | whose function changed, with the  | ``iq_swap`` on the routed netlist |
+|      |          | address, so a write while running | ones that random values cannot    | (gate simulation), and the        |
+|      |          | would load ``INPUT`` and never    | reach settled by a SAT solver.    | proofs against the patched RTL.   |
+|      |          | set ``FLAGS.CONFIG``, or the      | It found the configuration clock  | A first patch from random values  |
+|      |          | clock gate would never open for   | gate's enable in this way.        | alone missed the clock gate's     |
+|      |          | it.                               |                                   | enable; see below.                |
++------+----------+-----------------------------------+-----------------------------------+-----------------------------------+
+| E-3  | medium   | The router rewires neighbours and | Only the patch's nets are routed, | The frozen check's goals and      |
+|      |          | clock trunks: ``nets_rerouted``   | in a copy in which every other    | ``clock_tree``; see below.        |
+|      |          | over its goal, and fast-corner    | net is held as special wiring,    |                                   |
+|      |          | hold (+79 to +83 ps) moved.       | and their wires are spliced back. |                                   |
++------+----------+-----------------------------------+-----------------------------------+-----------------------------------+
+| E-4  | medium   | CI past its time: the routed ECO  | The routed ECO and its frozen     | CI's measured time (not a         |
+|      |          | and its frozen check (about nine  | check run in ``make signoff``     | pass-or-fail check).              |
+|      |          | minutes alone) in CI.             | only.                             |                                   |
++------+----------+-----------------------------------+-----------------------------------+-----------------------------------+
+| E-5  | medium   | No recorded start: R17's final    | ``tests/cases/bonito_release_1.2. | ``make eco1-start-check``; a      |
+|      |          | DEF figures were committed        | sha256`` holds them, and the ECO  | changed start DEF failed it.      |
+|      |          | nowhere, so the start could drift | stage stops unless the rebuilt    |                                   |
+|      |          | unseen.                           | start equals them.                |                                   |
++------+----------+-----------------------------------+-----------------------------------+-----------------------------------+
+
+4. Scan enable tree
 ===================
 
 The table gives the ``scan_en`` tree of each final layout, counted from the
@@ -257,7 +300,7 @@ Run R10 gives the rest of the figures and the cause of each change.
 | fast corner (ns)                |           |           |           |           |
 +---------------------------------+-----------+-----------+-----------+-----------+
 
-4. Open points
+5. Open points
 ==============
 
 The testbench cannot disturb the code memory during a core reset, because

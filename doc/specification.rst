@@ -530,3 +530,75 @@ layout.
 The derivative's reduced revision gives up 68.04 um, 18 rows, for a die
 of 2,159.04 x 1,281.42 um. Its cells fill 53.7% of the reduced core that
 the macros leave at the start and 58.3% after repair.
+
+9. ECO 1
+========
+
+9.1 Change
+----------
+
+ECO 1 adds the ``INPUT`` register with its lane exchange and raises the
+``ID`` revision to 0x02 (interface section 6.4) in the 40-gate block, both
+revisions. It is made on the routed layouts of release 1.2, which make
+rebuilds from the committed RTL and scripts and checks against the sha256
+figures of run R17 before anything is built on them. The RTL, bench and
+model changes are patches in ``eco/``, applied to a copy in the build
+folder, and the patched RTL's synthesized netlist is the ECO's synthesized
+netlist for the sign-off.
+
+9.2 Patch
+---------
+
+``scripts/eco_patch.py`` computes the patch from the start layout and the
+patched RTL's netlist. Registers, SRAM outputs and inputs carry the same
+names in both, so each net of either netlist gets a signature from 2^18
+random values of them, biased in parts towards 0 and towards 1 so that wide
+AND and OR terms such as the idle condition take both values. Every
+register, clock gate, SRAM input and output whose function differs is an
+endpoint of the patch. Endpoints whose cones hold logic that random values
+rarely reach are settled by a SAT solver. The endpoints of ECO 1 are the
+24 sample registers, ``FLAGS.CONFIG``, bits 0, 8 and 9 of the read data,
+the enable of the configuration clock gate, and the new register.
+
+The fan-in cone of each endpoint is copied from the new netlist, gate by
+gate, until it meets a net of the layout with the same function: a
+register, an input or SRAM output, or a gate's output on a net of at most
+four loads that keeps within the fanout limit of 8 with the new load. A
+larger net is taken only where copying its gate finds no room further back,
+since every pin of a net that gains a load is routed again among held
+wires. Gates whose outputs the change leaves without a load are swept, and
+the endpoints are rewired to their new cones. ``INPUT`` is a scan flop on
+the configuration clock and joins a chain of 450 flops next to its
+neighbour, so the 15 core chains stay within one flop of each other.
+
+The new gates are placed at the middle of the pins they connect, in free
+sites under no held Metal1 or Metal2 wire, with a site spare on either
+side, because the cells' pins are on Metal1 and the router reaches them from
+Metal2. Gates that drive more than four loads or 100 um of net get their
+stronger twin where the library has one, and a net of more than 400 um gets
+a buffer at its head and one more for every 700 um; the lane select, from
+``INPUT`` in the register file to the sample registers at the west edge,
+is the one that needs two.
+
+9.3 Routing
+-----------
+
+The router also moves the wires of neighbours and clock trunks when it
+routes a few new nets. The changed nets, those of the new gates and those
+of the layout that gain or lose a pin, are therefore routed in a scratch
+copy in which every other net's wires are turned into special wiring,
+which the router keeps as it is. Their routes are then spliced into the
+patched layout, whose other nets keep their signed-off wires, clock trees
+included. Fill is placed again in the rows, and fill that keeps its site
+keeps its name.
+
+9.4 Spare cells
+---------------
+
+The same ECO places 24 clusters of spare cells on a grid of 6 by 4 over the
+rows, each with two inverters, two buffers, two NAND2, two NOR2, an AOI21,
+an OAI21, a mux and a flop, their inputs tied low by four tie cells of
+their own and their outputs open. They are named ``spare_CC_KIND_N``, one
+list for both revisions, and are kept by ``dont_touch``. The spare flops
+are on no chain and no clock. ``scripts/spare_cells.py`` measures them on
+the final layout.

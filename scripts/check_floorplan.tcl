@@ -465,6 +465,73 @@ if {$supply_faults == 0} {
 }
 
 # --------------------------------------------------------------------------
+# Spare cells
+# --------------------------------------------------------------------------
+
+# A spare tie net is driven by one spare tie-low cell alone and reaches
+# spare cell inputs alone.
+proc spare_tie_net {net} {
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+        return 0
+    }
+    set drivers 0
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![string match spare_* [$inst getName]]} {
+            return 0
+        }
+        if {[$iterm isOutputSignal]} {
+            if {[[$inst getMaster] getName] ne "sg13g2_tielo"} {
+                return 0
+            }
+            incr drivers
+        } elseif {![$iterm isInputSignal]} {
+            return 0
+        }
+    }
+    return [expr {$drivers == 1}]
+}
+
+proc spare_faults {inst} {
+    set faults {}
+    set tie [expr {[[$inst getMaster] getName] eq "sg13g2_tielo"}]
+    foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] && ![spare_tie_net $net]} {
+            set where [expr {$net eq "NULL" ? "no net" : [$net getName]}]
+            lappend faults "[$inst getName] $pin is on $where, not a spare tie net"
+        } elseif {[$iterm isOutputSignal] && $net ne "NULL" && !($tie && [spare_tie_net $net])} {
+            lappend faults "[$inst getName] $pin drives [$net getName]"
+        }
+    }
+    return $faults
+}
+
+# Spare cells stay off the chains and clocks only when their inputs are
+# tied off by spare tie cells and their outputs are open.
+set spare_count 0
+set spare_flops [dict create]
+set spare_fault_count 0
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} {
+        continue
+    }
+    incr spare_count
+    set faults [spare_faults $inst]
+    foreach fault $faults {
+        fail "spare $fault"
+    }
+    incr spare_fault_count [llength $faults]
+    if {[llength $faults] == 0 && [regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
+        dict set spare_flops [$inst getName] 1
+    }
+}
+if {$spare_count > 0 && $spare_fault_count == 0} {
+    pass "$spare_count spare cells, inputs on spare tie nets, outputs open"
+}
+
+# --------------------------------------------------------------------------
 # Scan chains
 # --------------------------------------------------------------------------
 
@@ -563,6 +630,9 @@ proc clock_port {net} {
 set flops {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[dict exists $spare_flops [$inst getName]]} {
+        continue
+    }
     if {[regexp {^sg13g2_s?df} [$master getName]]} {
         lappend flops $inst
         if {[$inst findITerm SCD] eq "NULL"} {
@@ -644,7 +714,9 @@ if {[llength $core_lengths] == 15 && [tcl::mathfunc::max {*}$core_lengths] - [tc
     fail "clk_core chains are not balanced: $core_lengths"
     incr chain_faults
 }
-if {$chain_faults == 0} {
+if {$chain_faults == 0 && [dict size $spare_flops] > 0} {
+    pass "16 chains from scan_in to scan_out, lengths $lengths, every flop on one but [dict size $spare_flops] tied-off spares"
+} elseif {$chain_faults == 0} {
     pass "16 chains from scan_in to scan_out, lengths $lengths, every flop on one"
 }
 

@@ -18,6 +18,7 @@ TEST_MODE = "test_mode"
 CLOCKS = ("clk_core", "clk_reg")
 SYNCHRONIZERS = ("bonito_sync", "bonito_reset_sync")
 FIRST_STAGE = "stage0_q"
+SPARE_PREFIX = "spare_"
 
 
 def chain_clock(index):
@@ -218,13 +219,14 @@ class Tracer:
         self.netlist = netlist
         self.cells = cells
         self.drivers = {}
+        self.loads = {}
         for name, (cell_name, pins) in netlist.instances.items():
             cell = cells.get(cell_name)
-            if cell is None:
-                continue
             for pin, net in pins.items():
-                if pin in cell.outputs:
+                if cell is not None and pin in cell.outputs:
                     self.drivers.setdefault(net, []).append((name, pin))
+                else:
+                    self.loads.setdefault(net, []).append((name, pin))
 
     def source(self, net, through_gates=False):
         """Walks back over buffers and inverters (and clock gates if asked).
@@ -255,6 +257,37 @@ class Tracer:
                 return "flop", name, pin, inverted ^ cell.scan_out[pin]
             return "logic", name, pin, inverted
         return "loop", net, None, inverted
+
+
+# --------------------------------------------------------------------------
+# Spare cells
+# --------------------------------------------------------------------------
+
+def spare_tie_net(net, netlist, cells, tracer):
+    """A net driven by one spare tie-low cell alone and loaded by spare cells alone."""
+    if net is None or net in netlist.inputs or net in netlist.outputs:
+        return False
+    drivers = tracer.drivers.get(net, [])
+    if len(drivers) != 1 or not drivers[0][0].startswith(SPARE_PREFIX):
+        return False
+    cell = cells[netlist.instances[drivers[0][0]][0]]
+    if cell.inputs or cell.outputs.get(drivers[0][1], "").strip() != "0":
+        return False
+    return all(name.startswith(SPARE_PREFIX) for name, _ in tracer.loads.get(net, []))
+
+
+def spare_faults(name, netlist, cells, tracer):
+    """Why a spare cell is not tied off: inputs off spare tie nets, outputs connected."""
+    cell_name, pins = netlist.instances[name]
+    cell = cells[cell_name]
+    faults = []
+    for pin in cell.inputs:
+        if not spare_tie_net(pins.get(pin), netlist, cells, tracer):
+            faults.append(f"spare {name}: {pin} is on {pins.get(pin) or 'no net'}, not a spare tie net")
+    for pin in cell.outputs:
+        if pin in pins:
+            faults.append(f"spare {name}: {pin} drives {pins[pin]}")
+    return faults
 
 
 # --------------------------------------------------------------------------
@@ -289,6 +322,18 @@ def main():
         faults.append(f"{netlist.assigns} assign statements, which the tracer does not follow")
     flops = {name for name, (cell, _) in netlist.instances.items()
              if cell in cells and cells[cell].sequential and not cells[cell].clock_gate}
+
+    # A spare flop stays off the chains only when its inputs are tied off
+    # by spare tie cells and nothing reads it; otherwise it is checked
+    # like any other flop.
+    spare_flops = set()
+    for name in sorted(flop for flop in flops if flop.startswith(SPARE_PREFIX)):
+        problems = spare_faults(name, netlist, cells, tracer)
+        if problems:
+            faults += problems
+        else:
+            spare_flops.add(name)
+    flops -= spare_flops
     scan_flops = {name for name in flops if cells[netlist.instances[name][0]].scan_in}
     for name in sorted(flops - scan_flops):
         faults.append(f"{name} ({netlist.instances[name][0]}) is not a scan flop")
@@ -362,10 +407,15 @@ def main():
 
     for name in sorted(scan_flops - set(placed)):
         faults.append(f"{name} is on no chain")
+    core_lengths = [len(chain) for index, chain in enumerate(chains) if chain_clock(index) == "clk_core"]
+    if core_lengths and max(core_lengths) - min(core_lengths) > 1:
+        faults.append(f"clk_core chains are not balanced: {min(core_lengths)} to {max(core_lengths)} flops")
 
     # report
     print(f"netlist       {arguments.netlist}")
     print(f"flops         {len(flops)} ({len(scan_flops)} scan flops), macros {sum(1 for cell, _ in netlist.instances.values() if cell in macros)}")
+    if spare_flops:
+        print(f"spare flops   {len(spare_flops)} off the chains, inputs on spare tie nets, outputs open")
     print(f"clock gates   {sum(1 for cell, _ in netlist.instances.values() if cell in cells and cells[cell].clock_gate)}")
     print(f"synchronizers {len(synchronizers)} ({', '.join(sorted(synchronizers))})")
     print()
@@ -373,7 +423,6 @@ def main():
     for index, chain in enumerate(chains):
         clocks = sorted({clock_of.get(name) or "none" for name in chain})
         print(f"{index:>5}  {'/'.join(clocks) or '-':<9} {len(chain):>6}  {(chain[0] if chain else '-'):<50}  {chain[-1] if chain else '-'}")
-    core_lengths = [len(chain) for index, chain in enumerate(chains) if chain_clock(index) == "clk_core"]
     if core_lengths:
         print(f"\nclk_core chains: {min(core_lengths)} to {max(core_lengths)} flops, {sum(core_lengths)} in all")
 

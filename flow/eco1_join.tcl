@@ -1,0 +1,35 @@
+# ==========================================================================
+# eco1_join.tcl
+# ECO 1 layout with its new wiring, checked and timed
+# ==========================================================================
+
+source flow/setup.tcl
+
+read_def $results/eco1_routed.def
+set ::clock_tree_built 1
+read_sdc $sdc_file
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+check_placement -verbose
+set faults [check_wiring]
+if {$faults > 0} {
+    error "the spliced wiring has $faults faults"
+}
+
+write_db  $results/7_eco.odb
+write_def $results/7_eco.def
+
+# --------------------------------------------------------------------------
+# Checks and timing
+# --------------------------------------------------------------------------
+
+detailed_route -check_only -output_drc $reports/eco1_join_drc.rpt -verbose 0
+check_antennas -report_file $reports/eco1_antennas.rpt
+
+file mkdir $results/parasitics
+extract_corners $results/parasitics/7_eco
+report_stage_timing eco1
+append_status eco1 [format "spliced and extracted, RC +11%%/-11%%; router violations %d" \
+    [report_markers $reports/eco1_join_drc.rpt]]
