@@ -49,14 +49,16 @@ EQUIV_JOB := tools/equiv.yaml
 # in its working folder, so it runs in the real folder with the inputs one
 # level down.
 # run_equiv(netlist, folder): proves the netlist equal to the RTL
+# An ECO passes its patched sources and its synthesis's stage hints as
+# the third and fourth arguments.
 define run_equiv
 	@rm -rf $(2) && mkdir -p $(2)/inputs
 	gatesyn ref --top bonito --lib $(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	    $(addprefix --lib ,$(SRAM_LIBS_SLOW)) --remove-port scan_out $(addprefix -D ,$(RTL_DEFINES)) \
-	    -o $(2)/inputs/reference.v $(RTL_FILES) > $(2)/reference.log 2>&1
-	perl -0pe 's/\n\s*scan_out,//; s/,\s*\n\s*scan_out\);/);/; s/output \[15:0\] scan_out;/wire [15:0] scan_out;/' \
+	    -o $(2)/inputs/reference.v $(if $(3),$(3),$(RTL_FILES)) > $(2)/reference.log 2>&1
+	perl -0pe 's/\n\s*scan_out,//; s/,\s*scan_out\);/);/; s/output \[15:0\] scan_out;/wire [15:0] scan_out;/' \
 	    $(1) > $(2)/inputs/netlist.v
-	cp -r $(BUILD)/stages $(2)/inputs/stages
+	cp -r $(if $(4),$(4),$(BUILD)/stages) $(2)/inputs/stages
 	sed -e 's#@KIT@#$(KIT_LIB)#g' $(EQUIV_JOB) > $(2)/job.yaml
 	cd $$(realpath $(2)) && eqcheck --config job.yaml > check.log 2>&1; \
 	    status=$$?; tail -5 check.log; exit $$status
@@ -87,6 +89,7 @@ unit-sizes:
 # --------------------------------------------------------------------------
 
 MUTANT_DIR   ?= $(BUILD)/mutant_proof
+MUTANT_SOURCES ?= $(RTL_FILES)
 MUTANT_BOXES := bonito_code_store bonito_broadcast bonito_correlator_bank bonito_psum_buffer bonito_back_end
 MUTANT_LIBS  := --lib $(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(addprefix --lib ,$(SRAM_LIBS_SLOW))
 MUTANT_RTL    = $(addprefix $(MUTANT_DIR)/rtl/,$(notdir $(RTL_FILES)))
@@ -101,11 +104,11 @@ MUTANT_RTL    = $(addprefix $(MUTANT_DIR)/rtl/,$(notdir $(RTL_FILES)))
 .PHONY: mutant-proof
 mutant-proof:
 	@rm -rf $(MUTANT_DIR) && mkdir -p $(MUTANT_DIR)/rtl $(MUTANT_DIR)/inputs
-	cp $(RTL_FILES) $(MUTANT_DIR)/rtl/
+	cp $(MUTANT_SOURCES) $(MUTANT_DIR)/rtl/
 	sed -i 's/wire idle = ~run_q & seq_stopped/wire idle = seq_stopped/' $(MUTANT_DIR)/rtl/bonito_reg_file.v
 	! cmp -s rtl/bonito_reg_file.v $(MUTANT_DIR)/rtl/bonito_reg_file.v
 	gatesyn ref --top bonito $(MUTANT_LIBS) $(addprefix --blackbox ,$(MUTANT_BOXES)) --boxes-by-parameters \
-	    $(addprefix -D ,$(RTL_DEFINES)) -o $(MUTANT_DIR)/inputs/reference.v $(RTL_FILES) > $(MUTANT_DIR)/reference.log 2>&1
+	    $(addprefix -D ,$(RTL_DEFINES)) -o $(MUTANT_DIR)/inputs/reference.v $(MUTANT_SOURCES) > $(MUTANT_DIR)/reference.log 2>&1
 	gatesyn --top bonito $(MUTANT_LIBS) $(addprefix --blackbox ,$(MUTANT_BOXES)) --boxes-by-parameters \
 	    --registers keep --same-polarity --dont-use 'sg13g2_sdf*' --dont-use 'sg13g2_dl*' --dont-use sg13g2_lgcp_1 --threads 4 \
 	    $(addprefix -D ,$(RTL_DEFINES)) \
@@ -114,7 +117,7 @@ mutant-proof:
 	sed -e 's#@KIT@#$(KIT_LIB)#g' -e 's#@SOURCES@#$(notdir $(RTL_FILES))#' -e 's#@DEFINES@#$(addprefix -D ,$(RTL_DEFINES))#' \
 	    -e 's#@BOXES@#$(addprefix --blackboxed-module ,$(MUTANT_BOXES))#' \
 	    scripts/mutant_proof.sby > $(MUTANT_DIR)/invariant.sby
-	printf '%s\n' $(abspath $(RTL_FILES) scripts/mutant_proof.sv) >> $(MUTANT_DIR)/invariant.sby
+	printf '%s\n' $(abspath $(MUTANT_SOURCES) scripts/mutant_proof.sv) >> $(MUTANT_DIR)/invariant.sby
 	cd $$(realpath $(MUTANT_DIR)) && eqcheck --config job.yaml > check.log 2>&1; \
 	    status=$$?; tail -1 check.log; \
 	    if [ $$status -eq 2 ]; then \
