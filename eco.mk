@@ -70,9 +70,11 @@ eco1-bench: eco1-sources eco1-model-test
 # Each revision's release 1.2 final DEF is the start, checked against the
 # released sha256 before anything is built on it. The patch script finds
 # the changed registers and copies their fan-in cones from the patched
-# netlist, then the layout takes the patch and the spare cells, the changed
-# nets are routed with every other wire held, and their wiring is spliced
-# back. Fill, GDS and views follow as in the flow.
+# netlist into the base; the reduced revision takes the same cells and
+# finds its own nets for their cut points. The layout takes the patch and
+# the spare cells, the changed nets are routed with every other wire held,
+# and their wiring is spliced back. Fill, GDS and views follow as in the
+# flow.
 ECO1_REVISIONS := base reduced
 ECO1_KIT_LEF   := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 ECO1_PATCH_ARGS = --new-netlist $(ECO1)/1_synth.v \
@@ -120,21 +122,22 @@ $(ECO1)/$(1)/start.def: $(ECO1)/$(1)/stamps/start.sha256
 	@mkdir -p $$(@D)
 	cp build/bonito/$(1)/6_final.def $$@
 
-$(ECO1)/$(1)/patch.tcl: $(ECO1)/$(1)/start.def $(ECO1)/1_synth.v $(ECO1)/$(1)/stamps/patch.sha256 $(if $(filter reduced,$(1)),$(ECO1)/base/patch.tcl)
+$(ECO1)/$(1)/patch.tcl: $(ECO1)/$(1)/start.def $(ECO1)/1_synth.v $(ECO1)/$(1)/stamps/patch.sha256 $(if $(filter reduced,$(1)),$(ECO1)/base/patch_logic.json)
 	@echo "ECO 1 patch, $(1) -> $$@"
 	@$$(call eco1_stage,$(1),eco1_patch,env THREADS=$(THREADS) python3 scripts/eco_patch.py \
 	    --start-def $(ECO1)/$(1)/start.def $(ECO1_PATCH_ARGS) \
 	    --tcl $$@ --nets $(ECO1)/$(1)/nets.txt --report $(ECO1)/$(1)/patch_report.tsv \
 	    --spare-tcl $(ECO1)/$(1)/spares.tcl --spare-list $(ECO1)/$(1)/spares.tsv \
-	    $(if $(filter reduced,$(1)),--expect $(ECO1)/base/patch_report.tsv))
+	    $(if $(filter reduced,$(1)),--replay --logic $(ECO1)/base/patch_logic.json,--logic $(ECO1)/base/patch_logic.json))
 	@tail -8 $(ECO1)/$(1)/logs/eco1_patch.log
 
 $(ECO1)/$(1)/7_eco.odb: $(ECO1)/$(1)/patch.tcl $(ECO1)/$(1)/stamps/layout.sha256
 	@echo "ECO 1 layout, $(1) -> $$@"
 	@$$(call eco1_stage,$(1),eco1_apply,$$(call eco1_env,$(1)) $(LAYOUT_RUN) flow/eco1_apply.tcl)
 	@$$(call eco1_stage,$(1),eco1_route,$$(call eco1_env,$(1)) $(LAYOUT_RUN) flow/eco1_route.tcl)
+	@cat $(ECO1)/$(1)/nets.txt $(ECO1)/$(1)/eco1_released.txt > $(ECO1)/$(1)/rerouted_nets.txt
 	@$$(call eco1_stage,$(1),eco1_splice,python3 scripts/splice_nets.py $(ECO1)/$(1)/eco1_patched.def \
-	    $(ECO1)/$(1)/eco1_scratch.def $(ECO1)/$(1)/nets.txt $(ECO1)/$(1)/eco1_routed.def)
+	    $(ECO1)/$(1)/eco1_scratch.def $(ECO1)/$(1)/rerouted_nets.txt $(ECO1)/$(1)/eco1_routed.def)
 	@$$(call eco1_stage,$(1),eco1_join,$$(call eco1_env,$(1)) $(LAYOUT_RUN) flow/eco1_join.tcl)
 
 $(ECO1)/$(1)/6_final.gds: $(ECO1)/$(1)/7_eco.odb $(ECO1)/$(1)/stamps/finish.sha256
@@ -169,6 +172,9 @@ endef
 
 $(foreach revision,$(ECO1_REVISIONS),$(eval $(call eco1_revision,$(revision))))
 
+# The reduced revision takes the base's patch, cell for cell.
+$(ECO1)/base/patch_logic.json: $(ECO1)/base/patch.tcl
+
 # --------------------------------------------------------------------------
 # Frozen targets and sign-off inputs
 # --------------------------------------------------------------------------
@@ -180,12 +186,13 @@ $(foreach revision,$(ECO1_REVISIONS),$(eval $(call eco1_revision,$(revision))))
 
 # eco1_targets(revision, output file)
 eco1_targets = python3 scripts/eco_targets.py --revision $(1) --report $(ECO1)/$(1)/patch_report.tsv \
-               --spares $(ECO1)/$(1)/spares.tsv --nets $(ECO1)/$(1)/nets.txt --output $(2)
+               --spares $(ECO1)/$(1)/spares.tsv --nets $(ECO1)/$(1)/nets.txt \
+               --released $(ECO1)/$(1)/eco1_released.txt --output $(2)
 
-eco1-targets: $(foreach revision,$(ECO1_REVISIONS),$(ECO1)/$(revision)/patch.tcl)
+eco1-targets: $(foreach revision,$(ECO1_REVISIONS),$(ECO1)/$(revision)/7_eco.odb)
 	$(foreach revision,$(ECO1_REVISIONS),$(call eco1_targets,$(revision),signoff/eco1_$(revision).toml) &&) true
 
-eco1-targets-check: $(foreach revision,$(ECO1_REVISIONS),$(ECO1)/$(revision)/patch.tcl)
+eco1-targets-check: $(foreach revision,$(ECO1_REVISIONS),$(ECO1)/$(revision)/7_eco.odb)
 	@status=0; for revision in $(ECO1_REVISIONS); do \
 	    $(call eco1_targets,$$revision,$(ECO1)/$$revision/eco1_$$revision.toml) || status=1; \
 	    cmp -s $(ECO1)/$$revision/eco1_$$revision.toml signoff/eco1_$$revision.toml \

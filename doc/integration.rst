@@ -473,6 +473,15 @@ Configuration is accepted only while ``STATUS.IDLE`` reads 1, and a write
 at any other time sets ``FLAGS.CONFIG``. There is no interrupt, so the
 driver polls ``STATUS`` and ``FLAGS``.
 
+The driver tells the steppings of the 40-gate block apart by the revision
+field of ``ID`` (interface section 6.4). Stepping 2, made by ECO 1, reads
+0x5244_0228 and has the ``INPUT`` register at 0x09. Where an instance's ADC
+lanes reach the block with I and Q exchanged, the driver sets
+``INPUT.IQ_SWAP`` while the block is idle, before it sets ``CTRL.RUN``.
+Stepping 1 reads 0x5244_0128, and a write to 0x09 has no effect there, so
+such an instance needs stepping 2. The derivative ``bonito48`` has no
+stepping 2.
+
 9. Eight copies
 ===============
 

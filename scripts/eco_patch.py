@@ -6,6 +6,7 @@
 
 import argparse
 import hashlib
+import json
 import os
 import re
 import sys
@@ -72,7 +73,8 @@ def parse_arguments():
     parser.add_argument("--tcl", required=True, help="odb commands of the patch")
     parser.add_argument("--nets", required=True, help="nets whose wiring the patch changes")
     parser.add_argument("--report", required=True, help="cells added, removed and reconnected, with reasons")
-    parser.add_argument("--expect", help="patch report of another revision, whose added cells this one must equal")
+    parser.add_argument("--logic", required=True, help="the patch's cells and connections, written or read")
+    parser.add_argument("--replay", action="store_true", help="take the patch of --logic, made on another revision")
     parser.add_argument("--spare-tcl", required=True, help="odb commands of the spare cells")
     parser.add_argument("--spare-list", required=True, help="names, cells and places of the spare cells")
     return parser.parse_args()
@@ -125,6 +127,7 @@ class Patch:
         self.counter = 0
         self.rare_memo = {}
         self.proofs = 0
+        self.stands_for = {}
 
     # ----------------------------------------------------------------------
     # Signatures
@@ -290,7 +293,7 @@ class Patch:
                 return self.position(instance)
         return None
 
-    def choose_old_net(self, value, clock, anchor, most_loads=MAX_FANOUT - 1):
+    def choose_old_net(self, value, clock, anchor, most_loads=MAX_FANOUT - 1, new_net=None):
         candidates = []
         for net in self.old_by_signature.get(self.signature_key(value), []):
             if self.old_sim.value(net) != value or net in self.removed_nets():
@@ -306,9 +309,17 @@ class Patch:
             # Every pin of a net that gains a load is routed again among
             # held wires, so small nets are preferred.
             candidates.append((distance + PIN_COST * self.units * self.loads(net), net))
-        if not candidates:
-            return None
-        return min(candidates)[1]
+
+        # Equal signatures still leave room for a difference that random
+        # values never reach, such as a register ANDed with a rare term, so
+        # a cut point is taken only once the SAT solver has proved it.
+        for cost, net in sorted(candidates):
+            if new_net is None:
+                return net
+            self.proofs += 1
+            if not netlist.nets_differ(self.old_sim, net, self.new_sim, new_net, SOLVER):
+                return net
+        return None
 
     def choose_proved_net(self, net, value, anchor):
         # A rare signature says little, so a net of the layout that shares
@@ -360,25 +371,26 @@ class Patch:
         driver = self.new_sim.driver.get(net)
         sourced = driver is None or self.new_sim.is_source(self.new.instances[driver[0]])
         if sourced:
-            old_net = self.choose_old_net(value, clock, anchor)
+            old_net = self.choose_old_net(value, clock, anchor, new_net=net)
         elif not self.rare(value):
             # A gate's output is taken from a small net; otherwise the gate
             # is copied, which is cheaper than routing a large net again
             # among held wires. Where the copy's own inputs find no room, the
             # large net serves after all.
-            old_net = self.choose_old_net(value, clock, anchor, SMALL_NET_LOADS)
+            old_net = self.choose_old_net(value, clock, anchor, SMALL_NET_LOADS, new_net=net)
             if old_net is None:
                 state = self.checkpoint()
                 try:
                     return self.copy_driver(net, driver, anchor, reason)
                 except NoRoom:
                     self.roll_back(state)
-                    old_net = self.choose_old_net(value, clock, anchor)
+                    old_net = self.choose_old_net(value, clock, anchor, new_net=net)
         else:
             old_net = self.choose_proved_net(net, value, anchor)
         if old_net is not None:
             self.old_added_loads[old_net] += 1
             self.touched.add(old_net)
+            self.stands_for[old_net] = {"net": net}
             return ("old", old_net)
         if driver is None:
             netlist.fail("no net of the layout carries input %s with room for a load" % net)
@@ -458,6 +470,64 @@ class Patch:
         self.sweep()
         self.split_fanout()
 
+    # ----------------------------------------------------------------------
+    # The same patch on another revision
+    # ----------------------------------------------------------------------
+
+    def source_of(self, net):
+        return {"new": net} if net in self.added_nets else self.stands_for[net]
+
+    def write_logic(self, path):
+        logic = {
+            "added": {name: {"master": record["master"], "reason": record["reason"], "anchor": record["site"][:2],
+                             "pins": {pin: self.source_of(net) for pin, net in record["pins"].items()}}
+                      for name, record in self.added.items()},
+            "reconnected": [[name, pin, self.source_of(new_net)] for name, pin, old_net, new_net in self.reconnected],
+        }
+        with open(path, "w") as out:
+            json.dump(logic, out, indent=1, sort_keys=True)
+
+    def replay(self, path):
+        """Takes another revision's patch cell for cell, with the same names
+        and cells, and finds this layout's nets for its cut points."""
+        logic = json.load(open(path))
+        self.changed = []
+        self.new_registers = [name for name, record in logic["added"].items() if "dfr" in record["master"]]
+        cuts = {}
+
+        def net_for(source, pin, anchor):
+            if "new" in source:
+                self.added_nets.add(source["new"])
+                return source["new"]
+            key = json.dumps(source, sort_keys=True)
+            if key in cuts:
+                self.old_added_loads[cuts[key]] += 1
+                return cuts[key]
+            if "scan" in source:
+                old_net = self.old.instances[source["scan"]].pins[source["pin"]]
+            else:
+                old_net = self.choose_old_net(self.new_sim.value(source["net"]), pin == "CLK", anchor,
+                                              new_net=source["net"])
+                if old_net is None:
+                    netlist.fail("no net of this layout carries %s with room for a load" % source["net"])
+            cuts[key] = old_net
+            self.old_added_loads[old_net] += 1
+            self.touched.add(old_net)
+            self.stands_for[old_net] = source
+            return old_net
+
+        for name in sorted(logic["added"]):
+            record = logic["added"][name]
+            anchor = tuple(record["anchor"])
+            pins = {pin: net_for(source, pin, anchor) for pin, source in sorted(record["pins"].items())}
+            self.add_instance(name, record["master"], pins, anchor, record["reason"])
+        for name, pin, source in logic["reconnected"]:
+            old_net = self.old.instances[name].pins.get(pin)
+            new_net = net_for(source, pin, self.position(name))
+            self.reconnected.append((name, pin, old_net, new_net))
+            self.touched.add(old_net)
+        self.sweep()
+
     def add_register(self, name):
         instance = self.new.instances[name]
         siblings = [other for other, pin in self.new.net_pins[instance.pins["CLK"]]
@@ -523,14 +593,29 @@ class Patch:
         self.chain_lengths = [len(chain) for chain in chains]
         enable_net = self.old.instances[successor].pins["SCE"]
         if self.loads(enable_net) + 1 > MAX_FANOUT:
-            enable_net = self.choose_old_net(self.old_sim.value(enable_net), False, anchor)
+            enable_net = self.nearest_scan_enable(anchor)
         pins["SCD"] = scan_net
         pins["SCE"] = enable_net
+        self.stands_for[scan_net] = {"scan": successor, "pin": "SCD"}
+        self.stands_for[enable_net] = {"scan": successor, "pin": "SCE"}
         self.old_added_loads[scan_net] += 1
         self.old_added_loads[enable_net] += 1
         self.touched.update([scan_net, enable_net])
         self.reconnected.append((successor, "SCD", scan_net, pins["Q"]))
         self.chain_insert = (index, successor, len(chains[index]) + 1)
+
+    def nearest_scan_enable(self, anchor):
+        best = None
+        for net, pins in self.old.net_pins.items():
+            if not any(pin == "SCE" for instance, pin in pins) or self.loads(net) + 1 > MAX_FANOUT:
+                continue
+            where = self.net_position(net)
+            distance = abs(where[0] - anchor[0]) + abs(where[1] - anchor[1])
+            if best is None or distance < best[0]:
+                best = (distance, net)
+        if best is None:
+            netlist.fail("no scan enable net has room for a load")
+        return best[1]
 
     # ----------------------------------------------------------------------
     # Dead logic
@@ -694,9 +779,10 @@ class Patch:
                     record["master"] = twin
                     break
 
-    def legalize(self):
+    def legalize(self, size=True):
         self.place_estimates()
-        self.upsize()
+        if size:
+            self.upsize()
         rerouted = set(self.removed_nets()) | self.touched | self.added_nets
         self.sites = Sites(self.old, self.sizes, set(self.removed),
                            read_metal1(self.arguments.start_def, rerouted),
@@ -707,7 +793,8 @@ class Patch:
             width = self.sizes[record["master"]][0]
             record["site"] = self.sites.take(record["position"], width)
             record["moved"] = abs(record["site"][0] - record["position"][0]) + abs(record["site"][1] - record["position"][1])
-        self.add_repeaters()
+        if size:
+            self.add_repeaters()
 
     # ----------------------------------------------------------------------
     # Repeaters
@@ -1061,25 +1148,22 @@ def main():
     arguments = parse_arguments()
     patch = Patch(arguments)
     patch.simulate()
-    try:
-        patch.build()
-    except NoRoom as error:
-        netlist.fail(str(error))
-    patch.legalize()
+    if arguments.replay:
+        patch.replay(arguments.logic)
+        patch.proved = 0
+        patch.legalize(size=False)
+    else:
+        try:
+            patch.build()
+        except NoRoom as error:
+            netlist.fail(str(error))
+        patch.legalize()
+        patch.write_logic(arguments.logic)
     patch.place_spares()
     patch.write()
     patch.write_spares()
-    if arguments.expect:
-        expected = set()
-        for line in open(arguments.expect):
-            fields = line.rstrip("\n").split("\t")
-            if fields[0] == "added":
-                expected.add((fields[1], fields[2]))
-        added = set((name, record["master"]) for name, record in patch.added.items())
-        if added != expected:
-            netlist.fail("the patch adds other cells than %s: %d missing, %d more"
-                         % (arguments.expect, len(expected - added), len(added - expected)))
-        print("patch cells equal those of %s" % arguments.expect)
+    if arguments.replay:
+        print("patch cells taken from %s: %d" % (arguments.logic, len(patch.added)))
     print("changed endpoints: %d (%d settled by proof), new registers: %s"
           % (len(patch.changed), patch.proved, " ".join(patch.new_registers)))
     for name, pin in patch.changed:

@@ -40,6 +40,7 @@ def main():
     parser.add_argument("--report", required=True, help="patch report of the revision")
     parser.add_argument("--spares", required=True, help="spare list of the revision")
     parser.add_argument("--nets", required=True, help="net list of the patch and the spare ties")
+    parser.add_argument("--released", required=True, help="held nets that the router's second pass released")
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
 
@@ -47,6 +48,7 @@ def main():
     spares = [line.split("\t")[0] for line in open(arguments.spares)
               if line.startswith("spare_")]
     nets = [line.strip() for line in open(arguments.nets) if line.strip()]
+    released = [line.strip() for line in open(arguments.released) if line.strip()]
     registers = [name for name, cell in added if "dfr" in cell]
     if not added or not spares or not nets:
         sys.exit("eco_targets: an empty patch, spare list or net list")
@@ -72,7 +74,10 @@ def main():
         ("cells_added", len(added) + len(spares), len(added) + len(spares),
          "%d patch cells and %d spare cells" % (len(added), len(spares))),
         ("cells_removed", len(removed), len(removed), "the %d gates that the patch sweeps" % len(removed)),
-        ("nets_rerouted", 0, len(nets), "at most the %d nets of the patch and the spare ties" % len(nets)),
+        ("nets_rerouted", 0, len(nets) + len(released),
+         "at most the %d nets of the patch and the spare ties%s" % (
+             len(nets), ", and %d held nets that the router released: %s" % (len(released), " ".join(released))
+             if released else "")),
     ]
     for figure, low, high, note in goals:
         lines.append("# %s" % note)
