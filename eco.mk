@@ -25,7 +25,7 @@ $(ECO1_SRC)/applied: $(ECO1)/stamps/sources.sha256
 	@echo "$(ECO1_PATCH)" > $@
 	@echo "ECO 1 sources -> $(ECO1_SRC)"
 
-$(ECO1)/stamps/sources.sha256: STAMP_INPUTS = $(ECO1_TREES) $(ECO1_PATCH) eco.mk
+$(ECO1)/stamps/sources.sha256: STAMP_INPUTS = $(ECO1_TREES) $(ECO1_PATCH)
 $(ECO1)/stamps/%.sha256: FORCE
 	@mkdir -p $(@D)
 	@{ sha256sum $(STAMP_INPUTS); echo "$(STAMP_TOOLS)"; } > $@.new
