@@ -8,6 +8,12 @@ source flow/setup.tcl
 read_def $::env(ECO_START_DEF)
 set block [ord::get_db_block]
 
+# Faults of the start's wiring, such as a ring that the release's router
+# left, which the patch must not add to
+set stream [open $results/eco1_start_wiring.txt w]
+puts $stream [check_wiring -verbose]
+close $stream
+
 # --------------------------------------------------------------------------
 # Patch and spares
 # --------------------------------------------------------------------------

@@ -13,9 +13,12 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 
 check_placement -verbose
-set faults [check_wiring]
-if {$faults > 0} {
-    error "the spliced wiring has $faults faults"
+set stream [open $results/eco1_start_wiring.txt r]
+set start_faults [string trim [read $stream]]
+close $stream
+set faults [check_wiring -verbose]
+if {$faults > $start_faults} {
+    error "the spliced wiring has $faults faults, the start $start_faults"
 }
 
 write_db  $results/7_eco.odb

@@ -163,6 +163,10 @@ if {[report_markers $reports/eco1_route_drc.rpt] > 0} {
             -verbose 1
     }
 }
+# The router may leave a ring of wire on a net, which it does not count as
+# a violation; opening it keeps the spliced wiring free of loops.
+finish_route
+
 set stream [open $results/eco1_released.txt w]
 foreach name $released {
     puts $stream $name

@@ -1,0 +1,81 @@
+.. ==========================================================================
+.. r18-eco1.rst
+.. ECO 1 on the routed 40-gate layouts
+.. ==========================================================================
+
+=======================================
+R18 ECO 1 on the routed 40-gate layouts
+=======================================
+
+1. Runs
+=======
+
+``make eco1`` rebuilt the release 1.2 layouts of the 40-gate block as the
+starts, which equalled R17's sha256, and applied ECO 1 to both revisions
+in the development build. The patch stage takes about four minutes a
+revision (most of it the signatures and about a thousand SAT problems),
+and apply, route, splice and join about two minutes on the base and nine
+on the reduced revision, at 8 threads. The table gives the flow's own
+figures on its extraction.
+
++---------------------------------+-------------------+-------------------+
+| Figure                          | Base              | Reduced           |
++=================================+===================+===================+
+| changed endpoints               | 29 and ``INPUT``  | the base's patch  |
++---------------------------------+-------------------+-------------------+
+| cells added (patch, spares)     | 144, 384          | 144, 384          |
++---------------------------------+-------------------+-------------------+
+| gates swept                     | 96                | 98                |
++---------------------------------+-------------------+-------------------+
+| pins rewired                    | 30                | 30                |
++---------------------------------+-------------------+-------------------+
+| nets routed (patch, spare ties) | 272, 96           | 276, 96           |
++---------------------------------+-------------------+-------------------+
+| held nets released              | 0                 | 9                 |
++---------------------------------+-------------------+-------------------+
+| router violations               | 0                 | 0                 |
++---------------------------------+-------------------+-------------------+
+| slow setup / fast hold (ns)     | +0.706 / +0.042   | +0.438 / +0.050   |
++---------------------------------+-------------------+-------------------+
+
+``runs/eco1_base_cells.tsv`` and ``runs/eco1_reduced_cells.tsv`` list
+every cell added or removed and every pin rewired, with its reason, and
+``runs/eco1_reduced.png`` shows them on the reduced layout: added cells
+red, removed cells blue and spares black.
+
+2. Findings on the way
+======================
+
+The first routes held every other net and left 1,408 violations: new
+cells sat in fill sites under the held Metal1 and Metal2 wires, which
+pass freely over fill. Sites under no held Metal1 or Metal2 wire, with a
+site spare on either side, brought the count to 0; the sites of the
+swept gates count as free.
+
+Gates copied with the patched netlist's sizes drove 250 to 1,700 um of
+wire, and slow setup read -2.30 ns on the sample input and the
+configuration enable. Stronger twins for gates on wide nets, and
+repeaters on nets over 400 um, brought it to +0.052 ns. A repeater on
+every net over 250 um put three in series on the sample path and lost
+0.2 ns again.
+
+A whole sign-off of that layout failed only its equivalence check::
+
+    FAIL  equiv        5 of 6 items passed, 839 s
+            fail registers: 2 of 6831 registers' next states differ from the synthesised netlist: u_reg_file.read_data_q[0], u_reg_file.read_data_q[9]
+
+The patch had taken ``_39155_`` for ``u_reg_file.range_start_q[0]``: the
+two had equal signatures but differed in a term that no random value
+reached. Every cut point is now proved by the SAT solver before it is
+taken (103 proofs on the base). With the right cut points the read path
+met slow setup by +0.706 ns, where the wrong one had left +0.052 ns.
+
+The reduced revision's own patch chose other cut points and came out with
+other cells, so it now takes the base's patch cell for cell and finds its
+own nets for the cut points. Its first route left one or two markers at
+the register port's flops on the south edge, with every neighbour held.
+The layout's own changed nets are routed first, and held nets within 2 um
+of a remaining marker are released and routed with the patch: nine on the
+reduced revision, none on the base. The reduced start's wiring already
+holds one ring of wire (net ``_35926_``), so the join stage compares the
+faults of the spliced wiring with the start's rather than with zero.
