@@ -187,7 +187,8 @@ $(ECO1)/base/patch_logic.json: $(ECO1)/base/patch.tcl
 # eco1_targets(revision, output file)
 eco1_targets = python3 scripts/eco_targets.py --revision $(1) --report $(ECO1)/$(1)/patch_report.tsv \
                --spares $(ECO1)/$(1)/spares.tsv --nets $(ECO1)/$(1)/nets.txt \
-               --released $(ECO1)/$(1)/eco1_released.txt --output $(2)
+               --released $(ECO1)/$(1)/eco1_released.txt --start-def $(ECO1)/$(1)/start.def \
+               --patched-def $(ECO1)/$(1)/eco1_patched.def --output $(2)
 
 eco1-targets: $(foreach revision,$(ECO1_REVISIONS),$(ECO1)/$(revision)/7_eco.odb)
 	$(foreach revision,$(ECO1_REVISIONS),$(call eco1_targets,$(revision),signoff/eco1_$(revision).toml) &&) true

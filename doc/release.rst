@@ -39,7 +39,7 @@ further south (2,044.32 x 1,213.38 um). Its logic is the base's
 scan-stitched netlist, proved equal to the base's routed netlist.
 
 Release 1.1 changes the hand-off views and the integration notes only
-(section 2). Its layouts are those of release 1.0: the RTL, the
+(section 4). Its layouts are those of release 1.0: the RTL, the
 constraints that layout and sign-off read (apart from one comment in
 ``constraints/shift.sdc``) and every layout stage are unchanged, and the
 final DEFs come out byte-identical.
@@ -65,7 +65,25 @@ signoff`` from a clean checkout, with the sign-off's release bars
 Every own check of both revisions passed in that run (section 3 of the run
 record R12).
 
-2. Changes in release 1.2
+2. ECO 1, for release 1.3
+=========================
+
+ECO 1 makes stepping 2 of the 40-gate block: the ``INPUT`` register with
+its I and Q exchange at the sample input, and ``ID`` revision 0x02
+(interface section 6.4). It is made on the routed layouts of release 1.2,
+both revisions, and adds 24 clusters of spare cells (specification
+section 9). The derivative keeps release 1.2's function and layouts.
+Release 1.3 is not made yet: the ECO's two revisions have been signed off
+one by one (run R18), and the single release run from a clean checkout,
+with the four sign-offs and every own check, is still to come. Until then
+the released layouts are those of release 1.2.
+
+The views of each ECO revision are built with ``make eco1-base-views`` and
+``make eco1-reduced-views`` into ``build/bonito/eco1/REVISION/views``, with
+the same files as section 5 lists, and belong to stepping 2. The views of
+``build/bonito/REVISION/views`` belong to stepping 1.
+
+3. Changes in release 1.2
 =========================
 
 - The derivative. ``make BLOCK=bonito48`` builds the RTL with
@@ -93,7 +111,7 @@ record R12).
 - CI runs the same list for both blocks, with the two placements side by
   side.
 
-3. Changes in release 1.1
+4. Changes in release 1.1
 =========================
 
 Release 1.0 was read as the SoC team would take it, and two of its views
@@ -128,7 +146,7 @@ and H-2). A third finding (H-3) concerned the test program.
   slack with the sign-off's, a plain-SDC part, and clearance and access
   rules for the abstract. Each part fails on the 1.0 views (run R14).
 
-4. Views
+5. Views
 ========
 
 ``make`` builds the base revision and ``make reduced-views`` the reduced
@@ -179,7 +197,7 @@ the revision's sign-off folder, so it runs after the sign-off (``make
 signoff`` runs it there) and fails without one. ``doc/integration.rst``
 describes how the views are used.
 
-5. Tools
+6. Tools
 ========
 
 The synthesis, layout, simulation and equivalence tools and their versions
@@ -199,7 +217,7 @@ Verilator             5.046
 Python                3.11.7
 ====================  ======================================
 
-6. Known limitations
+7. Known limitations
 ====================
 
 The list gives each limitation of the release with its reason.

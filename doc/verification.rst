@@ -544,3 +544,201 @@ The following behaviour is not checked by these runs:
 * ``GATES`` other than 40 and 48, other seeds, and other clock periods.
 * Scan (``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``). These are
   held low here and are covered by the scan shift simulation.
+
+12. ECO 1
+=========
+
+ECO 1 makes stepping 2 of the 40-gate block (interface document,
+section 6.4): the ``INPUT`` register at 0x09 with ``IQ_SWAP`` in bit 0,
+and revision 0x02 in ``ID``. The bench and model of the ECO are the
+release files with ``eco/tb.patch`` and ``eco/model.patch`` applied, as
+``make eco1-sources`` writes them to ``build/bonito/eco1/src``. The
+release files are unchanged, so the release benches still run as before
+on the release RTL.
+
+12.1 Bench changes
+------------------
+
+The bench takes the stepping from the gate count it was compiled for:
+stepping 2 at 40 gates and stepping 1 otherwise. The identity check at the
+start of every run then expects 0x5244_0228 at 40 gates and 0x5244_0130 at
+48 gates, and still takes ``GATES`` from bits 7:0. In stepping 2 the
+``regs`` run counts 0x09 as a mapped register, so its unmapped-address
+group no longer writes all ones to it and instead checks that writes to
+every unmapped address leave it at 0. Every check of the reset values
+includes ``INPUT`` = 0.
+
+The sign-off allows twelve runs per bench, and the release bench has ten,
+so the five ECO items (a) to (e) are grouped into two new runs,
+``iq_swap`` and ``input_config``. Both fail at once, with a message, on a
+bench compiled for stepping 1.
+
+12.2 Model and cases
+--------------------
+
+``unpack_samples``, ``pack_samples`` and ``process_frame`` take
+``iq_swap``, which is false by default, so that every release map is
+unchanged. ``exchange_iq`` exchanges the I and Q fields of both samples of
+a pair, ``id_word`` gives the ``ID`` value of a gate count and stepping,
+and a case whose ``case.txt`` holds the line ``iq_swap 1`` is checked with
+the exchanged reading. Ten new unit tests cover the fields of both
+readings against a scalar reference, the exchange and its inverse, the
+release maps with the option off, the ``ID`` values, and the ECO case
+files. The case files of the model's tests are found from the working
+directory, so the tests of the copy in ``build/bonito/eco1/src/model`` run
+from the repository root.
+
+``eco/make_cases.py`` writes the cases below from ``tests/cases/targets``
+and the patched model. It writes nothing unless the model reproduces the
+released targets maps, the exchanged samples read with ``IQ_SWAP`` give
+those same maps, and the released samples read with ``IQ_SWAP`` give a
+different map. Both cases keep the targets configuration.
+
++--------------------------+--------+-------------------------------+-------------------------------+
+| Case                     | Frames | Samples                       | Maps                          |
++==========================+========+===============================+===============================+
+| ``eco1/targets_swapped`` | 3      | targets samples with I and Q  | equal to the targets maps     |
+|                          |        | exchanged in every pair       |                               |
++--------------------------+--------+-------------------------------+-------------------------------+
+| ``eco1/targets_iq_swap`` | 3      | targets samples as released   | model with ``IQ_SWAP`` = 1;   |
+|                          |        |                               | 1,280, 1,277 and 1,279 of the |
+|                          |        |                               | 1,280 values differ from the  |
+|                          |        |                               | targets maps                  |
++--------------------------+--------+-------------------------------+-------------------------------+
+
+The bench reads the expected maps of ``eco1/targets_swapped`` from the
+targets case itself, so item (a) is judged against the released maps.
+
+12.3 Runs
+---------
+
++------------------+------+--------------------------------------+--------------------------------------+
+| Run              | Item | Stimulus                             | Checks                               |
++==================+======+======================================+======================================+
+| ``iq_swap``      | (a)  | targets configuration, ``IQ_SWAP``   | ``INPUT`` reads 1 and ``FLAGS`` 0    |
+|                  |      | set to 1 while idle, then frame 0 of | after the write, and every beat      |
+|                  |      | ``eco1/targets_swapped``             | equals ``targets/map_0``             |
++------------------+------+--------------------------------------+--------------------------------------+
+|                  | (b)  | frame 1 of the released targets      | every beat equals                    |
+|                  |      | samples with ``IQ_SWAP`` still 1,    | ``eco1/targets_iq_swap/map_1``, and  |
+|                  |      | then a stop after its last pair      | that map differs from                |
+|                  |      |                                      | ``targets/map_1`` in at least half   |
+|                  |      |                                      | of its values (1,277 of 1,280)       |
++------------------+------+--------------------------------------+--------------------------------------+
+|                  | (e)  | ``IQ_SWAP`` cleared while idle, a    | ``INPUT`` reads 0, every beat equals |
+|                  |      | new start and frame 2 of the         | ``targets/map_2``, ``FLAGS`` = 0,    |
+|                  |      | released targets samples             | ``FRAMES`` = 3. Item (a) covers the  |
+|                  |      |                                      | change from 0 to 1 while idle        |
++------------------+------+--------------------------------------+--------------------------------------+
+| ``input_config`` | (d)  | reads after reset, writes of all     | ``ID`` = 0x5244_0228, ``INPUT`` 0    |
+|                  |      | ones and of all ones but bit 0 while | after reset, 1 after all ones, 0     |
+|                  |      | idle, then a register reset and a    | after all ones but bit 0, every      |
+|                  |      | core reset with ``IQ_SWAP`` = 1      | other register at its reset value,   |
+|                  |      |                                      | ``INPUT`` kept by the register reset |
+|                  |      |                                      | and cleared by the core reset        |
++------------------+------+--------------------------------------+--------------------------------------+
+|                  | (c)  | targets configuration and start,     | every write acknowledged, then       |
+|                  |      | writes of ``IQ_SWAP`` = 1 while      | ``INPUT`` reads 0 and ``FLAGS`` =    |
+|                  |      | waiting for a frame, in pulse 3 of   | ``CONFIG`` (cleared after each).     |
+|                  |      | frame 0 with frame 1 following back  | ``STATUS`` shows the frame open      |
+|                  |      | to back, and after a stop with frame | after the write in it, and           |
+|                  |      | 1 held at a stalled map. Then a new  | ``BACK_BUSY`` without ``IDLE`` after |
+|                  |      | start and frame 2                    | the stop. Frames 0, 1 and 2 equal    |
+|                  |      |                                      | the targets maps, ``FRAMES`` = 3     |
++------------------+------+--------------------------------------+--------------------------------------+
+
+12.4 Results
+------------
+
+All results below are on the ECO 1 sources of ``build/bonito/eco1/src``
+at 40 gates unless stated.
+
++-------------------------------------------+--------------------------------------------------+
+| Check                                     | Result                                           |
++===========================================+==================================================+
+| model unit tests                          | 49 tests pass, 10 of them new                    |
++-------------------------------------------+--------------------------------------------------+
+| sign-off bench check, Verilator           | all 12 runs pass, ``FIGURE frame_cycles 68242``, |
+|                                           | 16.7 s of simulation for the 12 runs             |
++-------------------------------------------+--------------------------------------------------+
+| sign-off coverage                         | lines 99.74 % (768 of 770), branches 95.92 %     |
+|                                           | (329 of 343); the lines and branches not reached |
+|                                           | are those of release 1.2                         |
++-------------------------------------------+--------------------------------------------------+
+| sign-off mutants, default draw            | 30 of 30 caught, control 19 of 20; the survivor  |
+|                                           | is the ``~run_q`` term of section 8              |
++-------------------------------------------+--------------------------------------------------+
+| sign-off mutants, draws 2 and 3           | 27 and 28 of 30 caught, control 17 of 20 in      |
+|                                           | both. The one mutant drawn in the ``INPUT``      |
+|                                           | logic, its address decode inverted (draw 2), is  |
+|                                           | caught by ``input_config``. The survivors lie in |
+|                                           | logic of release 1.2                             |
++-------------------------------------------+--------------------------------------------------+
+| four-state simulator                      | all 12 runs pass                                 |
++-------------------------------------------+--------------------------------------------------+
+| bench at 48 gates on the release RTL,     | ``regs`` and ``workload`` pass; ``iq_swap`` fails|
+| four-state simulator                      | at once, since stepping 2 needs 40 gates         |
++-------------------------------------------+--------------------------------------------------+
+
+The new runs take the following times in Verilator, as the sign-off bench
+check reports them.
+
++------------------+----------------+---------------+
+| Run              | Simulated (ms) | Wall time (s) |
++==================+================+===============+
+| ``iq_swap``      |           1.80 |           1.6 |
++------------------+----------------+---------------+
+| ``input_config`` |           1.74 |           1.8 |
++------------------+----------------+---------------+
+
+12.5 Checks seen to fail
+------------------------
+
++----------------------------------------------+------------------+------------------------------------------+
+| Fault                                        | Run              | First failures reported                  |
++==============================================+==================+==========================================+
+| release RTL, with a scratch copy of the      | ``iq_swap``      | ``INPUT`` reads 0 after ``IQ_SWAP`` = 1; |
+| bench that expects revision 0x01             |                  | all 1,280 values of                      |
+|                                              |                  | ``targets_swapped/0`` differ from        |
+|                                              |                  | ``targets/0``, and 1,277 of frame 1 from |
+|                                              |                  | the ``IQ_SWAP`` map                      |
++----------------------------------------------+------------------+------------------------------------------+
+| the same                                     | ``input_config`` | ``ID`` reads 0x5244_0128; ``INPUT``      |
+|                                              |                  | reads 0 after all ones and after the     |
+|                                              |                  | register reset; ``FLAGS.CONFIG`` not set |
+|                                              |                  | by any of the three refused writes       |
++----------------------------------------------+------------------+------------------------------------------+
+| release RTL with the ECO bench               | every run        | ``ID`` reads 0x5244_0128                 |
++----------------------------------------------+------------------+------------------------------------------+
+| ``targets/map_2.hex`` replaced by the map of | ``iq_swap``      | 1,279 values of frame 2 differ after     |
+| the ``IQ_SWAP`` reading                      |                  | ``IQ_SWAP`` is cleared                   |
++----------------------------------------------+------------------+------------------------------------------+
+| ``eco1/targets_iq_swap/map_1.hex`` replaced  | ``iq_swap``      | the maps differ in 0 values, and 1,277   |
+| by ``targets/map_1.hex``                     |                  | values of the frame differ               |
++----------------------------------------------+------------------+------------------------------------------+
+| scratch copy of the RTL that accepts         | ``input_config`` | ``INPUT`` reads 1 after the write while  |
+| ``INPUT`` writes when not idle               |                  | waiting; frames 0 and 1 differ in 1,280  |
+|                                              |                  | and 1,277 values                         |
++----------------------------------------------+------------------+------------------------------------------+
+| scratch copy of the RTL without the reset of | ``input_config`` | ``INPUT`` reads 0x0000000X after reset   |
+| ``IQ_SWAP`` (four-state simulator)           |                  | and 1 after the core reset               |
++----------------------------------------------+------------------+------------------------------------------+
+| model that exchanges only sample 2j of a     | model unit tests | 5 failures and 1 error, among them the   |
+| pair                                         |                  | field, exchange, frame and case checks   |
++----------------------------------------------+------------------+------------------------------------------+
+| release model given to the case generator    | case generator   | stops: the model has no ``IQ_SWAP``      |
+|                                              |                  | option                                   |
++----------------------------------------------+------------------+------------------------------------------+
+
+12.6 Not checked
+----------------
+
+* The pair at which a change of ``IQ_SWAP`` takes effect. A write is
+  applied only while the block is idle, so no frame is open when it is
+  served, and the runs check whole frames before and after the change.
+* ``IQ_SWAP`` with the wrap, saturate and mixed cases, with gaps in the
+  sample stream, or with map stalls.
+
+The four-state reset check of section 7 runs on the ECO's sources with
+its bench patched to expect revision 0x02 (``make eco1-xcheck``), and
+passed.

@@ -500,7 +500,7 @@ class Patch:
                 self.added_nets.add(source["new"])
                 return source["new"]
             key = json.dumps(source, sort_keys=True)
-            if key in cuts:
+            if key in cuts and self.loads(cuts[key]) + 1 <= MAX_FANOUT:
                 self.old_added_loads[cuts[key]] += 1
                 return cuts[key]
             if "scan" in source:

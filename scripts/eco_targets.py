@@ -22,6 +22,19 @@ KEEP = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 REDUCED_DIE_AREA_UM2 = 2480537.0016
 
 
+def def_nets(path):
+    names = set()
+    inside = False
+    for line in open(path):
+        if line.startswith("NETS "):
+            inside = True
+        elif line.startswith("END NETS"):
+            break
+        elif inside and line.startswith("    - "):
+            names.add(line.split()[1])
+    return names
+
+
 def read_report(path):
     added = []
     removed = []
@@ -41,6 +54,8 @@ def main():
     parser.add_argument("--spares", required=True, help="spare list of the revision")
     parser.add_argument("--nets", required=True, help="net list of the patch and the spare ties")
     parser.add_argument("--released", required=True, help="held nets that the router's second pass released")
+    parser.add_argument("--start-def", required=True, help="the start layout")
+    parser.add_argument("--patched-def", required=True, help="the layout with the patch, before routing")
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
 
@@ -49,6 +64,7 @@ def main():
               if line.startswith("spare_")]
     nets = [line.strip() for line in open(arguments.nets) if line.strip()]
     released = [line.strip() for line in open(arguments.released) if line.strip()]
+    removed_nets = def_nets(arguments.start_def) - def_nets(arguments.patched_def)
     registers = [name for name, cell in added if "dfr" in cell]
     if not added or not spares or not nets:
         sys.exit("eco_targets: an empty patch, spare list or net list")
@@ -74,9 +90,10 @@ def main():
         ("cells_added", len(added) + len(spares), len(added) + len(spares),
          "%d patch cells and %d spare cells" % (len(added), len(spares))),
         ("cells_removed", len(removed), len(removed), "the %d gates that the patch sweeps" % len(removed)),
-        ("nets_rerouted", 0, len(nets) + len(released),
-         "at most the %d nets of the patch and the spare ties%s" % (
-             len(nets), ", and %d held nets that the router released: %s" % (len(released), " ".join(released))
+        ("nets_rerouted", 0, len(nets) + len(removed_nets) + len(released),
+         "at most the %d nets of the patch and the spare ties and the %d nets of the swept gates%s" % (
+             len(nets), len(removed_nets),
+             ", and %d held nets that the router released: %s" % (len(released), " ".join(released))
              if released else "")),
     ]
     for figure, low, high, note in goals:
