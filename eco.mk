@@ -209,7 +209,7 @@ eco1-power-sources: $(foreach revision,$(ECO1_REVISIONS),$(ECO1)/$(revision)/6_f
 # --------------------------------------------------------------------------
 
 ECO1_CHECKS := eco1-xcheck eco1-scan-shift eco1-floorplan eco1-spares eco1-equiv eco1-equiv-revisions eco1-mutant-proof \
-               eco1-check-pins eco1-views-check eco1-clock-report eco1-liberty-copies
+               eco1-check-pins eco1-views-check eco1-clock-report eco1-liberty-copies eco1-paths
 .PHONY: eco1-own-checks $(ECO1_CHECKS)
 
 eco1-own-checks:
@@ -226,8 +226,9 @@ eco1-scan-shift:
 	    env SCAN_DIR=$(ECO1)/$$revision/scan tools/run_scan_shift.sh $(ECO1)/$$revision/6_final.v || status=1; \
 	done; exit $$status
 
+# The start utilization is the released floorplan stage's, from its report.
 eco1-floorplan:
-	env CHECK_DEF=$(ECO1)/base/6_final.def CHECK_FLOORPLAN_REPORT=$(ECO1)/base/reports/floorplan.rpt \
+	env CHECK_DEF=$(ECO1)/base/6_final.def CHECK_FLOORPLAN_REPORT=build/bonito/base/reports/floorplan.rpt \
 	    openroad -no_splash -exit scripts/check_floorplan.tcl
 	env CHECK_DEF=$(ECO1)/reduced/6_final.def CHECK_BASE_DEF=$(ECO1)/base/6_final.def \
 	    openroad -no_splash -exit scripts/check_floorplan.tcl
@@ -279,3 +280,23 @@ eco1-signoff-base:
 
 eco1-signoff-reduced:
 	@$(call timed,bonito eco1-reduced-signoff,signoff run signoff/bonito_eco1.toml -D variant=reduced $(SIGNOFF_FLAGS))
+
+# Worst slack of the paths that the ECO adds, in both modes at both
+# corners, with the sign-off's copy of the cell Liberty and its extraction
+.PHONY: eco1-paths
+eco1-paths:
+	@status=0; for revision in $(ECO1_REVISIONS); do \
+	    rm -rf $(ECO1)/$$revision/eco1_paths && mkdir -p $(ECO1)/$$revision/eco1_paths; \
+	    for mode in func shift; do for entry in $(LIBERTY_SPEFS); do \
+	        corner=$${entry%%:*}; name=$$mode.$$corner; \
+	        env LIBERTY_LAYOUT=$(ECO1)/$$revision LIBERTY_SPEF=$(SIGNOFF_OUT)/bonito-eco1-$$revision/parasitics/$${entry#*:}.spef \
+	            LIBERTY_MODE=$$mode LIBERTY_CORNER=$$corner LIBERTY_COPY=platform \
+	            LIBERTY_FIGURES=$(ECO1)/$$revision/eco1_paths/$$name.worst.tsv \
+	            LIBERTY_ECO_PATHS=$(ECO1)/$$revision/eco1_paths/$$name.tsv \
+	            openroad -no_splash -exit scripts/liberty_copies.tcl > $(ECO1)/$$revision/eco1_paths/$$name.log 2>&1 \
+	            || { echo "eco1-paths: $$revision $$name failed"; status=1; }; \
+	    done; done; \
+	    echo "$$revision"; for file in $(ECO1)/$$revision/eco1_paths/*.tsv; do \
+	        case $$file in *.worst.tsv) ;; *) cat $$file ;; esac; \
+	    done | sort | column -t -s '	'; \
+	done; exit $$status

@@ -509,7 +509,11 @@ class Patch:
                 old_net = self.choose_old_net(self.new_sim.value(source["net"]), pin == "CLK", anchor,
                                               new_net=source["net"])
                 if old_net is None:
-                    netlist.fail("no net of this layout carries %s with room for a load" % source["net"])
+                    # This layout's copies of the net are full, so the gate
+                    # that drives it is copied here, a cell that the other
+                    # revision does without.
+                    return self.resolve(source["net"], pin == "CLK", anchor,
+                                        "replay: %s has no room here" % source["net"])[1]
             cuts[key] = old_net
             self.old_added_loads[old_net] += 1
             self.touched.add(old_net)
@@ -1163,7 +1167,9 @@ def main():
     patch.write()
     patch.write_spares()
     if arguments.replay:
-        print("patch cells taken from %s: %d" % (arguments.logic, len(patch.added)))
+        extra = [name for name, record in patch.added.items() if record["reason"].startswith("replay:")]
+        print("patch cells taken from %s: %d, and %d of this revision's own: %s"
+              % (arguments.logic, len(patch.added) - len(extra), len(extra), " ".join(sorted(extra))))
     print("changed endpoints: %d (%d settled by proof), new registers: %s"
           % (len(patch.changed), patch.proved, " ".join(patch.new_registers)))
     for name, pin in patch.changed:

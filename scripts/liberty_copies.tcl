@@ -60,8 +60,8 @@ sta::set_path_divider $divider
 read_spef $spef
 sta::set_path_divider /
 
-# Only input ports that drive nothing (the unread reg_wdata bits) may lack
-# parasitics.
+# Only input ports that drive nothing (the unread reg_wdata bits) and the
+# open outputs of spare cells may lack parasitics.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 if {![regexp {Found 0 partially unannotated drivers.} $annotation]} {
     error "the SPEF does not cover the layout: $annotation"
@@ -69,6 +69,9 @@ if {![regexp {Found 0 partially unannotated drivers.} $annotation]} {
 foreach line [split $annotation \n] {
     set name [string trim $line]
     if {$name eq "" || [string match Found* $name]} {
+        continue
+    }
+    if {[string match spare_* $name]} {
         continue
     }
     set net [get_nets -quiet $name]
@@ -101,3 +104,31 @@ puts $channel [join [list $mode $corner $copy $check [format %.4f $slack] \
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]] \t]
 close $channel
 report_checks -path_delay $delay -format full_clock_expanded
+
+# --------------------------------------------------------------------------
+# Paths of ECO 1
+# --------------------------------------------------------------------------
+
+# With LIBERTY_ECO_PATHS set, the worst slack of each path that ECO 1
+# adds goes to that file as well: the sample input through the exchange,
+# INPUT to the exchange's select and to its read-back, and the write of
+# INPUT.
+if {[info exists ::env(LIBERTY_ECO_PATHS)]} {
+    set swap [get_cells {u_reg_file.iq_swap_q$_DFFE_PP0P_}]
+    set pins [get_cells {u_broadcast.pin_data_q*}]
+    set groups [list \
+        "samples to pin registers"  [list -from [get_ports smp_data*] -to $pins] \
+        "INPUT to pin registers"    [list -from $swap -to $pins] \
+        "INPUT to read data"        [list -from $swap -to [get_cells {u_reg_file.read_data_q[0]$_DFFE_PP_}]] \
+        "write of INPUT"            [list -to $swap]]
+    set channel [open $::env(LIBERTY_ECO_PATHS) w]
+    foreach {name selection} $groups {
+        set path [lindex [find_timing_paths -path_delay $delay {*}$selection -group_path_count 1 -sort_by_slack] 0]
+        if {$path eq ""} {
+            error "no constrained path for $name in mode $mode"
+        }
+        puts $channel [join [list $mode $corner $check $name [format %.4f [get_property $path slack]] \
+            [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]] \t]
+    }
+    close $channel
+}
