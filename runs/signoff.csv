@@ -13,6 +13,20 @@ bonito-base,setup_slack_ns,0.813764
 bonito-base,synth_cells,45692
 bonito-base,timed_endpoints,49444
 bonito-base,wire_length_um,3.06227e+06
+bonito-eco1-base,bench_frame_cycles,68242
+bonito-eco1-base,cell_area_um2,859626
+bonito-eco1-base,core_area_um2,2.53663e+06
+bonito-eco1-base,die_area_um2,2.61191e+06
+bonito-eco1-base,excepted_endpoints,17138
+bonito-eco1-base,exceptions,15
+bonito-eco1-base,hold_slack_ns,0.077121
+bonito-eco1-base,max_delays_ns,8.333
+bonito-eco1-base,period_ns,8.333
+bonito-eco1-base,power_mw,35.3648
+bonito-eco1-base,setup_slack_ns,0.807183
+bonito-eco1-base,synth_cells,45777
+bonito-eco1-base,timed_endpoints,49451
+bonito-eco1-base,wire_length_um,3.08986e+06
 bonito-reduced,bench_frame_cycles,68242
 bonito-reduced,cell_area_um2,858612
 bonito-reduced,core_area_um2,2.40674e+06
