@@ -46,10 +46,17 @@ if {$mode eq "flat"} {
     read_def $layout/6_final.def
     read_spef $views/${cell}_$corner.spef
 
-    # A SPEF of another layout leaves nets without parasitics.
-    with_output_to_variable annotation { report_parasitic_annotation }
-    if {![regexp {Found 0 unannotated drivers.\s+Found 0 partially unannotated drivers.} $annotation]} {
+    # A SPEF of another layout leaves nets without parasitics. Only the open
+    outputs of spare cells drive no net.
+    with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+    if {![regexp {Found 0 partially unannotated drivers.} $annotation]} {
         error "the SPEF does not cover the layout: $annotation"
+    }
+    foreach line [split $annotation \n] {
+        set name [string trim $line]
+        if {$name ne "" && ![string match Found* $name] && ![string match spare_* $name]} {
+            error "the SPEF does not cover the layout: $name has no parasitics"
+        }
     }
 } elseif {$mode eq "model"} {
     read_lef $platform_lef/sg13g2_tech.lef

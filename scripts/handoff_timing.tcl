@@ -16,10 +16,17 @@ read_verilog $handoff(netlist)
 link_design $handoff(cell)
 read_spef $handoff(spef)
 
-# A SPEF of another layout leaves nets without parasitics.
-with_output_to_variable annotation { report_parasitic_annotation }
-if {![regexp {Found 0 unannotated drivers.\s+Found 0 partially unannotated drivers.} $annotation]} {
+# A SPEF of another layout leaves nets without parasitics. Only the open
+outputs of spare cells drive no net.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+if {![regexp {Found 0 partially unannotated drivers.} $annotation]} {
     error "the SPEF does not cover the netlist: $annotation"
+}
+foreach line [split $annotation \n] {
+    set name [string trim $line]
+    if {$name ne "" && ![string match Found* $name] && ![string match spare_* $name]} {
+        error "the SPEF does not cover the netlist: $name has no parasitics"
+    }
 }
 
 # The markers bound the lines that reading the SDC prints, which the check
