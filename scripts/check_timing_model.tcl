@@ -47,7 +47,7 @@ if {$mode eq "flat"} {
     read_spef $views/${cell}_$corner.spef
 
     # A SPEF of another layout leaves nets without parasitics. Only the open
-    outputs of spare cells drive no net.
+    # outputs of spare cells drive no net.
     with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
     if {![regexp {Found 0 partially unannotated drivers.} $annotation]} {
         error "the SPEF does not cover the layout: $annotation"

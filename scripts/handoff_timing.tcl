@@ -17,7 +17,7 @@ link_design $handoff(cell)
 read_spef $handoff(spef)
 
 # A SPEF of another layout leaves nets without parasitics. Only the open
-outputs of spare cells drive no net.
+# outputs of spare cells drive no net.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 if {![regexp {Found 0 partially unannotated drivers.} $annotation]} {
     error "the SPEF does not cover the netlist: $annotation"
