@@ -242,13 +242,15 @@ last column says.
 | No.  | Severity | Failing case                      | Fix                               | Covered by, and seen to fail      |
 +======+==========+===================================+===================================+===================================+
 | E-1  | high     | Spare flops and the new flop      | The chain tracer and the          | Scan-shift simulation, floorplan  |
-|      |          | against the scan checks: the      | floorplan check accept a          | check and proof of both ECO       |
-|      |          | tracer and the floorplan check    | ``spare*`` cell only once its     | revisions. A spare with an output |
-|      |          | fail on an unchained spare, the   | inputs are seen on spare tie nets | on a net, or an input off its tie |
-|      |          | balance rule fails if ``INPUT``   | and its outputs open. ``INPUT``   | net, failed both checks; the new  |
-|      |          | joins a 451-flop chain, and the   | joins a 450-flop chain. One spare | flop moved to a 451-flop chain    |
-|      |          | reduced-to-base proof fails on    | list serves both revisions.       | failed the tracer ("450 to 452"). |
-|      |          | differently named spares.         |                                   |                                   |
+|      |          | against the scan checks: the      | floorplan check accept a          | check, spare check and proof of   |
+|      |          | tracer and the floorplan check    | ``spare*`` cell only once its     | both ECO revisions. A spare with  |
+|      |          | fail on an unchained spare, the   | inputs are seen on spare tie nets | an output on a net, or an input   |
+|      |          | balance rule fails if ``INPUT``   | and its outputs open. ``INPUT``   | off its tie net, failed both      |
+|      |          | joins a 451-flop chain, and the   | joins a 450-flop chain. One spare | checks; the new flop moved to a   |
+|      |          | reduced-to-base proof fails on    | list serves both revisions, held  | 451-flop chain failed the tracer  |
+|      |          | differently named spares.         | to a committed table by the spare | ("450 to 452"); a layout without  |
+|      |          |                                   | check.                            | cluster 00 failed the spare check |
+|      |          |                                   |                                   | on 16 missing names.              |
 +------+----------+-----------------------------------+-----------------------------------+-----------------------------------+
 | E-2  | high     | An incomplete patch: nothing      | The patch takes every endpoint    | Bench runs ``input_config`` and   |
 |      |          | decodes 0x09 as a configuration   | whose function changed, with the  | ``iq_swap`` on the routed netlist |
@@ -256,20 +258,26 @@ last column says.
 |      |          | would load ``INPUT`` and never    | reach settled by a SAT solver.    | proofs against the patched RTL.   |
 |      |          | set ``FLAGS.CONFIG``, or the      | It found the configuration clock  | A first patch from random values  |
 |      |          | clock gate would never open for   | gate's enable in this way.        | alone missed the clock gate's     |
-|      |          | it.                               |                                   | enable; see below.                |
+|      |          | it.                               |                                   | enable. The base's final netlist  |
+|      |          |                                   |                                   | with ``INPUT``'s D tied to its Q  |
+|      |          |                                   |                                   | was not equivalent (at            |
+|      |          |                                   |                                   | ``reg_rdata[0]``).                |
 +------+----------+-----------------------------------+-----------------------------------+-----------------------------------+
 | E-3  | medium   | The router rewires neighbours and | Only the patch's nets are routed, | The frozen check's goals and      |
-|      |          | clock trunks: ``nets_rerouted``   | in a copy in which every other    | ``clock_tree``; see below.        |
-|      |          | over its goal, and fast-corner    | net is held as special wiring,    |                                   |
-|      |          | hold (+79 to +83 ps) moved.       | and their wires are spliced back. |                                   |
+|      |          | clock trunks: ``nets_rerouted``   | in a copy in which every other    | ``clock_tree``. The base with one |
+|      |          | over its goal, and fast-corner    | net is held as special wiring,    | held wire lengthened read 465     |
+|      |          | hold (+79 to +83 ps) moved.       | and their wires are spliced back. | rerouted nets against the goal's  |
+|      |          |                                   | Where markers remain, the held    | 464 and failed.                   |
+|      |          |                                   | nets beside them are released and |                                   |
+|      |          |                                   | counted in the goal.              |                                   |
 +------+----------+-----------------------------------+-----------------------------------+-----------------------------------+
 | E-4  | medium   | CI past its time: the routed ECO  | The routed ECO and its frozen     | CI's measured time (not a         |
 |      |          | and its frozen check (about nine  | check run in ``make signoff``     | pass-or-fail check).              |
 |      |          | minutes alone) in CI.             | only.                             |                                   |
 +------+----------+-----------------------------------+-----------------------------------+-----------------------------------+
-| E-5  | medium   | No recorded start: R17's final    | ``tests/cases/bonito_release_1.2. | ``make eco1-start-check``; a      |
-|      |          | DEF figures were committed        | sha256`` holds them, and the ECO  | changed start DEF failed it.      |
-|      |          | nowhere, so the start could drift | stage stops unless the rebuilt    |                                   |
+| E-5  | medium   | No recorded start: R17's final    | ``tests/cases/bonito_release_1.2. | ``make eco1-start-check``; a copy |
+|      |          | DEF figures were committed        | sha256`` holds them, and the ECO  | of the start with one cell moved  |
+|      |          | nowhere, so the start could drift | stage stops unless the rebuilt    | by a site failed it.              |
 |      |          | unseen.                           | start equals them.                |                                   |
 +------+----------+-----------------------------------+-----------------------------------+-----------------------------------+
 

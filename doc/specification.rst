@@ -601,4 +601,24 @@ an OAI21, a mux and a flop, their inputs tied low by four tie cells of
 their own and their outputs open. They are named ``spare_CC_KIND_N``, one
 list for both revisions, and are kept by ``dont_touch``. The spare flops
 are on no chain and no clock. ``scripts/spare_cells.py`` measures them on
-the final layout.
+the final layout (run R18).
+
++------------------------------------------+-------------------+-------------------+
+| Figure                                   | Base              | Reduced           |
++==========================================+===================+===================+
+| spare cells (of them tie cells)          | 384 (96)          | 384 (96)          |
++------------------------------------------+-------------------+-------------------+
+| share of the placed cells                | 0.72%             | 0.72%             |
++------------------------------------------+-------------------+-------------------+
+| area                                     | 4,223.9 um2       | 4,223.9 um2       |
++------------------------------------------+-------------------+-------------------+
+| leakage, typical corner                  | 52.2 nW           | 52.2 nW           |
++------------------------------------------+-------------------+-------------------+
+| largest distance from the rows to a      | 486.4 um          | 573.4 um          |
+| spare gate                               |                   |                   |
++------------------------------------------+-------------------+-------------------+
+
+The flop of each cluster is placed first, in the nearest free sites clear
+of held Metal1 and Metal2, and the rest of the cluster gathers round it.
+Where no such sites lie near a grid point, the cluster lands further off,
+which leaves the largest distances of the table.

@@ -73,3 +73,7 @@ revisions, the figure before the slash is the base's.
 |      | four  | all own checks  | +0.825    |          | +0.084    |           |           | 933,384     |
 |      |       | pass            |           |          |           |           |           |             |
 +------+-------+-----------------+-----------+----------+-----------+-----------+-----------+-------------+
+| R18  | 40    | ECO 1 on both   | +0.807 /  | 0        | +0.077 /  | none      | 0         | 859,626 /   |
+|      |       | revisions, own  | +0.616    |          | +0.062    | (held     |           | 863,529     |
+|      |       | sign-offs       |           |          |           | wires)    |           |             |
++------+-------+-----------------+-----------+----------+-----------+-----------+-----------+-------------+

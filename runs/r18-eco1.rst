@@ -79,3 +79,67 @@ of a remaining marker are released and routed with the patch: nine on the
 reduced revision, none on the base. The reduced start's wiring already
 holds one ring of wire (net ``_35926_``), so the join stage compares the
 faults of the spliced wiring with the start's rather than with zero.
+
+3. Sign-off
+===========
+
+Each revision was signed off on its own, ``signoff run
+signoff/bonito_eco1.toml -D variant=REVISION``, after its rows had been
+added to ``runs/signoff.csv`` by a ``--record`` run of the checks that
+give the recorded figures. The first base run with the release bars
+passed 30 checks and failed only the record, which had no row yet::
+
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for bonito-eco1-base: run once with --record, and commit it
+    figures: ... setup_slack_ns=0.80718 hold_slack_ns=0.077121 ...
+
++----------------------------------+-------------------+-------------------+
+| Figure (sign-off)                | Base              | Reduced           |
++==================================+===================+===================+
+| setup, func, slow (ns)           | +0.807            | +0.616            |
++----------------------------------+-------------------+-------------------+
+| hold, fast (ns)                  | +0.077            | +0.062            |
++----------------------------------+-------------------+-------------------+
+| setup, shift, slow (ns)          | +1.275            | +1.628            |
++----------------------------------+-------------------+-------------------+
+| static IR drop, VDD              | 0.042%            |                   |
++----------------------------------+-------------------+-------------------+
+| ``cells_added`` / goal           | 528 / 528         | see below         |
++----------------------------------+-------------------+-------------------+
+| ``cells_removed`` / goal         | 96 / 96           |                   |
++----------------------------------+-------------------+-------------------+
+| ``cells_moved``, ``resized``     | 0, 0              |                   |
++----------------------------------+-------------------+-------------------+
+| ``nets_rerouted`` / goal         | 464 / at most 464 |                   |
++----------------------------------+-------------------+-------------------+
+
+The reduced figures of setup and hold are those of its ``--record`` run;
+its shift setup is from ``make eco1-paths`` on the same extraction. The
+worst hold of the reduced revision, +0.062 ns, is the scan path into
+``u_reg_file.fft_mask_q[1]``, a register on the configuration clock,
+which now also clocks ``INPUT``; in release 1.2 it was +0.079 ns.
+
+4. Own checks
+=============
+
+On the development build, for both revisions: the four-state reset check
+on the patched sources, the scan-shift simulation of all 16 chains
+(lengths 75 and 450 or 451, ``INPUT`` on chain 1), the floorplan check
+with the 384 spares accepted, the spare check (limit 600 um), the pin
+comparisons (reduced against base, and each against its release 1.2
+start), the clock report, the proofs of each final netlist against the
+patched RTL and of the reduced against the base, the proof of the
+surviving mutant on the patched sources, and the report of the added
+paths all passed. The Liberty copies and the views check passed on the
+reduced revision. The views check first stopped on the 288 open outputs
+of the spare gates, which have no parasitics; those alone may now lack
+them.
+
+5. Not run
+==========
+
+The release run of ``make signoff`` from a clean checkout, which makes
+release 1.3, has not been run. The base's views check and Liberty copies
+wait for its final sign-off folder. The extra DRC rules of the kit were
+not run on either ECO layout: the base's first full run was stopped in
+them when the patch had to change.
