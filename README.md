@@ -271,6 +271,21 @@ up to 173 ps, and single interfaces up to 0.35 ns, as release 1.1 found); the de
 top cell name `bonito`, and only its views are named `bonito48`; and the
 capture rule binds a test program that no check here covers.
 
+Open in ECO 1: release 1.3 itself, the one `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout with the four sign-offs and
+every own check, has not been run; the reduced revision adds one gate of
+its own (`eco1_49966`) beside the base's 144, because the base's cut net
+has no room for its loads there, so the two patches are not cell for cell
+the same; the reduced route releases nine held nets beside its last
+markers, so its `nets_rerouted` goal counts them with the patch's nets;
+`cells_removed` counts the gates that the patch sweeps, not fill, since
+fill that keeps its site keeps its name; the spare clusters lie up to
+486.4 um (base) and 573.4 um (reduced) from parts of the rows, and the
+spare check holds them to 600 um; the spares' `dont_touch` is set in the
+layout but not checked, because DEF does not carry it; the kit's extra
+DRC rules were not run on the ECO layouts; and the base's views check and
+Liberty copies wait for its final sign-off folder.
+
 ## Layout of the repository
 
 | Folder | Content |
