@@ -83,11 +83,16 @@ faults of the spliced wiring with the start's rather than with zero.
 3. Sign-off
 ===========
 
-Each revision was signed off on its own, ``signoff run
-signoff/bonito_eco1.toml -D variant=REVISION``, after its rows had been
-added to ``runs/signoff.csv`` by a ``--record`` run of the checks that
-give the recorded figures. The first base run with the release bars
-passed 30 checks and failed only the record, which had no row yet::
+Each revision was signed off on its own with the release bars,
+``signoff run signoff/bonito_eco1.toml -D variant=REVISION --release``,
+after its rows had been added to ``runs/signoff.csv`` by a ``--record``
+run of the checks that give the recorded figures. The base gave, in 31
+minutes beside CI::
+
+    SIGNOFF PASS bonito-eco1-base: 31 passed; not applicable: rebuilt, levels, faults
+
+Its first run with the release bars had passed 30 checks and failed only
+the record, which had no row yet::
 
     ERROR record       0 of 1 items passed, 0 s
             error run: runs/signoff.csv has no row for bonito-eco1-base: run once with --record, and commit it
@@ -135,11 +140,19 @@ reduced revision. The views check first stopped on the 288 open outputs
 of the spare gates, which have no parasitics; those alone may now lack
 them.
 
-5. Not run
+5. CI
+=====
+
+``.ci/run`` in a fresh clone of commit 8754ed9, with the ECO
+steps (the ECO's bench, coverage and mutant checks and the proof of its
+synthesized netlist added to both blocks' list) passed in 1,315 s. It ran
+beside the base's sign-off, which took most of the machine, so the figure
+is high; the list alone was 661 to 763 s before ECO 1.
+
+6. Not run
 ==========
 
 The release run of ``make signoff`` from a clean checkout, which makes
-release 1.3, has not been run. The base's views check and Liberty copies
-wait for its final sign-off folder. The extra DRC rules of the kit were
+release 1.3, has not been run. The extra DRC rules of the kit were
 not run on either ECO layout: the base's first full run was stopped in
 them when the patch had to change.

@@ -113,9 +113,18 @@ routed with every other wire held and spliced back (specification,
 section 9; run R18). The derivative keeps release 1.2.
 
 Release 1.3 is not made yet. Each ECO revision has had its own sign-off
-with the release bars, and the release run from a clean checkout, with
-all four sign-offs and every own check in one `make signoff`, is still to
-come. Until then release 1.2 is the released state.
+with the release bars in the development build (R18), and the release
+run from a clean checkout, with all four sign-offs and every own check in
+one `make signoff`, is still to come. Until then release 1.2 is the
+released state.
+
+    SIGNOFF PASS bonito-eco1-base: 31 passed; not applicable: rebuilt, levels, faults
+
+The reduced revision's own run with the release bars follows in R18.
+
+CI (`.ci/run` in a fresh clone of 8754ed9, with the ECO's bench, coverage,
+mutants and synthesized-netlist proof added) passed in 1,315 s, measured
+beside a whole sign-off that held most of the machine.
 
 The ECO's own targets, set in `signoff/eco1_base.toml` and
 `signoff/eco1_reduced.toml` from each revision's patch before its
@@ -139,8 +148,10 @@ hold, in ns, sign-off's figures):
 | release 1.2 reduced | +0.674 | +0.079 | +2.049 | R17 |
 | ECO 1 reduced | +0.616 | +0.062 | +1.628 | R18 |
 
-The paths that the ECO adds, from `make eco1-paths` on the sign-off's
-extraction (base, R18): samples to the pin registers through the exchange
+Under the kit's own copy of the cell Liberty (`make eco1-liberty-copies`)
+the base reads +0.725 ns setup and +0.056 ns hold, and the reduced
+revision +0.538 and +0.047 ns. The paths that the ECO adds, from
+`make eco1-paths` on the sign-off's extraction (base, R18): samples to the pin registers through the exchange
 +2.567 ns setup against the 3.3 ns input budget and +0.139 ns hold;
 `INPUT` to the exchange's select +4.612 / +0.620 ns; `INPUT` to its
 read-back +4.729 / +0.780 ns; the write of `INPUT` +1.275 / +0.318 ns.
@@ -283,8 +294,7 @@ fill that keeps its site keeps its name; the spare clusters lie up to
 486.4 um (base) and 573.4 um (reduced) from parts of the rows, and the
 spare check holds them to 600 um; the spares' `dont_touch` is set in the
 layout but not checked, because DEF does not carry it; the kit's extra
-DRC rules were not run on the ECO layouts; and the base's views check and
-Liberty copies wait for its final sign-off folder.
+DRC rules were not run on the ECO layouts.
 
 ## Layout of the repository
 
