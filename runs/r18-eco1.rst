@@ -135,10 +135,15 @@ comparisons (reduced against base, and each against its release 1.2
 start), the clock report, the proofs of each final netlist against the
 patched RTL and of the reduced against the base, the proof of the
 surviving mutant on the patched sources, and the report of the added
-paths all passed. The Liberty copies and the views check passed on the
-reduced revision. The views check first stopped on the 288 open outputs
-of the spare gates, which have no parasitics; those alone may now lack
-them.
+paths all passed, and so did the Liberty copies and the views check. The
+views check first stopped on the 288 open outputs of the spare gates,
+which have no parasitics; those alone may now lack them.
+
+The signed-off base layout was built before the route stage opened rings
+of wire and the apply stage recorded the start's wiring faults. Its start
+has no ring and its route left no marker, so neither step has anything to
+do there, but a rebuild of the base from the committed scripts has not
+been compared with it; its views were built from it as it stands.
 
 5. CI
 =====
