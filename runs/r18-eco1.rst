@@ -91,8 +91,22 @@ minutes beside CI::
 
     SIGNOFF PASS bonito-eco1-base: 31 passed; not applicable: rebuilt, levels, faults
 
-Its first run with the release bars had passed 30 checks and failed only
-the record, which had no row yet::
+The reduced revision, in 25 minutes, failed one check::
+
+    FAIL  clocks       14 of 16 items passed, 497 s
+            fail slew/func/typ_1p20V_25C: 190.35 ps (at most 150), u_reg_file.iq_swap_q$_DFFE_PP0P_/CLK; 1 of 6831 pins over
+    SIGNOFF FAIL bonito-eco1-reduced (not signed off): 30 passed; failed: clocks; not applicable: rebuilt, levels, faults
+
+The patch connects ``INPUT``'s clock to the configuration clock net with
+room for a load nearest the register's first estimate; in the reduced
+layout ``INPUT`` lies far from that net's driver, and the branch is too
+slow at the typical corner. The miss stands in ``signoff/pending``; the
+fix is to take the leaf of that clock nearest the placed register, and
+to sign the reduced revision off again. Its frozen figures met their
+goals (the goals check passed 13 of 13).
+
+The base's first run with the release bars had passed 30 checks and
+failed only the record, which had no row yet::
 
     ERROR record       0 of 1 items passed, 0 s
             error run: runs/signoff.csv has no row for bonito-eco1-base: run once with --record, and commit it

@@ -120,7 +120,13 @@ released state.
 
     SIGNOFF PASS bonito-eco1-base: 31 passed; not applicable: rebuilt, levels, faults
 
-The reduced revision's own run with the release bars follows in R18.
+    SIGNOFF FAIL bonito-eco1-reduced (not signed off): 30 passed; failed: clocks; not applicable: rebuilt, levels, faults
+
+The reduced revision fails one check: the clock slew at `INPUT`'s clock
+pin is 190.35 ps at the typical corner against a limit of 150 ps, because
+the patch hung `INPUT` on the configuration clock net that had room for a
+load, and in the reduced layout that branch is long. It stands in
+`signoff/pending`; taking the nearest leaf of that clock is the fix.
 
 CI (`.ci/run` in a fresh clone of 8754ed9, with the ECO's bench, coverage,
 mutants and synthesized-netlist proof added) passed in 1,315 s, measured
