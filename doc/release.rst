@@ -73,9 +73,10 @@ its I and Q exchange at the sample input, and ``ID`` revision 0x02
 (interface section 6.4). It is made on the routed layouts of release 1.2,
 both revisions, and adds 24 clusters of spare cells (specification
 section 9). The derivative keeps release 1.2's function and layouts.
-Release 1.3 is not made yet: the ECO's two revisions have been signed off
-one by one (run R18), and the single release run from a clean checkout,
-with the four sign-offs and every own check, is still to come. Until then
+Release 1.3 is not made yet: the ECO's base revision has passed its own
+sign-off, its reduced revision misses the clock-slew limit at one clock
+pin (run R18), and the single release run from a clean checkout, with the
+four sign-offs and every own check, is still to come. Until then
 the released layouts are those of release 1.2.
 
 The views of each ECO revision are built with ``make eco1-base-views`` and

@@ -32,8 +32,9 @@ for their write dates. Release 1.1 is commit f56914c, run R14, and release
 equal R14's.
 
 ECO 1, stepping 2 of the 40-gate block, is built on release 1.2's routed
-layouts and each of its revisions has passed its own sign-off (run R18),
-but release 1.3, which holds it, is not made yet (section below).
+layouts. Its base revision has passed its own sign-off and its reduced
+revision misses one clock-slew limit (run R18); release 1.3, which holds
+it, is not made yet (section below).
 
 Each block has two revisions. The reduced revision keeps the base's
 width, pins, macros and scan-stitched logic, its north edge lies 5% of
@@ -113,7 +114,8 @@ routed with every other wire held and spliced back (specification,
 section 9; run R18). The derivative keeps release 1.2.
 
 Release 1.3 is not made yet. Each ECO revision has had its own sign-off
-with the release bars in the development build (R18), and the release
+with the release bars in the development build (R18), the base passing
+and the reduced revision missing one item, and the release
 run from a clean checkout, with all four sign-offs and every own check in
 one `make signoff`, is still to come. Until then release 1.2 is the
 released state.
