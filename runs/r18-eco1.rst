@@ -100,9 +100,12 @@ The reduced revision, in 25 minutes, failed one check::
 The patch connects ``INPUT``'s clock to the configuration clock net with
 room for a load nearest the register's first estimate; in the reduced
 layout ``INPUT`` lies far from that net's driver, and the branch is too
-slow at the typical corner. The miss stands in ``signoff/pending``; the
-fix is to take the leaf of that clock nearest the placed register, and
-to sign the reduced revision off again. Its frozen figures met their
+slow at the typical corner. The miss stands in ``signoff/pending``. A
+replay that took the nearest branch of the clock and put the register
+beside its driver changed nothing: no leaf of that clock has room, and
+the nearest free flop site lies about 140 um from the gate. The fix needs
+a leaf buffer for ``INPUT`` or a freed site beside the gate, and then a
+new sign-off of the reduced revision. Its frozen figures met their
 goals (the goals check passed 13 of 13).
 
 The base's first run with the release bars had passed 30 checks and

@@ -128,7 +128,9 @@ The reduced revision fails one check: the clock slew at `INPUT`'s clock
 pin is 190.35 ps at the typical corner against a limit of 150 ps, because
 the patch hung `INPUT` on the configuration clock net that had room for a
 load, and in the reduced layout that branch is long. It stands in
-`signoff/pending`; taking the nearest leaf of that clock is the fix.
+`signoff/pending`. No leaf of that clock has room and no free flop site
+lies nearer the gate, so the fix needs a leaf buffer for `INPUT` or a
+freed site beside the gate.
 
 CI (`.ci/run` in a fresh clone of 8754ed9, with the ECO's bench, coverage,
 mutants and synthesized-netlist proof added) passed in 1,315 s, measured
