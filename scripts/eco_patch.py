@@ -797,8 +797,68 @@ class Patch:
             width = self.sizes[record["master"]][0]
             record["site"] = self.sites.take(record["position"], width)
             record["moved"] = abs(record["site"][0] - record["position"][0]) + abs(record["site"][1] - record["position"][1])
+        self.hang_clocks()
         if size:
             self.add_repeaters()
+
+    def clock_branches(self, net):
+        """The nets of the buffer tree that carries net: up through buffers
+        to the tree's root, then down through every buffer below it."""
+        def is_buffer(instance):
+            cell = self.cells.get(self.old.instances[instance].master)
+            return cell is not None and self.old.instances[instance].master.startswith("sg13g2_buf_")
+        root = net
+        while root in self.old_sim.driver:
+            instance, pin = self.old_sim.driver[root]
+            if not is_buffer(instance):
+                break
+            root = self.old.instances[instance].pins["A"]
+        branches, todo = [], [root]
+        while todo:
+            current = todo.pop()
+            branches.append(current)
+            for instance, pin in self.old.net_pins[current]:
+                if instance != "PIN" and pin == "A" and is_buffer(instance):
+                    todo.append(self.old.instances[instance].pins["X"])
+        return branches
+
+    def hang_clocks(self):
+        """A new register's clock pin goes on the branch of its clock tree
+        whose driver lies nearest the site that the register got. The
+        branch was first chosen from an estimate, and a register that found
+        room only far from it would hang a long wire on that branch: a
+        clock gate's own output, weak and shared, then missed the clock
+        slew limit at the register."""
+        for name in sorted(self.added):
+            record = self.added[name]
+            if not self.cells[record["master"]].sequential or "CLK" not in record["pins"]:
+                continue
+            current = record["pins"]["CLK"]
+            if current in self.added_nets or current not in self.old.net_pins:
+                continue
+            where = self.where(name)
+            self.old_added_loads[current] -= 1
+            best = None
+            for net in self.clock_branches(current):
+                if net in self.removed_nets() or self.loads(net) + 1 > MAX_FANOUT:
+                    continue
+                driver = self.net_position(net)
+                distance = abs(driver[0] - where[0]) + abs(driver[1] - where[1])
+                if best is None or (distance, net) < best:
+                    best = (distance, net)
+            if best is None:
+                netlist.fail("no branch of the clock of %s has room for it" % name)
+            chosen = best[1]
+            self.old_added_loads[chosen] += 1
+            if chosen != current:
+                record["pins"]["CLK"] = chosen
+                # A replayed record keeps the other revision's reason.
+                record["reason"] = re.sub(r"; clock from branch [^;]*", "", record["reason"])
+                record["reason"] += "; clock from branch %s, %.0f um away" % (chosen, best[0] / self.units)
+                self.stands_for[chosen] = self.stands_for[current]
+                self.touched.add(chosen)
+                if self.old_added_loads[current] == 0:
+                    self.touched.discard(current)
 
     # ----------------------------------------------------------------------
     # Repeaters
