@@ -124,13 +124,17 @@ released state.
 
     SIGNOFF FAIL bonito-eco1-reduced (not signed off): 30 passed; failed: clocks; not applicable: rebuilt, levels, faults
 
-The reduced revision fails one check: the clock slew at `INPUT`'s clock
-pin is 190.35 ps at the typical corner against a limit of 150 ps, because
-the patch hung `INPUT` on the configuration clock net that had room for a
-load, and in the reduced layout that branch is long. It stands in
-`signoff/pending`. No leaf of that clock has room and no free flop site
-lies nearer the gate, so the fix needs a leaf buffer for `INPUT` or a
-freed site beside the gate.
+The reduced revision failed one check in R18: the clock slew at `INPUT`'s
+clock pin was 190.35 ps at the typical corner against a limit of 150 ps,
+because the patch had hung `INPUT` on the configuration clock gate's own
+net, chosen before the register found a site, and in the reduced layout
+the only free flop site lay about 180 um from the gate. The patch now
+chooses the register's clock branch after placement, the branch of that
+clock tree whose driver lies nearest the register (a leaf 33 um away in
+the reduced revision, 42 um in the base). A sign-off of the reduced
+revision so made, with the release bars, then passed every check but
+the pending row of the miss, which it reported as answered; the row is
+removed (R19).
 
 CI (`.ci/run` in a fresh clone of 8754ed9, with the ECO's bench, coverage,
 mutants and synthesized-netlist proof added) passed in 1,315 s, measured
