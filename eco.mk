@@ -233,15 +233,18 @@ eco1-floorplan:
 	env CHECK_DEF=$(ECO1)/reduced/6_final.def CHECK_BASE_DEF=$(ECO1)/base/6_final.def \
 	    openroad -no_splash -exit scripts/check_floorplan.tcl
 
-# The same spare list serves both revisions. A cluster whose grid point
-# has no free sites clear of held Metal1 and Metal2 lands further off, so
-# the largest gap to a spare is held to 600 um rather than the script's
-# 300.
+# The same spare list serves both revisions, and the final database keeps
+# each spare and tie net by dont_touch, which DEF does not carry. A
+# cluster whose grid point has no free sites clear of held Metal1 and
+# Metal2 lands further off, so the largest gap to a spare is held to
+# 600 um rather than the script's 300.
 eco1-spares:
 	@status=0; for revision in $(ECO1_REVISIONS); do \
 	    python3 scripts/spare_cells.py $(ECO1)/$$revision/6_final.def --expected tests/cases/eco1/spare_cells.tsv \
 	        --max-distance 600 \
 	        --report $(ECO1)/$$revision/spare_cells.txt || status=1; \
+	    env CHECK_ODB=$(ECO1)/$$revision/6_final.odb CHECK_SPARES=tests/cases/eco1/spare_cells.tsv \
+	        $(LAYOUT_RUN) scripts/check_dont_touch.tcl || status=1; \
 	done; exit $$status
 
 eco1-check-pins:

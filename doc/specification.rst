@@ -570,6 +570,14 @@ wires. Gates whose outputs the change leaves without a load are swept, and
 the endpoints are rewired to their new cones. ``INPUT`` is a scan flop on
 the configuration clock and joins a chain of 450 flops next to its
 neighbour, so the 15 core chains stay within one flop of each other.
+Once ``INPUT`` has its site, its clock pin goes on the branch of the
+configuration clock's tree whose driver lies nearest it and that keeps
+within the fanout limit: a leaf 42 um away in the base and 33 um away in
+the reduced revision, at the same depth as the other configuration
+registers. Chosen before placement, the clock gate's own net had served,
+and in the reduced revision, where ``INPUT`` found room only about
+180 um from the gate, it missed the clock slew limit (190 ps against
+150 ps, run R18).
 
 The new gates are placed at the middle of the pins they connect, in free
 sites under no held Metal1 or Metal2 wire, with a site spare on either

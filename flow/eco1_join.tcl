@@ -12,6 +12,20 @@ add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 
+# DEF carries no dont_touch, so the spare cells and their tie nets get it
+# again here from the patch's own list.
+set eco_block [ord::get_db_block]
+set stream [open $::env(ECO_SPARE_TCL) r]
+set kept 0
+foreach line [split [read $stream] "\n"] {
+    if {[string match {*setDoNotTouch 1} $line]} {
+        eval $line
+        incr kept
+    }
+}
+close $stream
+puts "dont_touch set on $kept spare cells and tie nets"
+
 check_placement -verbose
 set stream [open $results/eco1_start_wiring.txt r]
 set start_faults [string trim [read $stream]]

@@ -377,7 +377,7 @@ def main():
               f" the rows less macros with halos and placement blockages, to the box of the nearest spare of any"
               f" cluster, tie cells not counted; the gap of a cell row counts that cell alone and is not checked",
               f"leakage       {os.path.basename(arguments.liberty)}",
-              "dont_touch    not checked: DEF carries no such attribute"]
+              "dont_touch    not read here, since DEF carries no such attribute: scripts/check_dont_touch.tcl reads it from the final database"]
     if faults:
         lines.append("")
         lines += [f"FAULT {fault}" for fault in faults[:200]]
