@@ -281,6 +281,29 @@ last column says.
 |      |          | unseen.                           | start equals them.                |                                   |
 +------+----------+-----------------------------------+-----------------------------------+-----------------------------------+
 
+Two more were found once the ECO was laid out and signed off (runs R18
+and R19):
+
++------+----------+-----------------------------------+-----------------------------------+-----------------------------------+
+| No.  | Severity | Failing case                      | Fix                               | Covered by, and seen to fail      |
++======+==========+===================================+===================================+===================================+
+| E-6  | high     | ``INPUT``'s clock branch was      | The branch is chosen once the     | The sign-off's clock check, which |
+|      |          | chosen before the register had a  | register has its site: the branch | failed the reduced revision in    |
+|      |          | site. The clock gate's own net    | of the same clock tree whose      | R18 (190.35 ps at ``INPUT``'s     |
+|      |          | won, and in the reduced revision, | driver lies nearest, within the   | clock pin against 150 ps) and     |
+|      |          | where ``INPUT`` found room only   | fanout limit: a leaf 33 um away   | passed it after the fix (69.4 ps  |
+|      |          | about 180 um from the gate, the   | in the reduced revision and 42 um | at the worst clock pin of the     |
+|      |          | clock slew at its pin missed the  | in the base.                      | block).                           |
+|      |          | limit.                            |                                   |                                   |
++------+----------+-----------------------------------+-----------------------------------+-----------------------------------+
+| E-7  | medium   | The spares' ``dont_touch`` was    | The join stage sets it again on   | ``scripts/check_dont_touch.tcl``  |
+|      |          | set when the patch was applied    | every spare and tie net from the  | in ``make eco1-spares`` reads it  |
+|      |          | and lost when the routed layout   | patch's own list.                 | from the final database; on the   |
+|      |          | came back through DEF, which does |                                   | R18 databases it failed with 480  |
+|      |          | not carry it, so no final         |                                   | faults (384 spares, 96 tie nets). |
+|      |          | database had it.                  |                                   |                                   |
++------+----------+-----------------------------------+-----------------------------------+-----------------------------------+
+
 4. Scan enable tree
 ===================
 
