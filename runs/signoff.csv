@@ -19,11 +19,11 @@ bonito-eco1-base,core_area_um2,2.53663e+06
 bonito-eco1-base,die_area_um2,2.61191e+06
 bonito-eco1-base,excepted_endpoints,17138
 bonito-eco1-base,exceptions,15
-bonito-eco1-base,hold_slack_ns,0.077121
+bonito-eco1-base,hold_slack_ns,0.084554
 bonito-eco1-base,max_delays_ns,8.333
 bonito-eco1-base,period_ns,8.333
 bonito-eco1-base,power_mw,35.3648
-bonito-eco1-base,setup_slack_ns,0.807183
+bonito-eco1-base,setup_slack_ns,0.815163
 bonito-eco1-base,synth_cells,45777
 bonito-eco1-base,timed_endpoints,49451
 bonito-eco1-base,wire_length_um,3.08986e+06
@@ -33,11 +33,11 @@ bonito-eco1-reduced,core_area_um2,2.40674e+06
 bonito-eco1-reduced,die_area_um2,2.48054e+06
 bonito-eco1-reduced,excepted_endpoints,17142
 bonito-eco1-reduced,exceptions,15
-bonito-eco1-reduced,hold_slack_ns,0.061931
+bonito-eco1-reduced,hold_slack_ns,0.079123
 bonito-eco1-reduced,max_delays_ns,8.333
 bonito-eco1-reduced,period_ns,8.333
 bonito-eco1-reduced,power_mw,36.0839
-bonito-eco1-reduced,setup_slack_ns,0.616221
+bonito-eco1-reduced,setup_slack_ns,0.62412
 bonito-eco1-reduced,synth_cells,45777
 bonito-eco1-reduced,timed_endpoints,49453
 bonito-eco1-reduced,wire_length_um,2.9636e+06
