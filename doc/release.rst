@@ -4,11 +4,29 @@
 .. ==========================================================================
 
 ==========================
-Bonito-RDP release 1.2
+Bonito-RDP release 1.3
 ==========================
 
 1. Release
 ==========
+
+Release 1.3 adds stepping 2 of the 40-gate block, made by ECO 1 on the
+routed layouts of release 1.2, both revisions (section 2). The derivative
+``bonito48`` is release 1.2's, and stepping 1 of the 40-gate block stays
+as release 1.2 built it.
+
+Release 1.3 is commit cc9da0a, signed off by run R19: one ``make
+signoff`` from a clean checkout with the release bars, which rebuilt
+release 1.2's 40-gate layouts, checked them against R17's sha256, applied
+ECO 1 to both revisions, laid out the derivative and printed::
+
+    SIGNOFF PASS bonito-eco1-base: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS bonito-eco1-reduced: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS bonito48-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS bonito48-reduced: 31 passed; not applicable: rebuilt, levels, faults
+
+Every own check of the four layouts passed, and no committed file changed
+(``runs/r19-release-1.3.rst``).
 
 Release 1.2 holds two blocks built from one RTL. ``bonito`` has a window
 of 40 range gates and eight SRAMs, and its two revisions are exactly those
@@ -65,24 +83,33 @@ signoff`` from a clean checkout, with the sign-off's release bars
 Every own check of both revisions passed in that run (section 3 of the run
 record R12).
 
-2. ECO 1, for release 1.3
-=========================
+2. ECO 1, in release 1.3
+========================
 
 ECO 1 makes stepping 2 of the 40-gate block: the ``INPUT`` register with
 its I and Q exchange at the sample input, and ``ID`` revision 0x02
 (interface section 6.4). It is made on the routed layouts of release 1.2,
 both revisions, and adds 24 clusters of spare cells (specification
-section 9). The derivative keeps release 1.2's function and layouts.
-Release 1.3 is not made yet: the ECO's base revision has passed its own
-sign-off, its reduced revision misses the clock-slew limit at one clock
-pin (run R18), and the single release run from a clean checkout, with the
-four sign-offs and every own check, is still to come. Until then
-the released layouts are those of release 1.2.
+section 9). No cell of the start moves or changes size; the patch adds
+144 cells to the base and 145 to the reduced revision with their wiring,
+removes the gates that the change leaves without a load, and routes only
+its own nets among the held wires of the rest.
+
+- The RTL, bench and model changes are patches in ``eco/``, applied to a
+  copy in the build folder; ``rtl/``, ``tb/`` and ``model/`` keep release
+  1.2's content.
+- ``signoff/bonito_eco1.toml`` signs off each revision against the locked
+  40-gate limits, with a frozen start, its own targets as goals, and the
+  reduced revision's outline goal.
+- Software tells the steppings apart by the revision field of ``ID``
+  (integration notes, section 8).
 
 The views of each ECO revision are built with ``make eco1-base-views`` and
 ``make eco1-reduced-views`` into ``build/bonito/eco1/REVISION/views``, with
 the same files as section 5 lists, and belong to stepping 2. The views of
-``build/bonito/REVISION/views`` belong to stepping 1.
+``build/bonito/REVISION/views`` belong to stepping 1, and those of
+``build/bonito48/REVISION/views`` to the derivative, whose ``ID``
+revision stays 0x01.
 
 3. Changes in release 1.2
 =========================
@@ -281,6 +308,25 @@ The list gives each limitation of the release with its reason.
 - The equivalence tool gives no answer on the surviving control mutant,
   so the proof that it changes no port rests on the model check that
   stands in (verification plan, section 8).
+- ECO 1: the reduced revision takes the base's patch cell for cell with
+  the same names, and adds one gate of its own (``eco1_49966``), because
+  the net that the base's patch takes for that input has no room for
+  more loads in the reduced layout.
+- ECO 1: ``cells_removed`` counts the 96 (base) and 98 (reduced) gates
+  that the patch sweeps as dead, not fill; fill that keeps its site keeps
+  its name and is not counted.
+- ECO 1: the reduced revision's route released nine held nets beside its
+  last markers and routed them again with the patch, so its
+  ``nets_rerouted`` goal counts them beside the patch's own nets, and
+  both revisions' goals count the nets of the swept gates.
+- ECO 1: the spare clusters lie up to 486.4 um (base) and 573.4 um
+  (reduced) from parts of the rows, where no free sites lie near a grid
+  point; the spare check holds the distance to 600 um.
+- ECO 1: a release run leaves out the kit's extra DRC rules. The DRC
+  check alone, without the release bars and with the extra rules (862
+  rules), passed with 0 violations on the GDS files of both ECO layouts
+  of the release run, run beside it as a check of its own (R19, 3,105 s
+  and 3,057 s at 4 cores).
 - The reset sweep catches the ``ack_q`` reset mutant at 14 of its 16
   clock offsets. At the other two the reset ends less than 0.4 ns before
   a ``clk_reg`` edge, which its 1 ns grid of delays steps over.

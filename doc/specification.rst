@@ -609,7 +609,7 @@ an OAI21, a mux and a flop, their inputs tied low by four tie cells of
 their own and their outputs open. They are named ``spare_CC_KIND_N``, one
 list for both revisions, and are kept by ``dont_touch``. The spare flops
 are on no chain and no clock. ``scripts/spare_cells.py`` measures them on
-the final layout (run R18).
+the final layout (runs R18 and R19, with the same figures).
 
 +------------------------------------------+-------------------+-------------------+
 | Figure                                   | Base              | Reduced           |

@@ -77,3 +77,9 @@ revisions, the figure before the slash is the base's.
 |      |       | revisions, own  | +0.616    |          | +0.062    | (held     |           | 863,529     |
 |      |       | sign-offs       |           |          |           | wires)    |           |             |
 +------+-------+-----------------+-----------+----------+-----------+-----------+-----------+-------------+
+| R19  | 40    | release run     | +0.815 /  | 0        | +0.085 /  | none      | 0         | 859,626 /   |
+|      | ECO,  | 1.3, SIGNOFF    | +0.624;   |          | +0.079;   | (held     |           | 863,529;    |
+|      | 48,   | PASS all four,  | +0.840 /  |          | +0.078 /  | wires);   |           | 926,554 /   |
+|      | all   | all own checks  | +0.825    |          | +0.084    | 15 / 11   |           | 933,384     |
+|      | four  | pass            |           |          |           |           |           |             |
++------+-------+-----------------+-----------+----------+-----------+-----------+-----------+-------------+

@@ -13,28 +13,28 @@ with a window of 40 gates and eight SRAM macros, and the derivative
 
 ## Status
 
-**Release 1.2** is commit 90d33bd. Run R17 built it from a clean checkout
-with one `make signoff`: all four layouts from RTL to GDS and views, the
-whole sign-off of each with the release bars, every own check of each, and
-a final check that no committed file had changed. The sign-off gave
+**Release 1.3** is commit cc9da0a. Run R19 built it from a clean checkout
+with one `make signoff`: release 1.2's 40-gate layouts rebuilt and checked
+against R17's sha256, ECO 1 applied to both revisions, the derivative's
+layouts from RTL to GDS and views, the whole sign-off of each of the four
+layouts with the release bars, every own check of each, and a final
+check that no committed file had changed. The sign-off gave
 
-    SIGNOFF PASS bonito-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
-    SIGNOFF PASS bonito-reduced: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS bonito-eco1-base: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS bonito-eco1-reduced: 31 passed; not applicable: rebuilt, levels, faults
     SIGNOFF PASS bonito48-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS bonito48-reduced: 31 passed; not applicable: rebuilt, levels, faults
 
-and every own check passed (`runs/r17-release-1.2.rst`). Release 1.2 adds
-the 48-gate derivative and leaves the 40-gate block as released: its
-synthesized netlist, placed and final DEFs and views in R17 are
-byte-identical to release 1.1's (R14), and its GDS files identical but
-for their write dates. Release 1.1 is commit f56914c, run R14, and release
-1.0 commit 0d461d9, run R12. The 40-gate figures below come from R17 and
-equal R14's.
+and every own check passed (`runs/r19-release-1.3.rst`). Release 1.3
+adds stepping 2 of the 40-gate block, made by ECO 1 (section below), and
+keeps the derivative as release 1.2 built it.
 
-ECO 1, stepping 2 of the 40-gate block, is built on release 1.2's routed
-layouts. Its base revision has passed its own sign-off and its reduced
-revision misses one clock-slew limit (run R18); release 1.3, which holds
-it, is not made yet (section below).
+Release 1.2 is commit 90d33bd, run R17, which signed off the 40-gate
+block's stepping 1 (`bonito-base`, `bonito-reduced`) and the derivative;
+its 40-gate layouts are byte-identical to release 1.1's (R14), but for
+the GDS files' write dates. Release 1.1 is commit f56914c, run R14, and
+release 1.0 commit 0d461d9, run R12. The 40-gate figures of the next
+section are stepping 1's, from R17; the ECO's are in its own section.
 
 Each block has two revisions. The reduced revision keeps the base's
 width, pins, macros and scan-stitched logic, its north edge lies 5% of
@@ -111,64 +111,65 @@ spare cells. `make eco1-base` and `make eco1-reduced` rebuild it: the
 release 1.2 layouts are rebuilt and checked against R17's sha256, the
 patch is computed from the patched RTL's netlist, placed into free sites,
 routed with every other wire held and spliced back (specification,
-section 9; run R18). The derivative keeps release 1.2.
-
-Release 1.3 is not made yet. Each ECO revision has had its own sign-off
-with the release bars in the development build (R18), the base passing
-and the reduced revision missing one item, and the release
-run from a clean checkout, with all four sign-offs and every own check in
-one `make signoff`, is still to come. Until then release 1.2 is the
-released state.
+section 9). The derivative keeps release 1.2. Both revisions are signed
+off in release 1.3 (run R19):
 
     SIGNOFF PASS bonito-eco1-base: 31 passed; not applicable: rebuilt, levels, faults
-
-    SIGNOFF FAIL bonito-eco1-reduced (not signed off): 30 passed; failed: clocks; not applicable: rebuilt, levels, faults
-
-The reduced revision failed one check in R18: the clock slew at `INPUT`'s
-clock pin was 190.35 ps at the typical corner against a limit of 150 ps,
-because the patch had hung `INPUT` on the configuration clock gate's own
-net, chosen before the register found a site, and in the reduced layout
-the only free flop site lay about 180 um from the gate. The patch now
-chooses the register's clock branch after placement, the branch of that
-clock tree whose driver lies nearest the register (a leaf 33 um away in
-the reduced revision, 42 um in the base). A sign-off of the reduced
-revision so made, with the release bars, then passed every check but
-the pending row of the miss, which it reported as answered; the row is
-removed (R19).
-
-CI (`.ci/run` in a fresh clone of 8754ed9, with the ECO's bench, coverage,
-mutants and synthesized-netlist proof added) passed in 1,315 s, measured
-beside a whole sign-off that held most of the machine.
+    SIGNOFF PASS bonito-eco1-reduced: 31 passed; not applicable: rebuilt, levels, faults
 
 The ECO's own targets, set in `signoff/eco1_base.toml` and
-`signoff/eco1_reduced.toml` from each revision's patch before its
-sign-off, and the figures the sign-off's frozen check measured:
+`signoff/eco1_reduced.toml` from each revision's patch before the run,
+and the figures that the sign-off's frozen check measured in R19:
 
 | Figure | Goal, base | Base | Goal, reduced | Reduced | Run |
 |---|---|---|---|---|---|
-| `cells_moved` | 0 | 0 | 0 | not yet measured | R18 |
-| `cells_resized` | 0 | 0 | 0 | not yet measured | R18 |
-| `cells_added` | 528 (144 patch, 384 spare) | 528 | 529 (145 patch, 384 spare) | not yet measured | R18 |
-| `cells_removed` | 96 swept gates | 96 | 98 swept gates | not yet measured | R18 |
-| `nets_rerouted` | at most 464 (368 patch and spare ties, 96 swept gates' nets) | 464 | at most 480 (373, 98, and 9 held nets released) | not yet measured | R18 |
+| `cells_moved` | 0 | 0 | 0 | 0 | R19 |
+| `cells_resized` | 0 | 0 | 0 | 0 | R19 |
+| `cells_added` | 528 (144 patch, 384 spare) | 528 | 529 (145 patch, 384 spare) | 529 | R19 |
+| `cells_removed` | 96 swept gates | 96 | 98 swept gates | 98 | R19 |
+| `nets_rerouted` | at most 464 (368 patch and spare ties, 96 swept gates' nets) | 464 | at most 480 (373, 98, and 9 held nets released) | 479 | R19 |
 
 Timing of the ECO layouts against release 1.2 (slow-corner setup, fast
-hold, in ns, sign-off's figures):
+hold, in ns, sign-off's figures), and the worst clock slew at the
+typical corner (limit 150 ps):
 
-| Layout | Setup, func | Hold | Setup, shift | Run |
-|---|---|---|---|---|
-| release 1.2 base | +0.814 | +0.083 | +2.040 | R17 |
-| ECO 1 base | +0.807 | +0.077 | +1.275 | R18 |
-| release 1.2 reduced | +0.674 | +0.079 | +2.049 | R17 |
-| ECO 1 reduced | +0.616 | +0.062 | +1.628 | R18 |
+| Layout | Setup, func | Hold | Setup, shift | Clock slew | Run |
+|---|---|---|---|---|---|
+| release 1.2 base | +0.814 | +0.083 | +2.040 | 86.6 ps | R17 |
+| ECO 1 base | +0.815 | +0.085 | +1.206 | 86.6 ps | R19 |
+| release 1.2 reduced | +0.674 | +0.079 | +2.049 | 69.4 ps | R17 |
+| ECO 1 reduced | +0.624 | +0.079 | +1.631 | 69.4 ps | R19 |
 
-Under the kit's own copy of the cell Liberty (`make eco1-liberty-copies`)
-the base reads +0.725 ns setup and +0.056 ns hold, and the reduced
-revision +0.538 and +0.047 ns. The paths that the ECO adds, from
-`make eco1-paths` on the sign-off's extraction (base, R18): samples to the pin registers through the exchange
-+2.567 ns setup against the 3.3 ns input budget and +0.139 ns hold;
-`INPUT` to the exchange's select +4.612 / +0.620 ns; `INPUT` to its
-read-back +4.729 / +0.780 ns; the write of `INPUT` +1.275 / +0.318 ns.
+The shift-mode setup of both ECO revisions is the write of `INPUT`: the
+crossing from the register port's address register to `INPUT`'s data
+input, held to the 8.333 ns maximum delay of the register crossing,
+through the patch's address decode. Under the kit's own copy of the cell
+Liberty (`make eco1-liberty-copies`, R19) the base reads +0.726 ns setup
+and +0.056 ns hold, and the reduced revision +0.548 and +0.067 ns.
+
+The paths that the ECO adds, from `make eco1-paths` on the sign-off's
+extraction (R19), worst of both modes and both corners, setup / hold in
+ns; in shift the write of `INPUT` reads as in func, and the other paths
+have the 40 ns shift clock's slack:
+
+| Path | Base | Reduced |
+|---|---|---|
+| samples to the pin registers through the exchange (3.3 ns input budget) | +2.598 / +0.137 | +2.852 / +0.152 |
+| `INPUT` to the exchange's select | +4.381 / +0.717 | +3.493 / +0.929 |
+| `INPUT` to its read-back | +4.473 / +0.882 | +3.998 / +1.067 |
+| write of `INPUT` | +1.206 / +0.186 | +1.631 / +0.266 |
+
+The reduced revision failed one check in R18: the clock slew at `INPUT`'s
+clock pin was 190.35 ps at the typical corner against 150 ps, because the
+patch had hung `INPUT` on the configuration clock gate's own net, chosen
+before the register had a site, and in the reduced layout the only free
+flop site lay about 180 um from the gate. The patch now chooses the
+register's clock branch once it has its site: the branch of that clock
+tree whose driver lies nearest, a leaf 33 um away in the reduced revision
+and 42 um in the base (design review, finding E-6). A second finding of
+the layouts, E-7: the spares' `dont_touch` was lost when the routed
+layout came back through DEF; the join stage sets it again, and the spare
+check reads it from the final database.
 
 The patch adds 144 cells to both revisions (1,460.6 um2): the cones of
 29 changed endpoints and `INPUT`, 31 of them sized up and 4 repeaters on
@@ -179,8 +180,17 @@ change leaves without a load. `runs/eco1_base_cells.tsv` and
 `runs/eco1_reduced.png` shows them. The spare cells are 384 (0.72% of
 the placed cells), 4,223.9 um2 and 52.2 nW of leakage at the typical
 corner; the largest distance from the standard-cell area to a spare is
-486.4 um (base) and 573.4 um (reduced). The ECO stage takes about
-8 minutes a revision at 8 threads.
+486.4 um (base) and 573.4 um (reduced). In R19 the ECO stage of both
+revisions, from the start check and the patched RTL's synthesis to the
+views and the targets check, took 1,128 s at 8 threads.
+
+![ECO 1 on the reduced revision: added cells red, removed blue, spares black](runs/eco1_reduced.png)
+
+CI (`.ci/run` in a fresh clone of the release commit cc9da0a with an
+empty home folder, the ECO's lock, design, bench, coverage and mutant
+checks and its synthesized-netlist proof included) passed in 1,071 s on
+an otherwise idle build machine, after the release run (R19); in R18 it
+took 1,315 s beside a whole sign-off.
 
 ## The 48-gate derivative
 
@@ -296,19 +306,23 @@ up to 173 ps, and single interfaces up to 0.35 ns, as release 1.1 found); the de
 top cell name `bonito`, and only its views are named `bonito48`; and the
 capture rule binds a test program that no check here covers.
 
-Open in ECO 1: release 1.3 itself, the one `make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout with the four sign-offs and
-every own check, has not been run; the reduced revision adds one gate of
-its own (`eco1_49966`) beside the base's 144, because the base's cut net
-has no room for its loads there, so the two patches are not cell for cell
-the same; the reduced route releases nine held nets beside its last
-markers, so its `nets_rerouted` goal counts them with the patch's nets;
+Closed in release 1.3: ECO 1 on both revisions of the 40-gate block,
+with findings E-1 to E-7 of the design review (`doc/design_review.rst`,
+section 3), among them the clock slew at `INPUT` that the reduced
+revision missed in R18 (E-6) and the spares' `dont_touch` (E-7). The
+kit's extra DRC rules, which a release run leaves out, passed with 0
+violations on the GDS files of both ECO layouts of the release run, as a
+check of its own beside it (R19).
+
+Open in ECO 1: the reduced revision adds one gate of its own
+(`eco1_49966`) beside the base's 144, because the base's cut net has no
+room for its loads there, so the two patches are not cell for cell the
+same; the reduced route releases nine held nets beside its last markers,
+so its `nets_rerouted` goal counts them with the patch's nets;
 `cells_removed` counts the gates that the patch sweeps, not fill, since
 fill that keeps its site keeps its name; the spare clusters lie up to
 486.4 um (base) and 573.4 um (reduced) from parts of the rows, and the
-spare check holds them to 600 um; the spares' `dont_touch` is set in the
-layout but not checked, because DEF does not carry it; the kit's extra
-DRC rules were not run on the ECO layouts.
+spare check holds them to 600 um.
 
 ## Layout of the repository
 
@@ -340,21 +354,30 @@ the equivalence proof of the placed netlist against the RTL, and the
 early sign-off of the placed design. The two blocks' placements run side
 by side, and the 40-gate block's synthesized netlist and placed DEF must
 equal those of release 1.1 by their sha256 figures
-(`tests/cases/bonito_release_1.1.sha256`).
+(`tests/cases/bonito_release_1.1.sha256`). For ECO 1 it adds the lock,
+design, testbench, coverage and mutant checks on the patched sources and
+the proof of the patched RTL's synthesized netlist against that RTL.
 
 `make` builds the 40-gate block's base revision from RTL to GDS and the
 hand-off views in `build/bonito/base/`, and `make reduced-views` its
 reduced revision in `build/bonito/reduced/`. `BLOCK=bonito48` does the same
-for the derivative in `build/bonito48/`. `make signoff` builds all four
-layouts, runs the whole sign-off on each (`SIGNOFF_FLAGS=--release` for
-the release bars) and then each revision's own checks: the four-state
+for the derivative in `build/bonito48/`. `make signoff` rebuilds the
+40-gate block's release 1.2 layouts as the starts of ECO 1 and checks
+them against R17's sha256, applies the ECO to both revisions, lays out
+the derivative's two revisions, runs the whole sign-off on the four
+layouts (`bonito-eco1-base`, `bonito-eco1-reduced`, `bonito48-base`,
+`bonito48-reduced`; `SIGNOFF_FLAGS=--release` for the release bars) and
+then each revision's own checks: the four-state
 reset check, the scan-shift simulation of every chain, the floorplan
 check of the final layout, the equivalence proofs, the views check
 (abstract, netlist, plain hand-off SDCs timed in OpenSTA alone against
 the sign-off's interface slacks, and timing models against flat timing),
 the clock report and the timing of the final layout under both copies
 of the cell Liberty, and for the reduced revision the pin comparison and
-the proof against the base's routed netlist. It fails when any committed
+the proof against the base's routed netlist; for the ECO revisions also
+the spare check (count, ties, open outputs, distance and `dont_touch`),
+the pin comparison against the release 1.2 starts and the report of the
+paths that the ECO adds. It fails when any committed
 file has changed, and writes the wall time of each part to
 `build/signoff_times.txt`. Each block is one flat level, so there is no
 timing across a hierarchy to check and no script for it.
