@@ -7,6 +7,11 @@
 # with CHECK_DEF naming the placed or routed DEF. For the reduced revision,
 # CHECK_BASE_DEF also names the base's final DEF, and the layout is held to
 # the base's outline less the northern strip, its macros and its pins.
+# CHECK_USED_SPARES may name the list of used spares (instance, cell, pin
+# and net, tab-separated, with a header; further columns are not read):
+# each listed spare is held to its listed nets, and a listed spare flop
+# without scan input is a chain stage through the listed spare mux2 on
+# its D.
 
 set kit      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set def_file $::env(CHECK_DEF)
@@ -508,16 +513,119 @@ proc spare_faults {inst} {
     return $faults
 }
 
+# Names compare without the escapes of DEF and Verilog.
+proc plain {name} {
+    return [string map {\\ ""} $name]
+}
+
+# The used-spare list: used_cell holds each listed spare's cell and
+# used_pins its pins, each with its net.
+set used_cell [dict create]
+set used_pins [dict create]
+set using [expr {[info exists ::env(CHECK_USED_SPARES)] && $::env(CHECK_USED_SPARES) ne ""}]
+if {$using} {
+    set used_file $::env(CHECK_USED_SPARES)
+    if {[catch {open $used_file r} channel]} {
+        fail "used list $used_file cannot be read"
+    } else {
+        set header {}
+        set number 0
+        foreach line [split [read $channel] \n] {
+            incr number
+            if {[string trim $line] eq "" || [string match "#*" [string trimleft $line]]} {
+                continue
+            }
+            set fields {}
+            foreach field [split $line \t] {
+                lappend fields [plain [string trim $field]]
+            }
+            if {[llength $header] == 0} {
+                set header $fields
+                if {[lrange $fields 0 3] ne {instance cell pin net}} {
+                    fail "used list $used_file: line $number is not the header instance cell pin net"
+                }
+                continue
+            }
+            if {[llength $fields] < 4 || "" in [lrange $fields 0 3]} {
+                fail "used list $used_file: line $number has not the four fields instance, cell, pin, net"
+                continue
+            }
+            lassign [lrange $fields 0 3] name cell pin net
+            if {[dict exists $used_cell $name] && [dict get $used_cell $name] ne $cell} {
+                fail "used list $used_file: line $number lists $name as $cell, before as [dict get $used_cell $name]"
+            } elseif {[dict exists $used_pins $name $pin]} {
+                fail "used list $used_file: line $number lists $name $pin a second time"
+            } else {
+                dict set used_cell $name $cell
+                dict set used_pins $name $pin $net
+            }
+        }
+        close $channel
+        if {[llength $header] == 0} {
+            fail "used list $used_file holds no header and no spare"
+        }
+    }
+}
+
+# A used spare is on exactly its listed nets: a listed pin on another net
+# or none, or a connected pin that the list does not give, is a fault.
+proc used_faults {inst} {
+    set name [plain [$inst getName]]
+    set master [[$inst getMaster] getName]
+    if {$master ne [dict get $::used_cell $name]} {
+        return [list "used spare $name is $master, listed as [dict get $::used_cell $name]"]
+    }
+    set listed [dict get $::used_pins $name]
+    set faults {}
+    set seen {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
+            continue
+        }
+        set pin [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        set here [expr {$net eq "NULL" ? "" : [plain [$net getName]]}]
+        if {[dict exists $listed $pin]} {
+            lappend seen $pin
+            set wanted [dict get $listed $pin]
+            if {$here eq ""} {
+                lappend faults "used spare $name: $pin is unconnected, listed on $wanted"
+            } elseif {$here ne $wanted} {
+                lappend faults "used spare $name: $pin is on $here, listed on $wanted"
+            }
+        } elseif {$here ne ""} {
+            lappend faults "used spare $name: $pin is on $here, which the used list does not give"
+        }
+    }
+    foreach pin [dict keys $listed] {
+        if {$pin ni $seen} {
+            lappend faults "used spare $name: listed pin $pin is not a pin of $master"
+        }
+    }
+    return $faults
+}
+
 # Spare cells stay off the chains and clocks only when their inputs are
-# tied off by spare tie cells and their outputs are open.
+# tied off by spare tie cells and their outputs are open; used spares
+# are held to their listed nets instead.
 set spare_count 0
 set spare_flops [dict create]
 set spare_fault_count 0
+set used_insts [dict create]
 foreach inst [$block getInsts] {
     if {![string match spare_* [$inst getName]]} {
         continue
     }
     incr spare_count
+    if {[dict exists $used_cell [plain [$inst getName]]]} {
+        dict set used_insts [plain [$inst getName]] $inst
+        set faults [used_faults $inst]
+        foreach fault $faults {
+            fail $fault
+        }
+        incr spare_fault_count [llength $faults]
+        continue
+    }
     set faults [spare_faults $inst]
     foreach fault $faults {
         fail "spare $fault"
@@ -527,7 +635,18 @@ foreach inst [$block getInsts] {
         dict set spare_flops [$inst getName] 1
     }
 }
-if {$spare_count > 0 && $spare_fault_count == 0} {
+foreach name [dict keys $used_cell] {
+    if {![string match spare_* $name]} {
+        fail "$name of the used list is not a spare cell"
+        incr spare_fault_count
+    } elseif {![dict exists $used_insts $name]} {
+        fail "used spare $name is not in the layout"
+        incr spare_fault_count
+    }
+}
+if {$spare_count > 0 && $spare_fault_count == 0 && $using} {
+    pass "$spare_count spare cells: [expr {$spare_count - [dict size $used_insts]}] free with inputs on spare tie nets and outputs open, [dict size $used_insts] used on their listed nets"
+} elseif {$spare_count > 0 && $spare_fault_count == 0} {
     pass "$spare_count spare cells, inputs on spare tie nets, outputs open"
 }
 
@@ -573,6 +692,8 @@ proc scan_loads {net {inverted 0}} {
         set kind [pass_kind $inst]
         if {[[$iterm getMTerm] getName] eq "SCD"} {
             lappend loads [list $inst $inverted]
+        } elseif {[dict exists $::stage_mux [$inst getName]] && [[$iterm getMTerm] getName] eq "A1"} {
+            lappend loads [list [dict get $::stage_mux [$inst getName]] $inverted]
         } elseif {$kind != 0} {
             lappend loads {*}[scan_loads [output_net $inst] [expr {$kind < 0 ? !$inverted : $inverted}]]
         }
@@ -602,6 +723,39 @@ proc ports_reached {net {inverted 0}} {
     return $ports
 }
 
+# Input port reached back from a net through buffers and inverters, with
+# the inversions on the way modulo two; the name of the cell reached
+# otherwise
+proc source_port {net} {
+    set inverted 0
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [list port [$bterm getName] $inverted]
+            }
+        }
+        set drivers {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lappend drivers $iterm
+            }
+        }
+        if {[llength $drivers] != 1} {
+            return [list net [$net getName] $inverted]
+        }
+        set inst [[lindex $drivers 0] getInst]
+        set kind [pass_kind $inst]
+        if {$kind == 0 || [$inst findITerm A] eq "NULL"} {
+            return [list cell [$inst getName] $inverted]
+        }
+        if {$kind < 0} {
+            set inverted [expr {!$inverted}]
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return [list net "" $inverted]
+}
+
 proc clock_port {net} {
     for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
         foreach bterm [$net getBTerms] {
@@ -627,6 +781,55 @@ proc clock_port {net} {
     return ""
 }
 
+# A used spare flop without scan input is a chain stage when the one
+# driver of its D is a used spare mux2 whose S is on the scan_en tree: the
+# chain reaches the flop at that mux's A1 and goes on from its Q.
+set stage_mux [dict create]
+set stage_flops [dict create]
+dict for {name inst} $used_insts {
+    if {![regexp {^sg13g2_s?df} [[$inst getMaster] getName]] || [$inst findITerm SCD] ne "NULL"} {
+        continue
+    }
+    set d_net [[$inst findITerm D] getNet]
+    set drivers {}
+    if {$d_net ne "NULL"} {
+        foreach iterm [$d_net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lappend drivers $iterm
+            }
+        }
+    }
+    set mux NULL
+    if {[llength $drivers] == 1} {
+        set mux [[lindex $drivers 0] getInst]
+        foreach pin {A0 A1 S} {
+            if {[$mux findITerm $pin] eq "NULL"} {
+                set mux NULL
+            }
+        }
+        if {$mux ne "NULL" && ![dict exists $used_insts [plain [$mux getName]]]} {
+            set mux NULL
+        }
+    }
+    if {$mux eq "NULL"} {
+        set what [lmap iterm $drivers {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+        set where [expr {$d_net eq "NULL" ? "no net" : [$d_net getName]}]
+        fail "used spare flop $name: D is on $where, driven by [expr {[llength $what] ? [join $what {, }] : {nothing}}], not by a used spare mux2"
+        continue
+    }
+    lassign [source_port [[$mux findITerm S] getNet]] kind reached inverted
+    if {$kind ne "port" || $reached ne "scan_en" || $inverted} {
+        fail "used spare mux [$mux getName]: S reaches $kind $reached[expr {$inverted ? { inverted} : {}}], not scan_en"
+        continue
+    }
+    if {[dict exists $stage_mux [$mux getName]]} {
+        fail "used spare mux [$mux getName] drives the D of more than one used spare flop"
+        continue
+    }
+    dict set stage_mux [$mux getName] $inst
+    dict set stage_flops [$inst getName] [$mux getName]
+}
+
 set flops {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -635,7 +838,7 @@ foreach inst [$block getInsts] {
     }
     if {[regexp {^sg13g2_s?df} [$master getName]]} {
         lappend flops $inst
-        if {[$inst findITerm SCD] eq "NULL"} {
+        if {[$inst findITerm SCD] eq "NULL" && ![dict exists $stage_flops [$inst getName]]} {
             fail "[$inst getName] is not a scan flop"
         }
     }
@@ -714,7 +917,10 @@ if {[llength $core_lengths] == 15 && [tcl::mathfunc::max {*}$core_lengths] - [tc
     fail "clk_core chains are not balanced: $core_lengths"
     incr chain_faults
 }
-if {$chain_faults == 0 && [dict size $spare_flops] > 0} {
+if {$chain_faults == 0 && [dict size $stage_flops] > 0} {
+    set staged [lmap {flop mux} $stage_flops {format "%s through %s on chain %d" $flop $mux [dict get $chained $flop]}]
+    pass "16 chains from scan_in to scan_out, lengths $lengths, every flop on one but [dict size $spare_flops] tied-off spares; used spare flops [join $staged {, }]"
+} elseif {$chain_faults == 0 && [dict size $spare_flops] > 0} {
     pass "16 chains from scan_in to scan_out, lengths $lengths, every flop on one but [dict size $spare_flops] tied-off spares"
 } elseif {$chain_faults == 0} {
     pass "16 chains from scan_in to scan_out, lengths $lengths, every flop on one"

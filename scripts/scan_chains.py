@@ -19,6 +19,12 @@ CLOCKS = ("clk_core", "clk_reg")
 SYNCHRONIZERS = ("bonito_sync", "bonito_reset_sync")
 FIRST_STAGE = "stage0_q"
 SPARE_PREFIX = "spare_"
+USED_HEADER = ["instance", "cell", "pin", "net"]
+# A used spare flop without scan input joins a chain through a used spare
+# mux2 on its D: S on the scan_en tree, A1 from the previous element.
+STAGE_SELECT = "S"
+STAGE_SCAN = "A1"
+STAGE_DATA = "A0"
 
 
 def chain_clock(index):
@@ -291,6 +297,102 @@ def spare_faults(name, netlist, cells, tracer):
 
 
 # --------------------------------------------------------------------------
+# Used spares
+# --------------------------------------------------------------------------
+
+def plain(name):
+    """A name without the escapes of DEF and Verilog, for comparing them."""
+    return name.replace("\\", "")
+
+
+def read_used(path):
+    """Used-spare list: ({instance: (cell, {pin: net})}, faults)."""
+    used = {}
+    faults = []
+    header = None
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        return used, [f"used list {path} cannot be read: {error.strerror}"]
+    for number, line in enumerate(lines, 1):
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        fields = [field.strip() for field in line.split("\t")]
+        if header is None:
+            header = fields
+            if fields[:4] != USED_HEADER:
+                faults.append(f"used list {path}: line {number} is not the header {' '.join(USED_HEADER)}")
+            continue
+        if len(fields) < 4 or not all(fields[:4]):
+            faults.append(f"used list {path}: line {number} has not the four fields instance, cell, pin, net")
+            continue
+        instance, cell, pin, net = (plain(field) for field in fields[:4])
+        listed_cell, pins = used.setdefault(instance, (cell, {}))
+        if listed_cell != cell:
+            faults.append(f"used list {path}: line {number} lists {instance} as {cell}, before as {listed_cell}")
+        elif pin in pins:
+            faults.append(f"used list {path}: line {number} lists {instance} {pin} a second time")
+        else:
+            pins[pin] = net
+    if header is None:
+        faults.append(f"used list {path} holds no header and no spare")
+    return used, faults
+
+
+def used_faults(name, listed, netlist, cells):
+    """Why a used spare is not on exactly its listed nets."""
+    listed_cell, listed_pins = listed
+    if name not in netlist.instances:
+        return [f"used spare {name} is not in the netlist"]
+    cell_name, pins = netlist.instances[name]
+    if cell_name != listed_cell:
+        return [f"used spare {name} is {cell_name}, listed as {listed_cell}"]
+    cell = cells.get(cell_name)
+    if cell is None:
+        return [f"used spare {name}: cell {cell_name} is not in the Liberty"]
+    faults = []
+    for pin, net in sorted(listed_pins.items()):
+        if pin not in cell.inputs and pin not in cell.outputs:
+            faults.append(f"used spare {name}: listed pin {pin} is not a pin of {cell_name}")
+        elif pin not in pins:
+            faults.append(f"used spare {name}: {pin} is unconnected, listed on {net}")
+        elif plain(pins[pin]) != net:
+            faults.append(f"used spare {name}: {pin} is on {pins[pin]}, listed on {net}")
+    for pin in sorted(set(pins) - set(listed_pins)):
+        faults.append(f"used spare {name}: {pin} is on {pins[pin]}, which the used list does not give")
+    return faults
+
+
+def scan_stages(used, netlist, cells, tracer):
+    """Used spare flops that a used spare mux2 puts on a chain: ({flop: mux}, faults)."""
+    stages = {}
+    faults = []
+    for name in sorted(used):
+        cell = cells.get(netlist.instances[name][0]) if name in netlist.instances else None
+        if cell is None or not cell.sequential or cell.clock_gate or cell.scan_in:
+            continue
+        net = netlist.instances[name][1].get("D")
+        drivers = tracer.drivers.get(net, [])
+        mux = drivers[0][0] if len(drivers) == 1 else None
+        mux_cell = cells.get(netlist.instances[mux][0]) if mux else None
+        if mux not in used or mux_cell is None or sorted(mux_cell.inputs) != sorted((STAGE_DATA, STAGE_SCAN, STAGE_SELECT)):
+            what = ", ".join(f"{driver} {pin}" for driver, pin in drivers) or "nothing"
+            faults.append(f"used spare flop {name}: D is on {net or 'no net'}, driven by {what}, not by a used spare mux2")
+            continue
+        kind, reached, _, inverted = tracer.source(netlist.instances[mux][1].get(STAGE_SELECT))
+        if kind != "port" or reached != SCAN_ENABLE or inverted:
+            faults.append(f"used spare mux {mux}: {STAGE_SELECT} reaches {kind} {reached}{' inverted' if inverted else ''}, "
+                          f"not {SCAN_ENABLE}")
+            continue
+        if mux in stages.values():
+            faults.append(f"used spare mux {mux} drives the D of more than one used spare flop")
+            continue
+        stages[name] = mux
+    return stages, faults
+
+
+# --------------------------------------------------------------------------
 # Main
 # --------------------------------------------------------------------------
 
@@ -301,6 +403,8 @@ def main():
     parser.add_argument("--liberty", default=os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), KIT_LIBERTY))
     parser.add_argument("--rtl", default=os.path.join(ROOT, "rtl", "files.f"), help="RTL file list, for the synchronizers")
     parser.add_argument("--plusargs", help="write +chain_length_N=L lines here for the testbench")
+    parser.add_argument("--used", default=os.environ.get("CHECK_USED_SPARES") or None,
+                        help="used-spare list: instance, cell, pin, net (default: $CHECK_USED_SPARES)")
     arguments = parser.parse_args()
 
     cells = read_liberty(arguments.liberty)
@@ -323,18 +427,34 @@ def main():
     flops = {name for name, (cell, _) in netlist.instances.items()
              if cell in cells and cells[cell].sequential and not cells[cell].clock_gate}
 
+    # A used spare is held to the nets that the used list gives each of its
+    # pins, and a used spare flop without scan input is a chain stage when a
+    # used spare mux2 on its D selects the scan data by scan_en.
+    used = {}
+    stages = {}
+    if arguments.used:
+        used, problems = read_used(arguments.used)
+        faults += problems
+        for name in sorted(used):
+            if not name.startswith(SPARE_PREFIX):
+                faults.append(f"{name} of the used list is not a spare cell")
+            faults += used_faults(name, used[name], netlist, cells)
+        stages, problems = scan_stages(used, netlist, cells, tracer)
+        faults += problems
+    stage_mux = {mux: name for name, mux in stages.items()}
+
     # A spare flop stays off the chains only when its inputs are tied off
     # by spare tie cells and nothing reads it; otherwise it is checked
     # like any other flop.
     spare_flops = set()
-    for name in sorted(flop for flop in flops if flop.startswith(SPARE_PREFIX)):
+    for name in sorted(flop for flop in flops if flop.startswith(SPARE_PREFIX) and flop not in used):
         problems = spare_faults(name, netlist, cells, tracer)
         if problems:
             faults += problems
         else:
             spare_flops.add(name)
     flops -= spare_flops
-    scan_flops = {name for name in flops if cells[netlist.instances[name][0]].scan_in}
+    scan_flops = {name for name in flops if cells[netlist.instances[name][0]].scan_in or name in stages}
     for name in sorted(flops - scan_flops):
         faults.append(f"{name} ({netlist.instances[name][0]}) is not a scan flop")
 
@@ -347,6 +467,8 @@ def main():
         clock_of[name] = ("~" if inverted else "") + reached if kind == "port" and reached in CLOCKS else None
         if clock_of[name] is None:
             faults.append(f"{name}: clock pin reaches {kind} {reached}, not a clock port")
+        if name in stages:
+            continue
         kind, reached, _, inverted = tracer.source(pins.get(cell.scan_enable))
         if kind != "port" or reached != SCAN_ENABLE or inverted:
             faults.append(f"{name}: scan enable reaches {kind} {reached}{' inverted' if inverted else ''}, not {SCAN_ENABLE}")
@@ -360,7 +482,20 @@ def main():
         if kind != "port" or reached not in (SCAN_ENABLE, TEST_MODE) or inverted:
             faults.append(f"clock gate {name}: test enable reaches {kind} {reached}, not {SCAN_ENABLE} or {TEST_MODE}")
 
-    # chains, walked back from each scan output
+    # chains, walked back from each scan output; a stage's flop passes the
+    # walk on to the A1 input of its mux
+    def chain_source(net):
+        kind, reached, pin, inverted = tracer.source(net)
+        if kind == "logic" and reached in stages and pin in cells[netlist.instances[reached][0]].outputs:
+            kind = "flop"
+        return kind, reached, pin, inverted
+
+    def scan_input(name):
+        if name in stages:
+            return netlist.instances[stages[name]][1].get(STAGE_SCAN)
+        cell_name, pins = netlist.instances[name]
+        return pins.get(cells[cell_name].scan_in)
+
     chains = []
     placed = {}
     for index in range(CHAIN_COUNT):
@@ -372,7 +507,7 @@ def main():
             faults.append(f"chain {index}: no port {scan_out}")
             chains.append(chain)
             continue
-        kind, reached, _, inverted = tracer.source(scan_out)
+        kind, reached, _, inverted = chain_source(scan_out)
         inverted_total ^= inverted
         while kind == "flop":
             if reached in placed:
@@ -380,8 +515,7 @@ def main():
                 break
             placed[reached] = index
             chain.append(reached)
-            cell_name, pins = netlist.instances[reached]
-            kind, reached, _, inverted = tracer.source(pins.get(cells[cell_name].scan_in))
+            kind, reached, _, inverted = chain_source(scan_input(reached))
             inverted_total ^= inverted
         chain.reverse()
         chains.append(chain)
@@ -416,6 +550,11 @@ def main():
     print(f"flops         {len(flops)} ({len(scan_flops)} scan flops), macros {sum(1 for cell, _ in netlist.instances.values() if cell in macros)}")
     if spare_flops:
         print(f"spare flops   {len(spare_flops)} off the chains, inputs on spare tie nets, outputs open")
+    if arguments.used:
+        print(f"used spares   {len(used)}, listed in {arguments.used}")
+        for name, mux in sorted(stages.items()):
+            where = f"chain {placed[name]}" if name in placed else "no chain"
+            print(f"              {name} on {where} by {mux}, {STAGE_SELECT} on the {SCAN_ENABLE} tree")
     print(f"clock gates   {sum(1 for cell, _ in netlist.instances.values() if cell in cells and cells[cell].clock_gate)}")
     print(f"synchronizers {len(synchronizers)} ({', '.join(sorted(synchronizers))})")
     print()

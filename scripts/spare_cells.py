@@ -29,6 +29,7 @@ SPARE_NAME = re.compile(r"spare_(\d+)_([a-z0-9]+)_(\d+)")
 TIE_CELL = "sg13g2_tielo"
 TIE_PIN = "L_LO"
 TIE_FANOUT = 6
+USED_HEADER = ["instance", "cell", "pin", "net"]
 FILL = re.compile(r"sg13g2_fill_")
 SWAPPED = {"W", "E", "FW", "FE", "R90", "R270", "MXR90", "MYR90"}
 
@@ -260,6 +261,66 @@ def read_expected(path):
     return expected
 
 
+def plain(name):
+    """A name without the escapes of DEF and Verilog, for comparing them."""
+    return name.replace("\\", "")
+
+
+def read_used(path):
+    """Used-spare list: ({instance: (cell, {pin: net})}, faults)."""
+    used = {}
+    faults = []
+    header = None
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        return used, [f"used list {path} cannot be read: {error.strerror}"]
+    for number, line in enumerate(lines, 1):
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        fields = [field.strip() for field in line.split("\t")]
+        if header is None:
+            header = fields
+            if fields[:4] != USED_HEADER:
+                faults.append(f"used list {path}: line {number} is not the header {' '.join(USED_HEADER)}")
+            continue
+        if len(fields) < 4 or not all(fields[:4]):
+            faults.append(f"used list {path}: line {number} has not the four fields instance, cell, pin, net")
+            continue
+        instance, cell, pin, net = (plain(field) for field in fields[:4])
+        listed_cell, pins = used.setdefault(instance, (cell, {}))
+        if listed_cell != cell:
+            faults.append(f"used list {path}: line {number} lists {instance} as {cell}, before as {listed_cell}")
+        elif pin in pins:
+            faults.append(f"used list {path}: line {number} lists {instance} {pin} a second time")
+        else:
+            pins[pin] = net
+    if header is None:
+        faults.append(f"used list {path} holds no header and no spare")
+    return used, faults
+
+
+def used_faults(name, listed, component, master, pins_of):
+    """Why a used spare is not on exactly its listed nets."""
+    listed_cell, listed_pins = listed
+    if component.cell != listed_cell:
+        return [f"used spare {name} is {component.cell}, listed as {listed_cell}"]
+    faults = []
+    for pin in master.inputs + master.outputs:
+        net = pins_of.get((name, pin))
+        if pin in listed_pins:
+            if net is None:
+                faults.append(f"used spare {name}: {pin} is unconnected, listed on {listed_pins[pin]}")
+            elif plain(net) != listed_pins[pin]:
+                faults.append(f"used spare {name}: {pin} is on {plain(net)}, listed on {listed_pins[pin]}")
+        elif net is not None:
+            faults.append(f"used spare {name}: {pin} is on {plain(net)}, which the used list does not give")
+    for pin in sorted(set(listed_pins) - set(master.inputs + master.outputs)):
+        faults.append(f"used spare {name}: listed pin {pin} is not a pin of {component.cell}")
+    return faults
+
+
 def main():
     parser = argparse.ArgumentParser(description="Measures and checks the spare cells of a layout.")
     parser.add_argument("def_file")
@@ -270,6 +331,9 @@ def main():
     parser.add_argument("--max-share", type=float, default=1.0, help="percent of the placed cells")
     parser.add_argument("--grid", type=float, default=5.0, help="um between the points of the reach grid")
     parser.add_argument("--report", help="write the table here too")
+    parser.add_argument("--used", default=os.environ.get("CHECK_USED_SPARES") or None,
+                        help="used-spare list: instance, cell, pin, net (default: $CHECK_USED_SPARES); "
+                             "used spares are held to their listed nets, and the reach counts the free ones")
     arguments = parser.parse_args()
 
     masters, sites = read_lefs(arguments.lef or KIT_LEFS)
@@ -277,6 +341,9 @@ def main():
     layout = Layout(arguments.def_file)
     expected = read_expected(arguments.expected)
     faults = []
+    used = {}
+    if arguments.used:
+        used, faults = read_used(arguments.used)
 
     spares = {name: component for name, component in layout.components.items() if name.startswith(SPARE_PREFIX)}
     placed_cells = sum(1 for component in layout.components.values() if not FILL.match(component.cell))
@@ -306,6 +373,8 @@ def main():
     ties = {name for name, component in spares.items() if component.cell == TIE_CELL}
     tie_nets = {}
     for name in sorted(ties):
+        if plain(name) in used:
+            continue
         net = pins_of.get((name, TIE_PIN))
         if net is not None:
             tie_nets[net] = name
@@ -319,9 +388,21 @@ def main():
                 faults.append(f"tie net {net} reaches {where}, not a spare input")
         if len(loads) > TIE_FANOUT:
             faults.append(f"tie net {net} drives {len(loads)} pins, at most {TIE_FANOUT}")
+    used_spares = {}
+    for name in sorted(used):
+        found = [spare for spare in spares if plain(spare) == name]
+        if not name.startswith(SPARE_PREFIX):
+            faults.append(f"{name} of the used list is not a spare cell")
+        elif not found:
+            faults.append(f"used spare {name} is not in the layout")
+        else:
+            used_spares[found[0]] = used[name]
     for name, component in sorted(spares.items()):
         master = masters.get(component.cell)
         if master is None:
+            continue
+        if name in used_spares:
+            faults += used_faults(name, used_spares[name], component, master, pins_of)
             continue
         for pin in master.inputs:
             net = pins_of.get((name, pin))
@@ -338,7 +419,7 @@ def main():
 
     # reach
     gates = [component for name, component in sorted(spares.items())
-             if name not in ties and component.placed is not None and component.cell in masters]
+             if name not in ties and name not in used_spares and component.placed is not None and component.cell in masters]
     clusters = sorted({SPARE_NAME.fullmatch(name).group(1) for name in spares if SPARE_NAME.fullmatch(name)})
     points = grid_points(layout, masters, sites, arguments.grid)
     if gates:
@@ -354,9 +435,14 @@ def main():
     lines = [f"layout        {arguments.def_file}",
              f"spare cells   {len(spares)} of {placed_cells} placed cells ({share:.2f}%, limit {arguments.max_share:.2f}%);"
              f" placed cells are all components but sg13g2_fill_*, macros included",
-             f"clusters      {len(clusters)}",
-             "",
-             f"{'cell':<18} {'count':>5} {'area um2':>10} {'leakage nW':>11} {'gap um':>7}"]
+             f"clusters      {len(clusters)}"]
+    if arguments.used:
+        lines += [f"free spares   {len(spares) - len(used_spares)}, used {len(used_spares)}, listed in {arguments.used}"]
+        lines += [f"used          {name} ({spares[name].cell}) on {len(used_spares[name][1])} listed pins"
+                  for name in sorted(used_spares)]
+        lines += ["", f"{'cell':<18} {'count':>5} {'free':>5} {'area um2':>10} {'leakage nW':>11} {'gap um':>7}"]
+    else:
+        lines += ["", f"{'cell':<18} {'count':>5} {'area um2':>10} {'leakage nW':>11} {'gap um':>7}"]
     total_area = 0.0
     total_leakage = 0.0
     cells = sorted({component.cell for component in spares.values()})
@@ -369,13 +455,23 @@ def main():
         total_leakage += power
         placed = [component for component in gates if component.cell == cell]
         reach = f"{largest_gap(layout, masters, points, placed)[0]:>7.1f}" if placed else f"{'-':>7}"
-        lines.append(f"{cell:<18} {count:>5} {area:>10.1f} {power:>11.2f} {reach}")
-    lines.append(f"{'total':<18} {len(spares):>5} {total_area:>10.1f} {total_leakage:>11.2f} {gap:>7.1f}")
+        if arguments.used:
+            free = sum(1 for name, component in spares.items() if component.cell == cell and name not in used_spares)
+            lines.append(f"{cell:<18} {count:>5} {free:>5} {area:>10.1f} {power:>11.2f} {reach}")
+        else:
+            lines.append(f"{cell:<18} {count:>5} {area:>10.1f} {power:>11.2f} {reach}")
+    if arguments.used:
+        lines.append(f"{'total':<18} {len(spares):>5} {len(spares) - len(used_spares):>5} {total_area:>10.1f}"
+                     f" {total_leakage:>11.2f} {gap:>7.1f}")
+    else:
+        lines.append(f"{'total':<18} {len(spares):>5} {total_area:>10.1f} {total_leakage:>11.2f} {gap:>7.1f}")
     lines += ["",
               f"largest gap   {gap:.1f} um at ({gap_x:.1f}, {gap_y:.1f}), limit {arguments.max_distance:.1f} um",
               f"              Euclidean, from each of {points[0].size} points of a {arguments.grid:g} um grid over"
-              f" the rows less macros with halos and placement blockages, to the box of the nearest spare of any"
-              f" cluster, tie cells not counted; the gap of a cell row counts that cell alone and is not checked",
+              f" the rows less macros with halos and placement blockages, to the box of the nearest"
+              f"{' free' if arguments.used else ''} spare of any"
+              f" cluster, tie cells{' and used spares' if arguments.used else ''} not counted;"
+              f" the gap of a cell row counts that cell alone and is not checked",
               f"leakage       {os.path.basename(arguments.liberty)}",
               "dont_touch    not read here, since DEF carries no such attribute: scripts/check_dont_touch.tcl reads it from the final database"]
     if faults:
@@ -384,6 +480,9 @@ def main():
         if len(faults) > 200:
             lines.append(f"FAULT ... {len(faults) - 200} more")
         lines.append(f"SPARE CELLS FAIL: {len(faults)} faults")
+    elif arguments.used:
+        lines.append(f"SPARE CELLS PASS: {len(spares)} spares in {len(clusters)} clusters,"
+                     f" {len(spares) - len(used_spares)} free tied and open, {len(used_spares)} used on their listed nets")
     else:
         lines.append(f"SPARE CELLS PASS: {len(spares)} spares in {len(clusters)} clusters, tied and open")
     text = "\n".join(lines) + "\n"
