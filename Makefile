@@ -211,3 +211,5 @@ clean:
 -include verify.mk
 -include views.mk
 -include eco.mk
+-include eco2.mk
+-include checks_eco2.mk

@@ -41,6 +41,34 @@ bonito-eco1-reduced,setup_slack_ns,0.62412
 bonito-eco1-reduced,synth_cells,45777
 bonito-eco1-reduced,timed_endpoints,49453
 bonito-eco1-reduced,wire_length_um,2.9636e+06
+bonito-eco2-base,bench_frame_cycles,68242
+bonito-eco2-base,cell_area_um2,859626
+bonito-eco2-base,core_area_um2,2.53663e+06
+bonito-eco2-base,die_area_um2,2.61191e+06
+bonito-eco2-base,excepted_endpoints,17144
+bonito-eco2-base,exceptions,15
+bonito-eco2-base,hold_slack_ns,0.085062
+bonito-eco2-base,max_delays_ns,8.333
+bonito-eco2-base,period_ns,8.333
+bonito-eco2-base,power_mw,35.3653
+bonito-eco2-base,setup_slack_ns,0.815113
+bonito-eco2-base,synth_cells,45968
+bonito-eco2-base,timed_endpoints,49455
+bonito-eco2-base,wire_length_um,3.09444e+06
+bonito-eco2-reduced,bench_frame_cycles,68242
+bonito-eco2-reduced,cell_area_um2,863529
+bonito-eco2-reduced,core_area_um2,2.40674e+06
+bonito-eco2-reduced,die_area_um2,2.48054e+06
+bonito-eco2-reduced,excepted_endpoints,17148
+bonito-eco2-reduced,exceptions,15
+bonito-eco2-reduced,hold_slack_ns,0.079123
+bonito-eco2-reduced,max_delays_ns,8.333
+bonito-eco2-reduced,period_ns,8.333
+bonito-eco2-reduced,power_mw,36.0883
+bonito-eco2-reduced,setup_slack_ns,0.623756
+bonito-eco2-reduced,synth_cells,45968
+bonito-eco2-reduced,timed_endpoints,49457
+bonito-eco2-reduced,wire_length_um,2.96921e+06
 bonito-reduced,bench_frame_cycles,68242
 bonito-reduced,cell_area_um2,858612
 bonito-reduced,core_area_um2,2.40674e+06

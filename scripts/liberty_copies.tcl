@@ -131,4 +131,58 @@ if {[info exists ::env(LIBERTY_ECO_PATHS)]} {
             [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]] \t]
     }
     close $channel
+
+    # Worst slack through the output of each spare that the list uses
+    set stream [open $::env(LIBERTY_ECO2_USED) r]
+    set outputs {}
+    foreach line [split [read $stream] \n] {
+        lassign [split $line \t] instance cell pin
+        if {[string match spare_* $instance] && $pin in {Y X Q}} {
+            lappend outputs $instance/$pin
+        }
+    }
+    close $stream
+    set channel [open $::env(LIBERTY_ECO2_PATHS).spares w]
+    foreach output $outputs {
+        set path [lindex [find_timing_paths -path_delay $delay -through [get_pins $output] -group_path_count 1 \
+            -sort_by_slack] 0]
+        set slack [expr {$path eq "" ? "-" : [format %.4f [get_property $path slack]]}]
+        puts $channel [join [list $mode $corner $check [lindex [split $output /] 0] $slack] \t]
+    }
+    close $channel
+}
+
+# With LIBERTY_ECO2_PATHS set, the worst slack of each path that ECO 2
+# makes goes to that file too. LIBERTY_ECO2_FLOP names the spare flop that
+# holds BIN_SHIFT; its scan successor is the flop whose SCD it drives.
+if {[info exists ::env(LIBERTY_ECO2_PATHS)]} {
+    set shift_flop [get_cells $::env(LIBERTY_ECO2_FLOP)]
+    set successor {}
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $::env(LIBERTY_ECO2_FLOP)/Q]]] {
+        if {[string match */SCD [get_full_name $pin]]} {
+            lappend successor [get_cells -of_objects $pin]
+        }
+    }
+    set beat [get_cells {u_back.u_map.beat_index_q[4]*}]
+    set groups [list \
+        "beat bin bit 4 to map_bin[4]"  {func shift} [list -from $beat -to [get_ports {map_bin[4]}]] \
+        "BIN_SHIFT to map_bin[4]"       {func shift} [list -from $shift_flop -to [get_ports {map_bin[4]}]] \
+        "write of BIN_SHIFT"            {func}       [list -to $shift_flop] \
+        "scan into BIN_SHIFT"           {shift}      [list -to $shift_flop] \
+        "BIN_SHIFT to read data"        {func}       [list -from $shift_flop -to [get_cells {u_reg_file.read_data_q[16]$_DFFE_PP_}]] \
+        "ID revision bit to read data"  {func}       [list -to [get_cells {u_reg_file.read_data_q[8]$_DFFE_PP_}]] \
+        "scan out of BIN_SHIFT"         {shift}      [list -from $shift_flop -to $successor]]
+    set channel [open $::env(LIBERTY_ECO2_PATHS) w]
+    foreach {name modes selection} $groups {
+        if {$mode ni $modes} {
+            continue
+        }
+        set path [lindex [find_timing_paths -path_delay $delay {*}$selection -group_path_count 1 -sort_by_slack] 0]
+        if {$path eq ""} {
+            error "no constrained path for $name in mode $mode"
+        }
+        puts $channel [join [list $mode $corner $check $name [format %.4f [get_property $path slack]] \
+            [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]] \t]
+    }
+    close $channel
 }
