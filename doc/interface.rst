@@ -100,10 +100,10 @@ the pulse, the earlier one in the low half.
 +-----------+------------------------------------------------+
 
 Here j (0 to 2,047) is the index of the pair in its pulse, and n = 2j or
-2j+1 is the sample index (0 to 4,095). In a block of stepping 2 (section
-6.4) with ``INPUT.IQ_SWAP`` set to 1, every pair is read with I and Q
-exchanged: bits 5:0 are I and 11:6 Q of sample 2j, bits 17:12 I and 23:18
-Q of sample 2j+1. A pulse is exactly 2,048 pairs and a
+2j+1 is the sample index (0 to 4,095). In a block of stepping 2 or 3
+(section 6.4) with ``INPUT.IQ_SWAP`` set to 1, every pair is read with I
+and Q exchanged: bits 5:0 are I and 11:6 Q of sample 2j, bits 17:12 I and
+23:18 Q of sample 2j+1. A pulse is exactly 2,048 pairs and a
 frame is exactly 32 pulses. ``smp_valid`` may be low for any number of
 cycles anywhere, which delays the stream and loses nothing.
 
@@ -159,7 +159,8 @@ Each frame gives exactly ``GATES`` x 32 beats, one for each gate g (0 to
 ``GATES`` - 1) and bin m (0 to 31). Frames leave in the order in which they
 were committed, and within a frame the gates leave in ascending order, all
 32 beats of gate g before any of gate g+1. The order of the 32 beats of one
-gate is free. The value of each beat is given in section 7.
+gate is free. The value of each beat is given in section 7, and the bin
+number that ``map_bin`` carries in section 7.5.
 
 5. Register port
 ================
@@ -230,8 +231,8 @@ acknowledged.
 | Address | Name            | Type | Reset         | Fields                                    |
 +=========+=================+======+===============+===========================================+
 | 0x00    | ``ID``          | RO   | 0x5244_0128   | 31:16 0x5244, 15:8 revision (0x01, 0x02   |
-|         |                 |      | (GATES = 40)  | in stepping 2, section 6.4),              |
-|         |                 |      |               | 7:0 ``GATES``                             |
+|         |                 |      | (GATES = 40)  | in stepping 2, 0x03 in stepping 3,        |
+|         |                 |      |               | section 6.4), 7:0 ``GATES``               |
 +---------+-----------------+------+---------------+-------------------------------------------+
 | 0x01    | ``CTRL``        | RW   | 0             | 0 ``RUN``                                 |
 +---------+-----------------+------+---------------+-------------------------------------------+
@@ -244,7 +245,8 @@ acknowledged.
 +---------+-----------------+------+---------------+-------------------------------------------+
 | 0x04    | ``RANGE_START`` | cfg  | 0             | 11:0 first gate's delay in chips          |
 +---------+-----------------+------+---------------+-------------------------------------------+
-| 0x05    | ``SCALE``       | cfg  | 0x0000_1F05   | 3:0 ``DEROT_SHIFT``, 12:8 ``FFT_MASK``    |
+| 0x05    | ``SCALE``       | cfg  | 0x0000_1F05   | 3:0 ``DEROT_SHIFT``, 12:8 ``FFT_MASK``,   |
+|         |                 |      |               | 16 ``BIN_SHIFT`` (stepping 3 only)        |
 +---------+-----------------+------+---------------+-------------------------------------------+
 | 0x06    | ``CODE_ADDR``   | cfg  | 0             | 7:0 code word address                     |
 +---------+-----------------+------+---------------+-------------------------------------------+
@@ -253,7 +255,7 @@ acknowledged.
 | 0x08    | ``FRAMES``      | RO   | 0             | 15:0 frames delivered,                    |
 |         |                 |      |               | 31:16 frames dropped by overrun           |
 +---------+-----------------+------+---------------+-------------------------------------------+
-| 0x09    | ``INPUT``       | cfg  | 0             | 0 ``IQ_SWAP`` (stepping 2 only)           |
+| 0x09    | ``INPUT``       | cfg  | 0             | 0 ``IQ_SWAP`` (steppings 2 and 3)         |
 +---------+-----------------+------+---------------+-------------------------------------------+
 | 0x20 +  | ``PHASOR[k]``   | cfg  | 0x07FF_0000   | 27:16 I, 11:0 Q, signed;                  |
 | k       |                 |      |               | k = 8h + b, k = 0..31                     |
@@ -320,19 +322,23 @@ a frame period of 73,728 cycles.
 6.4 Steppings
 -------------
 
-The 40-gate block has two steppings, told apart by the revision field of
-``ID``. Stepping 2 is made by ECO 1 on the routed layouts of stepping 1 and
-adds the ``INPUT`` register. Everything else at the ports and registers is
-the same in both.
+The 40-gate block has three steppings, told apart by the revision field
+of ``ID``. Stepping 2 is made by ECO 1 on the routed layouts of stepping 1
+and adds the ``INPUT`` register. Stepping 3 is made by ECO 2 on the
+layouts of stepping 2 and adds ``SCALE.BIN_SHIFT``. Everything else at the
+ports and registers is the same in all three.
 
-+----------+--------------+-----------------+------------------------------------------+
-| Stepping | ``ID``       | ``INPUT``       | Builds                                   |
-+==========+==============+=================+==========================================+
-| 1        | 0x5244_0128  | reads 0,        | releases 1.0 to 1.2 (40 gates), and the  |
-|          | (GATES = 40) | ignores writes  | 48-gate derivative (0x5244_0130)         |
-+----------+--------------+-----------------+------------------------------------------+
-| 2        | 0x5244_0228  | cfg register    | release 1.3, ECO 1, both revisions       |
-+----------+--------------+-----------------+------------------------------------------+
++----------+--------------+-----------------+-----------------------+------------------------------------------+
+| Stepping | ``ID``       | ``INPUT``       | ``SCALE`` bit 16      | Builds                                   |
++==========+==============+=================+=======================+==========================================+
+| 1        | 0x5244_0128  | reads 0,        | reads 0,              | releases 1.0 to 1.2 (40 gates), and the  |
+|          | (GATES = 40) | ignores writes  | ignores writes        | 48-gate derivative (0x5244_0130)         |
++----------+--------------+-----------------+-----------------------+------------------------------------------+
+| 2        | 0x5244_0228  | cfg register    | reads 0,              | release 1.3, ECO 1, both revisions       |
+|          |              |                 | ignores writes        |                                          |
++----------+--------------+-----------------+-----------------------+------------------------------------------+
+| 3        | 0x5244_0328  | cfg register    | ``BIN_SHIFT``         | release 1.4, ECO 2, both revisions       |
++----------+--------------+-----------------+-----------------------+------------------------------------------+
 
 ``INPUT`` is a cfg register like the others (section 6.2): a write while
 ``STATUS.IDLE`` is 0 is acknowledged, changes nothing and sets
@@ -340,6 +346,18 @@ the same in both.
 every pair taken after the cycle in which the write is served, so a change
 made while idle holds for the whole of the next frame. Only bit 0 is
 stored. In stepping 1, address 0x09 is an unlisted address.
+
+``BIN_SHIFT`` is bit 16 of ``SCALE`` and resets to 0, so the reset value
+of ``SCALE`` is 0x0000_1F05 in every stepping. It is written and read with
+the other fields of ``SCALE`` under the cfg rule: a write of ``SCALE``
+while ``STATUS.IDLE`` is 0 is acknowledged, changes no field, bit 16
+included, and sets ``FLAGS.CONFIG``. With ``BIN_SHIFT`` set to 1 every
+beat carries in ``map_bin`` the bin number (m + 16) mod 32 in place of
+bin m (section 7.5), which is m with bit 4 inverted: zero Doppler is bin
+16, and bin numbers 0 to 31 run from the most negative to the most
+positive velocity. ``map_data``, ``map_gate``, the number of beats of a
+frame and the order rules of section 4.2 are unchanged. A change made
+while idle holds for every beat of the next frame.
 
 7. Data path arithmetic
 =======================
@@ -431,7 +449,9 @@ reverse order.
 Bin m of gate g in the map is bin m of the transform of hypothesis
 h = m >> 3, so each hypothesis contributes the eight bins 8h to 8h + 7.
 The beat carries ``map_gate`` = g, ``map_bin`` = m, and the I and Q of that
-bin in ``map_data``.
+bin in ``map_data``. In a block of stepping 3 with ``SCALE.BIN_SHIFT`` set
+to 1 (section 6.4), the beat of bin m carries ``map_bin`` =
+(m + 16) mod 32 instead, with the same ``map_gate`` and ``map_data``.
 
 8. Throughput
 =============

@@ -742,3 +742,210 @@ check reports them.
 The four-state reset check of section 7 runs on the ECO's sources with
 its bench patched to expect revision 0x02 (``make eco1-xcheck``), and
 passed.
+
+13. ECO 2
+=========
+
+ECO 2 makes stepping 3 of the 40-gate block (interface specification,
+section 6.4): ``BIN_SHIFT`` in bit 16 of ``SCALE`` and revision 0x03 in
+``ID``. The bench and model of ECO 2 are those of ECO 1 with
+``eco/eco2/tb.patch`` and ``eco/eco2/model.patch`` applied on top, as
+``make eco2-sources`` writes them to ``build/bonito/eco2/src``. The files
+of the release and of ECO 1 are unchanged.
+
+13.1 Bench changes
+------------------
+
+The bench takes stepping 3 at 40 gates and stepping 1 otherwise. The
+identity check of every run expects 0x5244_0328 at 40 gates, and the
+four-state reset check expects revision 0x03. At stepping 3 the field
+mask of ``SCALE`` holds bit 16, so the ``regs`` run writes and reads it
+both ways and every load reads it back. The first ``SCALE`` pattern of
+the reset sweeps (section 5) carries bit 16 (0x0001_150A), so each core
+reset sweep also checks that ``BIN_SHIFT`` returns to 0, and the
+``SCALE`` writes that the ``config`` run expects to be refused carry bit
+16 too. No run is added: items (a) to (e) of ECO 2 extend the runs
+``iq_swap`` and ``input_config``, which fail at once unless the bench is
+compiled for stepping 3.
+
+13.2 Model and cases
+--------------------
+
+``Config`` holds ``bin_shift``, read from and written to bit 16 of the
+``SCALE`` word, so that a case's ``config.hex`` carries it. With it set,
+``process_frame`` returns the map in ``map_bin`` order: column b holds
+bin (b + 16) mod 32 (``shift_bins``, ``port_bin``). ``id_word`` knows
+revision 0x03, and ``check_case`` refuses a case whose ``case.txt`` and
+configuration disagree on ``BIN_SHIFT``. Thirteen new unit tests cover the
+``SCALE`` word, the bin numbering against the rule of the specification,
+a frame with ``BIN_SHIFT`` and with both options, the ``ID`` values, every
+release and ECO 1 case recomputed unchanged, and the ECO 2 case against a
+scalar reference.
+
+``eco/eco2/make_cases.py`` writes the case below from
+``tests/cases/targets`` and the patched model. It writes nothing unless
+the model reproduces the released targets maps with ``BIN_SHIFT`` = 0,
+gives those maps with bin m moved to (m + 16) mod 32 with ``BIN_SHIFT`` =
+1, and gives that same map for the exchanged samples of
+``eco1/targets_swapped`` read with ``IQ_SWAP`` and ``BIN_SHIFT`` both 1.
+``make eco2-cases-check`` (in CI) runs the generator into the build folder
+and fails unless its output equals the committed case; it was seen to
+fail on a copy of the case with one map file changed.
+
++-----------------------------+--------+----------------------------+-------------------------------+
+| Case                        | Frames | Samples and configuration  | Maps                          |
++=============================+========+============================+===============================+
+| ``eco2/targets_bin_shift``  | 3      | targets samples as         | targets maps with bin m at    |
+|                             |        | released, targets          | (m + 16) mod 32; 1,280, 1,278 |
+|                             |        | configuration with         | and 1,280 of the 1,280 lines  |
+|                             |        | ``SCALE`` = 0x0001_1F05    | differ from the targets maps  |
++-----------------------------+--------+----------------------------+-------------------------------+
+
+13.3 Runs
+---------
+
++------------------+------+--------------------------------------+--------------------------------------+
+| Run              | Item | Stimulus                             | Checks                               |
++==================+======+======================================+======================================+
+| ``iq_swap``      |      | after the part of section 12.3       | the case's configuration is the      |
+|                  |      |                                      | targets one with bit 16 of ``SCALE`` |
+|                  |      |                                      | set, each of its maps is the targets |
+|                  |      |                                      | map with bin m at (m + 16) mod 32,   |
+|                  |      |                                      | and differs from it at the same bin  |
+|                  |      |                                      | in at least half of the values       |
++------------------+------+--------------------------------------+--------------------------------------+
+|                  | (a), | a stop, ``BIN_SHIFT`` set to 1 while | ``SCALE`` reads 0x0001_1F05 and      |
+|                  | (e)  | idle, a start, then frame 0 of the   | ``FLAGS`` 0 after the write; every   |
+|                  |      | targets samples with the map sink    | beat equals                          |
+|                  |      | stalling at random, and a stop       | ``eco2/targets_bin_shift/map_0``     |
++------------------+------+--------------------------------------+--------------------------------------+
+|                  | (b)  | ``IQ_SWAP`` set to 1 while idle with | ``SCALE`` still reads 0x0001_1F05;   |
+|                  |      | ``BIN_SHIFT`` still 1, frame 1 of    | every beat equals                    |
+|                  |      | ``eco1/targets_swapped``             | ``eco2/targets_bin_shift/map_1``     |
++------------------+------+--------------------------------------+--------------------------------------+
+|                  | (e)  | ``SCALE`` and ``INPUT`` set back     | ``SCALE`` reads 0x0000_1F05, every   |
+|                  |      | while idle, frame 2 of the targets   | beat equals ``targets/map_2``,       |
+|                  |      | samples                              | ``FLAGS`` = 0, ``FRAMES`` = 6        |
++------------------+------+--------------------------------------+--------------------------------------+
+| ``input_config`` | (d)  | ``SCALE`` written while idle with    | ``ID`` = 0x5244_0328 and every       |
+|                  |      | all ones, all ones but bit 16, and   | register at its reset value, with    |
+|                  |      | bit 16 alone, then its reset value;  | ``SCALE`` = 0x0000_1F05; then        |
+|                  |      | a register reset and a core reset    | 0x0001_1F0F, 0x0000_1F0F,            |
+|                  |      | with ``BIN_SHIFT`` = 1               | 0x0001_0000, ``FLAGS`` 0, reset      |
+|                  |      |                                      | values again; ``BIN_SHIFT`` kept by  |
+|                  |      |                                      | the register reset, cleared by the   |
+|                  |      |                                      | core reset                           |
++------------------+------+--------------------------------------+--------------------------------------+
+|                  | (c)  | ``SCALE`` = 0x0001_0A03, which       | every write acknowledged, then       |
+|                  |      | differs from the targets value in    | ``SCALE`` reads 0x0000_1F05 and      |
+|                  |      | every field, written after each      | ``FLAGS`` = ``CONFIG`` (cleared      |
+|                  |      | ``INPUT`` write of section 12.3:     | after each). Frames 0 and 1 equal    |
+|                  |      | while waiting, in pulse 3 of frame 0 | the targets maps, so neither the     |
+|                  |      | with frame 1 back to back, and after | open frame nor the next has its bins |
+|                  |      | a stop with frame 1 held at a        | shifted, the held beat stays         |
+|                  |      | stalled map                          | unchanged, and frame 2 is exact      |
++------------------+------+--------------------------------------+--------------------------------------+
+
+The sign-off's gate-level simulation runs every run of the bench on the
+synthesized and on the routed netlist of each ECO 2 revision, from three
+random starts and from all ones. ``input_config`` there covers items (c)
+and (d), and ``iq_swap`` gives all 32 beats of each of the 40 gates with
+``BIN_SHIFT`` = 1 in item (a), and again in item (b) (item (f)).
+
+13.4 Results
+------------
+
+All results below are on the ECO 2 sources of ``build/bonito/eco2/src``
+at 40 gates unless stated.
+
++-------------------------------------------+--------------------------------------------------+
+| Check                                     | Result                                           |
++===========================================+==================================================+
+| model unit tests                          | 62 tests pass, 13 of them new                    |
++-------------------------------------------+--------------------------------------------------+
+| sign-off bench check, Verilator           | all 12 runs pass, ``FIGURE frame_cycles 68242``, |
+|                                           | 18.6 s of simulation for the 12 runs             |
++-------------------------------------------+--------------------------------------------------+
+| sign-off coverage                         | lines 99.74 % (770 of 772), branches 95.92 %     |
+|                                           | (329 of 343); the lines and branches not reached |
+|                                           | are those of release 1.2                         |
++-------------------------------------------+--------------------------------------------------+
+| sign-off mutants, default draw            | 30 of 30 caught, control 19 of 20; the survivor  |
+|                                           | is the ``~run_q`` term of section 8. The one     |
+|                                           | mutant drawn in the ECO 2 logic, bit 4 of        |
+|                                           | ``map_bin`` inverted, is caught                  |
++-------------------------------------------+--------------------------------------------------+
+| sign-off mutants, draws 2 and 3           | 27 and 28 of 30 caught, control 17 of 20 in      |
+|                                           | both; no mutant is drawn in the ECO 2 logic, and |
+|                                           | the survivors lie in logic of release 1.2        |
++-------------------------------------------+--------------------------------------------------+
+| four-state simulator                      | all 12 runs pass                                 |
++-------------------------------------------+--------------------------------------------------+
+| four-state reset check with revision 0x03 | passes                                           |
++-------------------------------------------+--------------------------------------------------+
+| bench at 48 gates on the release RTL,     | ``regs``, ``workload``, ``reset_core`` and       |
+| four-state simulator                      | ``config`` pass; ``iq_swap`` fails at once,      |
+|                                           | since stepping 3 needs 40 gates                  |
++-------------------------------------------+--------------------------------------------------+
+
+The extended runs take the following times in Verilator, as the sign-off
+bench check reports them.
+
++------------------+----------------+---------------+
+| Run              | Simulated (ms) | Wall time (s) |
++==================+================+===============+
+| ``iq_swap``      |           3.52 |           3.1 |
++------------------+----------------+---------------+
+| ``input_config`` |           1.75 |           1.6 |
++------------------+----------------+---------------+
+
+13.5 Checks seen to fail
+------------------------
+
++----------------------------------------------+------------------+------------------------------------------+
+| Fault                                        | Run              | First failures reported                  |
++==============================================+==================+==========================================+
+| scratch copy of the RTL that leaves bit 4 of | ``iq_swap``      | 1,280 values of the frame with           |
+| ``map_bin`` alone                            |                  | ``BIN_SHIFT`` = 1 and 1,278 of the frame |
+|                                              |                  | with both options differ from the model  |
++----------------------------------------------+------------------+------------------------------------------+
+| the same, with ``map_0.hex`` of              | ``iq_swap``      | the case check: ``targets_bin_shift/0``  |
+| ``eco2/targets_bin_shift`` replaced by       |                  | is not ``targets/0`` with bins shifted   |
+| ``targets/map_0.hex`` in a scratch case      |                  | (1,280 values) and differs from it in 0  |
+| folder                                       |                  | values; the frame with both options fails|
++----------------------------------------------+------------------+------------------------------------------+
+| scratch copy that accepts ``SCALE`` writes   | ``input_config``,| ``SCALE`` reads 0x0001_0A03 after the    |
+| when not idle                                | ``config``       | write while waiting; frame 0 differs     |
+|                                              |                  | from the targets map; ``SCALE`` reads    |
+|                                              |                  | 0x0001_1B04 after the write while        |
+|                                              |                  | running                                  |
++----------------------------------------------+------------------+------------------------------------------+
+| scratch copy whose ``BIN_SHIFT`` never       | ``iq_swap``,     | ``SCALE`` reads 0x0001_1F05 after        |
+| clears once set                              | ``input_config``,| ``BIN_SHIFT`` = 0 and frame 2 differs;   |
+|                                              | ``regs``         | 0x0001_1F0F after all ones but bit 16;   |
+|                                              |                  | 0x0001_0505 for the pattern 0x5A5A_A5A5  |
++----------------------------------------------+------------------+------------------------------------------+
+| scratch copy without the reset of            | ``input_config``,| ``SCALE`` reads 0x0001_1F05 after a core |
+| ``BIN_SHIFT``                                | ``reset_core``   | reset; core reset sweep writes of        |
+|                                              |                  | ``SCALE`` read back 0x0001_1F05          |
++----------------------------------------------+------------------+------------------------------------------+
+| scratch copy that reads ``SCALE`` without    | ``regs``,        | 0x0000_1F0F after all ones, 0 after bit  |
+| bit 16                                       | ``input_config``,| 16 alone, 0x0000_1F05 after              |
+|                                              | ``iq_swap``      | ``BIN_SHIFT`` = 1 while idle             |
++----------------------------------------------+------------------+------------------------------------------+
+| scratch copy with revision 0x02 in ``ID``    | every run        | ``ID`` reads 0x5244_0228                 |
++----------------------------------------------+------------------+------------------------------------------+
+| model that moves bins by 8 instead of 16     | model unit tests,| 4 failures and 1 error, among them the   |
+|                                              | case generator   | bin numbering, frame and case checks;    |
+|                                              |                  | the generator stops at frame 0           |
++----------------------------------------------+------------------+------------------------------------------+
+
+13.6 Not checked
+----------------
+
+* The beat at which a change of ``BIN_SHIFT`` takes effect. A write is
+  applied only while the block is idle, when no beat is offered, and the
+  runs check whole frames before and after the change.
+* ``BIN_SHIFT`` with the wrap, saturate and mixed cases, with gaps in the
+  sample stream, or across an overrun. Map stalls are checked with
+  ``BIN_SHIFT`` = 1 on one frame only.
