@@ -58,6 +58,15 @@ $(ECO2)/1_synth.v: $(ECO2)/stamps/synth.sha256 | $(ECO2_SRC)/applied
 eco2-model-test: eco2-sources
 	python3 -m unittest discover -s $(ECO2_SRC)/model
 
+# The committed ECO 2 case must be what its generator writes from the
+# targets case with the patched model.
+.PHONY: eco2-cases-check
+eco2-cases-check: eco2-sources
+	@rm -rf $(ECO2)/cases && python3 eco/eco2/make_cases.py --model $(ECO2_SRC)/model --out $(ECO2)/cases
+	@diff -r $(ECO2)/cases tests/cases/eco2 \
+	    || { echo "eco2-cases-check: tests/cases/eco2 differs from what eco/eco2/make_cases.py writes"; exit 1; }
+	@echo "eco2-cases-check: tests/cases/eco2 is what its generator writes"
+
 eco2-bench: eco2-sources eco2-model-test
 	signoff run signoff/bonito_eco2.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/bonito-eco2-bench
 
@@ -274,12 +283,14 @@ eco2-paths:
 	            LIBERTY_FIGURES=$(ECO2)/$$revision/eco2_paths/$$name.worst.tsv \
 	            LIBERTY_ECO2_PATHS=$(ECO2)/$$revision/eco2_paths/$$name.tsv LIBERTY_ECO2_FLOP=$$flop \
 	            LIBERTY_ECO2_USED=$(ECO2)/$$revision/used_spares.tsv \
+	            LIBERTY_CONFIG_HOLD=$(ECO2)/$$revision/eco2_paths/$$name.config \
 	            openroad -no_splash -exit scripts/liberty_copies.tcl > $(ECO2)/$$revision/eco2_paths/$$name.log 2>&1 \
 	            || { echo "eco2-paths: $$revision $$name failed"; status=1; }; \
 	    done; done; \
 	    echo "$$revision"; for file in $(ECO2)/$$revision/eco2_paths/*.tsv; do \
 	        case $$file in *.worst.tsv) ;; *) cat $$file ;; esac; \
 	    done | sort | column -t -s '	'; \
+	    cat $(ECO2)/$$revision/eco2_paths/*.config | sort | column -t -s '	'; \
 	done; exit $$status
 -include tools/eco2.mk
 

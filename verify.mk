@@ -33,15 +33,17 @@ early: $(BUILD)/3_place.def
 # Continuous integration
 # --------------------------------------------------------------------------
 
-# CI takes both blocks through the same list, and ECO 1's patched sources
+# CI takes both blocks through the same list, and ECO 2's patched sources
 # through the bench, coverage and mutant checks and a proof of their
-# synthesized netlist. The ECO's routed stage stays in make signoff. The two placements run side
-# by side, each at its block's pinned thread count, and the 40-gate block's
-# synthesized netlist and placed DEF must equal those of release 1.1.
+# synthesized netlist. ECO 1's function checks and the ECOs' routed
+# stages run in make signoff, which keeps CI near 20 minutes. The two
+# placements run side by side, each at its block's pinned thread count,
+# and the 40-gate block's synthesized netlist and placed DEF must equal
+# those of release 1.1.
 ci: model-test
 	$(MAKE) --no-print-directory BLOCK=bonito bench
 	$(MAKE) --no-print-directory BLOCK=bonito48 bench
-	$(MAKE) --no-print-directory BLOCK=bonito eco1-bench eco1-synth-equiv
+	$(MAKE) --no-print-directory BLOCK=bonito eco2-cases-check eco2-bench eco2-synth-equiv
 	$(MAKE) --no-print-directory -j 2 ci-flow-bonito ci-flow-bonito48
 	$(MAKE) --no-print-directory release-1.1-hashes
 	$(MAKE) --no-print-directory BLOCK=bonito scan-chains equiv early
@@ -63,14 +65,20 @@ release-1.1-hashes:
 # --------------------------------------------------------------------------
 
 # make signoff rebuilds the 40-gate block's release 1.2 layouts, checks
-# them against the released sha256 and applies ECO 1 to both revisions,
-# then lays out the derivative. It runs the whole sign-off on the two ECO
-# revisions and the derivative's two, and then every own check of those
-# four layouts. One failing part fails the target, but every part still
-# runs. SIGNOFF_FLAGS passes --record or --release to every sign-off run.
-# The wall time of each part goes to build/signoff_times.txt.
+# them against the released sha256, applies ECO 1 and checks its result
+# against release 1.3's sha256, applies ECO 2 to both revisions and lays
+# out the derivative. It runs the whole sign-off on the two ECO 2
+# revisions and the derivative's two, two at a time, then every own check
+# of those four layouts and ECO 1's function checks, which CI leaves out.
+# One failing part fails the target, but
+# every part still runs. SIGNOFF_FLAGS passes --record or --release to
+# every sign-off run. The wall time of each part goes to
+# build/signoff_times.txt.
 SIGNOFF_FLAGS ?=
 TIMES := build/signoff_times.txt
+
+# Two sign-offs run side by side, each on 7 of the machine's 15 cores.
+SIGNOFF_CORES := 7
 
 # timed(label, command): runs a command and appends its wall time
 timed = start=$$(date +%s); $(2); status=$$?; \
@@ -79,23 +87,43 @@ timed = start=$$(date +%s); $(2); status=$$?; \
 signoff:
 	@mkdir -p build && echo "make signoff $$(date -u +%FT%TZ) $$(git rev-parse --short HEAD 2>/dev/null)" > $(TIMES)
 	@status=0; \
-	$(MAKE) --no-print-directory BLOCK=bonito eco1-layout || status=1; \
+	$(MAKE) --no-print-directory BLOCK=bonito eco2-layout || status=1; \
 	for part in signoff-base-layout signoff-reduced-layout; do \
 	    $(MAKE) --no-print-directory BLOCK=bonito48 $$part || status=1; \
 	done; \
-	for part in eco1-signoff-base eco1-signoff-reduced; do \
-	    $(MAKE) --no-print-directory BLOCK=bonito $$part || status=1; \
-	done; \
-	for part in signoff-base signoff-reduced; do \
-	    $(MAKE) --no-print-directory BLOCK=bonito48 $$part || status=1; \
-	done; \
-	$(MAKE) --no-print-directory BLOCK=bonito eco1-own-checks || status=1; \
+	$(MAKE) --no-print-directory -j 2 signoff-pair-eco2 || status=1; \
+	$(MAKE) --no-print-directory -j 2 signoff-pair-bonito48 || status=1; \
+	$(MAKE) --no-print-directory BLOCK=bonito eco2-own-checks || status=1; \
+	$(MAKE) --no-print-directory BLOCK=bonito eco1-function || status=1; \
 	for part in own-checks reduced-own-checks; do \
 	    $(MAKE) --no-print-directory BLOCK=bonito48 $$part || status=1; \
 	done; \
 	$(MAKE) --no-print-directory checkout-unchanged || status=1; \
 	cat $(TIMES); \
 	if [ $$status -ne 0 ]; then echo "make signoff: a part failed"; exit 1; fi
+
+# ECO 1's bench, coverage and mutant checks and the proof of its
+# synthesized netlist, which CI no longer runs
+.PHONY: eco1-function
+eco1-function:
+	@$(call timed,bonito eco1-function,$(MAKE) --no-print-directory eco1-bench eco1-synth-equiv)
+
+# The sign-offs of the two revisions of a block run side by side, each
+# into its own folder and log, so that their lines do not mix.
+.PHONY: signoff-pair-eco2 signoff-pair-bonito48 signoff-part-eco2-base signoff-part-eco2-reduced \
+        signoff-part-bonito48-base signoff-part-bonito48-reduced
+signoff-pair-eco2: signoff-part-eco2-base signoff-part-eco2-reduced
+signoff-pair-bonito48: signoff-part-bonito48-base signoff-part-bonito48-reduced
+
+signoff-part-eco2-base signoff-part-eco2-reduced: signoff-part-eco2-%:
+	@mkdir -p build/signoff_logs
+	@$(MAKE) --no-print-directory BLOCK=bonito eco2-signoff-$* > build/signoff_logs/eco2-$*.log 2>&1; \
+	    status=$$?; grep -e '^SIGNOFF' -e '^FAIL' -e '^ERROR' build/signoff_logs/eco2-$*.log; exit $$status
+
+signoff-part-bonito48-base signoff-part-bonito48-reduced: signoff-part-bonito48-%:
+	@mkdir -p build/signoff_logs
+	@$(MAKE) --no-print-directory BLOCK=bonito48 signoff-$* > build/signoff_logs/bonito48-$*.log 2>&1; \
+	    status=$$?; grep -e '^SIGNOFF' -e '^FAIL' -e '^ERROR' build/signoff_logs/bonito48-$*.log; exit $$status
 
 # No target may write a committed file, so that one block's files never
 # overwrite the other's and a clean checkout stays clean.
@@ -113,10 +141,11 @@ signoff-reduced-layout:
 	@$(call timed,$(BLOCK) reduced-layout,$(MAKE) --no-print-directory reduced-views reduced-base-final reduced-base-place reduced-power-sources)
 
 signoff-base:
-	@$(call timed,$(BLOCK) base-signoff,signoff run $(SIGNOFF_CONFIG) -D variant=base $(SIGNOFF_FLAGS))
+	@$(call timed,$(BLOCK) base-signoff,signoff run $(SIGNOFF_CONFIG) -D variant=base -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS))
 
 signoff-reduced:
-	@$(call timed,$(BLOCK) reduced-signoff,signoff run $(SIGNOFF_CONFIG) -D variant=reduced $(SIGNOFF_FLAGS))
+	@$(call timed,$(BLOCK) reduced-signoff,signoff run $(SIGNOFF_CONFIG) -D variant=reduced -j $(SIGNOFF_CORES) \
+	    $(SIGNOFF_FLAGS))
 
 # feed points of the IR-drop analysis, from the revision's TopMetal1 straps
 power-sources: $(BUILD)/6_final.def

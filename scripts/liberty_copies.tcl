@@ -131,6 +131,56 @@ if {[info exists ::env(LIBERTY_ECO_PATHS)]} {
             [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]] \t]
     }
     close $channel
+}
+
+# With LIBERTY_ECO2_PATHS set, the worst slack of each path that ECO 2
+# makes goes to that file too. LIBERTY_ECO2_FLOP names the spare flop that
+# holds BIN_SHIFT; its scan successor is the flop whose SCD it drives.
+if {[info exists ::env(LIBERTY_ECO2_PATHS)]} {
+    set shift_flop [get_cells $::env(LIBERTY_ECO2_FLOP)]
+    set successor {}
+    set successor_scan {}
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $::env(LIBERTY_ECO2_FLOP)/Q]]] {
+        if {[string match */SCD [get_full_name $pin]]} {
+            lappend successor [get_cells -of_objects $pin]
+            lappend successor_scan $pin
+        }
+    }
+    set beat [get_cells {u_back.u_map.beat_index_q[4]*}]
+    # The scan mux on the flop's D takes the scan data at A1 (S = scan_en).
+    set scan_mux {}
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $::env(LIBERTY_ECO2_FLOP)/D]]] {
+        if {[string match */X [get_full_name $pin]]} {
+            set scan_mux [get_cells -of_objects $pin]
+        }
+    }
+    if {$scan_mux eq ""} {
+        error "no scan mux drives $::env(LIBERTY_ECO2_FLOP)/D"
+    }
+    set scan_data [get_pins [get_full_name $scan_mux]/A1]
+    set groups [list \
+        "beat bin bit 4 to map_bin[4]"  {func shift} [list -from $beat -to [get_ports {map_bin[4]}]] \
+        "BIN_SHIFT to map_bin[4]"       {func shift} [list -from $shift_flop -to [get_ports {map_bin[4]}]] \
+        "write of BIN_SHIFT"            {func}       [list -to $shift_flop] \
+        "into BIN_SHIFT, shift mode"    {shift}      [list -to $shift_flop] \
+        "scan into BIN_SHIFT"           {shift}      [list -through $scan_data -to $shift_flop] \
+        "BIN_SHIFT to read data"        {func}       [list -from $shift_flop -to [get_pins {u_reg_file.read_data_q[16]$_DFFE_PP_/D}]] \
+        "ID revision bit to read data"  {func}       [list -to [get_pins {u_reg_file.read_data_q[8]$_DFFE_PP_/D}]] \
+        "out of BIN_SHIFT, shift mode"  {shift}      [list -from $shift_flop -to $successor] \
+        "scan out of BIN_SHIFT"         {shift}      [list -from $shift_flop -to $successor_scan]]
+    set channel [open $::env(LIBERTY_ECO2_PATHS) w]
+    foreach {name modes selection} $groups {
+        if {$mode ni $modes} {
+            continue
+        }
+        set path [lindex [find_timing_paths -path_delay $delay {*}$selection -group_path_count 1 -sort_by_slack] 0]
+        if {$path eq ""} {
+            error "no constrained path for $name in mode $mode"
+        }
+        puts $channel [join [list $mode $corner $check $name [format %.4f [get_property $path slack]] \
+            [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]] \t]
+    }
+    close $channel
 
     # Worst slack through the output of each spare that the list uses
     set stream [open $::env(LIBERTY_ECO2_USED) r]
@@ -152,37 +202,37 @@ if {[info exists ::env(LIBERTY_ECO_PATHS)]} {
     close $channel
 }
 
-# With LIBERTY_ECO2_PATHS set, the worst slack of each path that ECO 2
-# makes goes to that file too. LIBERTY_ECO2_FLOP names the spare flop that
-# holds BIN_SHIFT; its scan successor is the flop whose SCD it drives.
-if {[info exists ::env(LIBERTY_ECO2_PATHS)]} {
-    set shift_flop [get_cells $::env(LIBERTY_ECO2_FLOP)]
-    set successor {}
-    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $::env(LIBERTY_ECO2_FLOP)/Q]]] {
-        if {[string match */SCD [get_full_name $pin]]} {
-            lappend successor [get_cells -of_objects $pin]
+# With LIBERTY_CONFIG_HOLD set, the worst slack into the registers of the
+# configuration clock goes to that file, and with LIBERTY_ECO2_FLOP set the
+# worst slew at that flop's clock pin too.
+if {[info exists ::env(LIBERTY_CONFIG_HOLD)]} {
+    set config_cells {}
+    foreach net [get_nets -quiet {clknet_*__00781_ _00781_}] {
+        foreach pin [get_pins -quiet -of_objects $net] {
+            if {[string match */CLK [get_full_name $pin]]} {
+                lappend config_cells [get_cells -of_objects $pin]
+            }
         }
     }
-    set beat [get_cells {u_back.u_map.beat_index_q[4]*}]
-    set groups [list \
-        "beat bin bit 4 to map_bin[4]"  {func shift} [list -from $beat -to [get_ports {map_bin[4]}]] \
-        "BIN_SHIFT to map_bin[4]"       {func shift} [list -from $shift_flop -to [get_ports {map_bin[4]}]] \
-        "write of BIN_SHIFT"            {func}       [list -to $shift_flop] \
-        "scan into BIN_SHIFT"           {shift}      [list -to $shift_flop] \
-        "BIN_SHIFT to read data"        {func}       [list -from $shift_flop -to [get_cells {u_reg_file.read_data_q[16]$_DFFE_PP_}]] \
-        "ID revision bit to read data"  {func}       [list -to [get_cells {u_reg_file.read_data_q[8]$_DFFE_PP_}]] \
-        "scan out of BIN_SHIFT"         {shift}      [list -from $shift_flop -to $successor]]
-    set channel [open $::env(LIBERTY_ECO2_PATHS) w]
-    foreach {name modes selection} $groups {
-        if {$mode ni $modes} {
-            continue
+    if {[llength $config_cells] == 0} {
+        error "no register of the configuration clock"
+    }
+    set path [lindex [find_timing_paths -path_delay $delay -to $config_cells -group_path_count 1 -sort_by_slack] 0]
+    if {$path eq ""} {
+        error "no constrained path into the configuration registers in mode $mode"
+    }
+    set channel [open $::env(LIBERTY_CONFIG_HOLD) w]
+    puts $channel [join [list $mode $corner $check "into the configuration registers" \
+        [format %.4f [get_property $path slack]] [get_full_name [get_property $path startpoint]] \
+        [get_full_name [get_property $path endpoint]] [llength $config_cells]] \t]
+    if {[info exists ::env(LIBERTY_ECO2_FLOP)]} {
+        set flop $::env(LIBERTY_ECO2_FLOP)
+        set slew [get_property [get_pins $flop/CLK] slew_max]
+        if {$slew eq "" || ![string is double -strict $slew]} {
+            error "no slew at $flop/CLK"
         }
-        set path [lindex [find_timing_paths -path_delay $delay {*}$selection -group_path_count 1 -sort_by_slack] 0]
-        if {$path eq ""} {
-            error "no constrained path for $name in mode $mode"
-        }
-        puts $channel [join [list $mode $corner $check $name [format %.4f [get_property $path slack]] \
-            [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]] \t]
+        puts $channel [join [list $mode $corner slew "clock slew at $flop/CLK (ps)" \
+            [format %.1f [expr {$slew * 1000.0}]] - -] \t]
     }
     close $channel
 }
