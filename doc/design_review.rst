@@ -304,7 +304,86 @@ and R19):
 |      |          | database had it.                  |                                   |                                   |
 +------+----------+-----------------------------------+-----------------------------------+-----------------------------------+
 
-4. Scan enable tree
+4. ECO 2
+========
+
+The plan of ECO 2 (specification section 10) was reviewed before its files
+were written, against the requirements and the release 1.3 layouts. Each
+check that the table names was seen to fail once on a bad input, as its
+last column says.
+
++------+----------+-----------------------------------+-----------------------------------+-----------------------------------+
+| No.  | Severity | Failing case                      | Fix                               | Covered by, and seen to fail      |
++======+==========+===================================+===================================+===================================+
+| M-1  | high     | Every spare-aware own check       | The patch writes a list of the    | make eco2-check-faults: on copies |
+|      |          | rejects a used spare. The         | spares it uses with the net on    | of the release 1.3 layouts with a |
+|      |          | floorplan check finds the flop's  | each pin. The four checks hold a  | spare flop and mux2 wired onto    |
+|      |          | D off a tie net and no SCD pin,   | listed spare to exactly those     | chain 8, the right copy passed    |
+|      |          | so the chain ends and every flop  | nets and take a listed mux2,      | all four checks and each of eight |
+|      |          | behind it is on no chain; the     | selected by scan_en and driving a | wrong copies (select on a tie     |
+|      |          | scan tracer stops at a flop with  | listed flop's D, as one scan      | net, D on the wrong net, a listed |
+|      |          | no scan output; the spare check   | stage. An unlisted spare keeps    | pin left tied, an unlisted spare  |
+|      |          | finds a driven net; the           | ECO 1's tie-off rules.            | wired, and so on) failed the      |
+|      |          | dont_touch check wants dont_touch |                                   | checks that can see its fault.    |
+|      |          | on the clock leaf, the reset and  |                                   | All four passed on both ECO 2     |
+|      |          | scan_en.                          |                                   | layouts.                          |
++------+----------+-----------------------------------+-----------------------------------+-----------------------------------+
+| M-2  | medium   | A clock branch to a flop that     | The spare flop and its clock      | The choice tables of the patch    |
+|      |          | cannot move. INPUT missed the     | driver are chosen together,       | (clock_choice.tsv): in the base   |
+|      |          | slew limit at about 180 um from   | before routing, with the slew at  | the nearest leaf with room,       |
+|      |          | its driver (190.35 ps, R18), and  | the clock pin estimated from the  | clknet_leaf_3__00781_ 124 um      |
+|      |          | the spare clusters nearest the    | driver's transition table at its  | away, estimated 189 ps and was    |
+|      |          | register file lie about 240 to    | load and the branch's wire. A     | refused, and the tree's root net  |
+|      |          | 380 um from it.                   | direct branch must estimate 120   | was taken (63 ps). On the routed  |
+|      |          |                                   | ps or less, else the cluster's    | layouts the flop's clock pin sees |
+|      |          |                                   | spare buffer becomes the flop's   | 60.4 ps (base) and 58.4 ps        |
+|      |          |                                   | own leaf.                         | (reduced) at the slow corner      |
+|      |          |                                   |                                   | (make eco2-paths, R20), and the   |
+|      |          |                                   |                                   | sign-off's clock check passed.    |
++------+----------+-----------------------------------+-----------------------------------+-----------------------------------+
+| M-3  | medium   | Only one release attempt fits a   | Both ECO 2 revisions are signed   | The wall times of the working-    |
+|      |          | session: R19 alone took 3 h 23    | off on the working build with the | build sign-offs and of the        |
+|      |          | min, and ECO 2's stage adds to    | release bars before the release   | release run, in the run records   |
+|      |          | it.                               | run, which starts early in a      | (a schedule, not a pass-or-fail   |
+|      |          |                                   | session, and make signoff runs    | check).                           |
+|      |          |                                   | the four sign-offs two at a time. |                                   |
++------+----------+-----------------------------------+-----------------------------------+-----------------------------------+
+| M-4  | medium   | nets_rerouted without the held    | scripts/eco2_targets.py writes    | The sign-off's goals check: a     |
+|      |          | nets that the router must         | the goal after the route from the | copy of the base's configuration  |
+|      |          | release: ECO 1's reduced route    | nets that the patch routes, the   | with the goal one below the       |
+|      |          | passed only after releasing nine. | nets that it leaves without a     | route's 30 nets failed it.        |
+|      |          |                                   | load and each released net by     |                                   |
+|      |          |                                   | name. make signoff checks the     |                                   |
+|      |          |                                   | committed goal against the        |                                   |
+|      |          |                                   | rebuilt route (eco2-targets-      |                                   |
+|      |          |                                   | check).                           |                                   |
++------+----------+-----------------------------------+-----------------------------------+-----------------------------------+
+| M-5  | low      | The bench already has its twelve  | ECO 2's bench patch extends       | The sign-off's design check: a    |
+|      |          | runs, so new runs would fail the  | existing runs and keeps the       | copy of the design file with a    |
+|      |          | design check.                     | twelve.                           | thirteenth run failed it (13      |
+|      |          |                                   |                                   | runs, at most 12).                |
++------+----------+-----------------------------------+-----------------------------------+-----------------------------------+
+
+Two findings of the review of release 1.3 bear on ECO 2:
+
++------+----------+-----------------------------------+-----------------------------------+-----------------------------------+
+| No.  | Severity | Failing case                      | Fix                               | Covered by, and seen to fail      |
++======+==========+===================================+===================================+===================================+
+| R-2  | medium   | The spare clusters lie up to      | A metal-only change cannot add    | The spare check on the ECO 2      |
+|      |          | 486.4 um (base) and 573.4 um      | spares, so ECO 2 shows whether    | layouts (374 spares left, largest |
+|      |          | (reduced) from parts of the rows, | they serve: the spare report      | distance 486.4 um and 573.4 um,   |
+|      |          | and make runs the spare check at  | gives each used spare's routed    | unchanged); a layout without      |
+|      |          | 600 um against its own default of | lengths and worst slacks. The gap | cluster 00 failed it in ECO 1.    |
+|      |          | 300 um.                           | stays listed.                     |                                   |
++------+----------+-----------------------------------+-----------------------------------+-----------------------------------+
+| R-3  | medium   | Release 1.3's ECO final DEFs had  | tests/cases/bonito_release_1.3.sh | make eco2-start-check; a copy of  |
+|      |          | no committed sha256, so ECO 2's   | a256 holds them, taken from R19's | the base's final DEF with one     |
+|      |          | start could drift unseen.         | build folder, and ECO 2's stage   | character added to its DESIGN     |
+|      |          |                                   | stops unless the rebuilt start    | line failed it (FAILED, exit 1),  |
+|      |          |                                   | equals them.                      | and the unchanged copy passed.    |
++------+----------+-----------------------------------+-----------------------------------+-----------------------------------+
+
+5. Scan enable tree
 ===================
 
 The table gives the ``scan_en`` tree of each final layout, counted from the
@@ -331,7 +410,7 @@ Run R10 gives the rest of the figures and the cause of each change.
 | fast corner (ns)                |           |           |           |           |
 +---------------------------------+-----------+-----------+-----------+-----------+
 
-5. Open points
+6. Open points
 ==============
 
 The testbench cannot disturb the code memory during a core reset, because

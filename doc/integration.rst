@@ -473,14 +473,34 @@ Configuration is accepted only while ``STATUS.IDLE`` reads 1, and a write
 at any other time sets ``FLAGS.CONFIG``. There is no interrupt, so the
 driver polls ``STATUS`` and ``FLAGS``.
 
-The driver tells the steppings of the 40-gate block apart by the revision
-field of ``ID`` (interface section 6.4). Stepping 2, made by ECO 1, reads
-0x5244_0228 and has the ``INPUT`` register at 0x09. Where an instance's ADC
-lanes reach the block with I and Q exchanged, the driver sets
-``INPUT.IQ_SWAP`` while the block is idle, before it sets ``CTRL.RUN``.
-Stepping 1 reads 0x5244_0128, and a write to 0x09 has no effect there, so
-such an instance needs stepping 2. The derivative ``bonito48`` has no
-stepping 2.
+The driver tells the three steppings of the 40-gate block apart by the
+revision field of ``ID`` (interface section 6.4), bits 15:8.
+
++----------+-------------+---------------------+---------------------------+
+| Stepping | ``ID``      | Made by             | Registers it adds         |
++==========+=============+=====================+===========================+
+| 1        | 0x5244_0128 | releases 1.0 to 1.2 | none                      |
++----------+-------------+---------------------+---------------------------+
+| 2        | 0x5244_0228 | ECO 1, release 1.3  | ``INPUT.IQ_SWAP`` at 0x09 |
++----------+-------------+---------------------+---------------------------+
+| 3        | 0x5244_0328 | ECO 2, release 1.4  | ``SCALE.BIN_SHIFT``,      |
+|          |             |                     | bit 16 of 0x05            |
++----------+-------------+---------------------+---------------------------+
+
+Where an instance's ADC lanes reach the block with I and Q exchanged, the
+driver sets ``INPUT.IQ_SWAP`` while the block is idle, before it sets
+``CTRL.RUN``. A write to 0x09 has no effect in stepping 1, so such an
+instance needs stepping 2 or 3.
+
+Where the angle processor reads the bins from the most negative to the
+most positive velocity, the driver sets ``SCALE.BIN_SHIFT`` with the rest
+of ``SCALE`` while the block is idle. Each beat's ``map_bin`` then carries
+bin (m + 16) mod 32, so zero Doppler is bin 16; ``map_data``, ``map_gate``
+and the order of the beats do not change. Like every field of ``SCALE``,
+the bit changes only on a write while ``STATUS.IDLE`` reads 1 and takes
+effect from the next frame. Steppings 1 and 2 ignore bit 16 of a write and
+read it as 0, so a driver that finds revision 0x01 or 0x02 turns the bins
+itself. The derivative ``bonito48`` is stepping 1.
 
 9. Eight copies
 ===============

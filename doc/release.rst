@@ -4,14 +4,19 @@
 .. ==========================================================================
 
 ==========================
-Bonito-RDP release 1.3
+Bonito-RDP release 1.4
 ==========================
 
 1. Release
 ==========
 
+Release 1.4 adds stepping 3 of the 40-gate block, made by ECO 2 in metal
+only on the spare cells of release 1.3's layouts, both revisions
+(section 2). The derivative ``bonito48`` is release 1.2's, and steppings
+1 and 2 of the 40-gate block stay as releases 1.2 and 1.3 built them.
+
 Release 1.3 adds stepping 2 of the 40-gate block, made by ECO 1 on the
-routed layouts of release 1.2, both revisions (section 2). The derivative
+routed layouts of release 1.2, both revisions (section 3). The derivative
 ``bonito48`` is release 1.2's, and stepping 1 of the 40-gate block stays
 as release 1.2 built it.
 
@@ -57,7 +62,7 @@ further south (2,044.32 x 1,213.38 um). Its logic is the base's
 scan-stitched netlist, proved equal to the base's routed netlist.
 
 Release 1.1 changes the hand-off views and the integration notes only
-(section 4). Its layouts are those of release 1.0: the RTL, the
+(section 5). Its layouts are those of release 1.0: the RTL, the
 constraints that layout and sign-off read (apart from one comment in
 ``constraints/shift.sdc``) and every layout stage are unchanged, and the
 final DEFs come out byte-identical.
@@ -83,7 +88,45 @@ signoff`` from a clean checkout, with the sign-off's release bars
 Every own check of both revisions passed in that run (section 3 of the run
 record R12).
 
-2. ECO 1, in release 1.3
+2. ECO 2, in release 1.4
+========================
+
+ECO 2 makes stepping 3 of the 40-gate block: ``SCALE.BIN_SHIFT``, which
+inverts bit 4 of every beat's ``map_bin`` so that zero Doppler is bin 16,
+and ``ID`` revision 0x03 (interface section 6.4). It is made in metal
+only on the routed layouts of release 1.3, both revisions: no cell is
+added, removed, moved or resized, and ten of ECO 1's spare cells carry
+the change with their new wiring (specification section 10). The 374
+other spares keep their ties.
+
+- The RTL, bench and model changes are patches in ``eco/eco2/``, applied
+  on top of ECO 1's patched copy; ``rtl/``, ``tb/``, ``model/`` and ECO 1's
+  patches keep release 1.3's content, so make rebuilds stepping 2 byte for
+  byte before ECO 2 starts on it.
+- ``signoff/bonito_eco2.toml`` signs off each revision against the locked
+  40-gate limits, with a frozen start that keeps the base layers, its own
+  targets as goals, and the reduced revision's outline goal.
+- Software tells the steppings apart by the revision field of ``ID``
+  (integration notes, section 8).
+
+The views of each ECO 2 revision are built with ``make eco2-base-views``
+and ``make eco2-reduced-views`` into ``build/bonito/eco2/REVISION/views``,
+with the same files as section 6 lists. The table gives the folder of each
+stepping's views.
+
++-------------+-------------+----------------------------------------+
+| Stepping    | ``ID``      | Views                                  |
++=============+=============+========================================+
+| 1           | 0x5244_0128 | ``build/bonito/REVISION/views``        |
++-------------+-------------+----------------------------------------+
+| 2           | 0x5244_0228 | ``build/bonito/eco1/REVISION/views``   |
++-------------+-------------+----------------------------------------+
+| 3           | 0x5244_0328 | ``build/bonito/eco2/REVISION/views``   |
++-------------+-------------+----------------------------------------+
+| 1, 48 gates | 0x5244_0130 | ``build/bonito48/REVISION/views``      |
++-------------+-------------+----------------------------------------+
+
+3. ECO 1, in release 1.3
 ========================
 
 ECO 1 makes stepping 2 of the 40-gate block: the ``INPUT`` register with
@@ -106,12 +149,12 @@ its own nets among the held wires of the rest.
 
 The views of each ECO revision are built with ``make eco1-base-views`` and
 ``make eco1-reduced-views`` into ``build/bonito/eco1/REVISION/views``, with
-the same files as section 5 lists, and belong to stepping 2. The views of
+the same files as section 6 lists, and belong to stepping 2. The views of
 ``build/bonito/REVISION/views`` belong to stepping 1, and those of
 ``build/bonito48/REVISION/views`` to the derivative, whose ``ID``
 revision stays 0x01.
 
-3. Changes in release 1.2
+4. Changes in release 1.2
 =========================
 
 - The derivative. ``make BLOCK=bonito48`` builds the RTL with
@@ -139,7 +182,7 @@ revision stays 0x01.
 - CI runs the same list for both blocks, with the two placements side by
   side.
 
-4. Changes in release 1.1
+5. Changes in release 1.1
 =========================
 
 Release 1.0 was read as the SoC team would take it, and two of its views
@@ -174,7 +217,7 @@ and H-2). A third finding (H-3) concerned the test program.
   slack with the sign-off's, a plain-SDC part, and clearance and access
   rules for the abstract. Each part fails on the 1.0 views (run R14).
 
-5. Views
+6. Views
 ========
 
 ``make`` builds the base revision and ``make reduced-views`` the reduced
@@ -225,7 +268,7 @@ the revision's sign-off folder, so it runs after the sign-off (``make
 signoff`` runs it there) and fails without one. ``doc/integration.rst``
 describes how the views are used.
 
-6. Tools
+7. Tools
 ========
 
 The synthesis, layout, simulation and equivalence tools and their versions
@@ -245,7 +288,7 @@ Verilator             5.046
 Python                3.11.7
 ====================  ======================================
 
-7. Known limitations
+8. Known limitations
 ====================
 
 The list gives each limitation of the release with its reason.
@@ -330,3 +373,17 @@ The list gives each limitation of the release with its reason.
 - The reset sweep catches the ``ack_q`` reset mutant at 14 of its 16
   clock offsets. At the other two the reset ends less than 0.4 ns before
   a ``clk_reg`` edge, which its 1 ns grid of delays steps over.
+- ECO 2: a metal-only change cannot add spares, so the free spares still
+  lie up to 486.4 um (base) and 573.4 um (reduced) from parts of the rows,
+  and the nearest free mux2 up to 758.2 um (base) and 699.3 um (reduced)
+  (specification, section 10.4). A third change of this kind far from
+  clusters 08, 12 and 17 would need long routes or new spares.
+- ECO 2: the worst shift-mode setup of each revision is now a path of
+  ECO 2, a register crossing under its 8.333 ns maximum delay: +0.879 ns
+  (base) and +0.843 ns (reduced), against +1.206 and +1.631 ns in release
+  1.3 (R20). In the reduced revision ``map_bin[4]`` keeps +0.723 ns of its
+  3.8 ns output budget, where the worst map output had +2.868 ns in R17.
+- ECO 2: the bench does not check the beat at which a change of
+  ``BIN_SHIFT`` takes effect, since a write is applied only while idle,
+  nor ``BIN_SHIFT`` with the wrap, saturate and mixed cases, gaps in the
+  sample stream or an overrun (verification plan, section 13.6).

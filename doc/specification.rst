@@ -630,3 +630,293 @@ The flop of each cluster is placed first, in the nearest free sites clear
 of held Metal1 and Metal2, and the rest of the cluster gathers round it.
 Where no such sites lie near a grid point, the cluster lands further off,
 which leaves the largest distances of the table.
+
+10. ECO 2
+=========
+
+10.1 Change
+-----------
+
+ECO 2 adds ``SCALE.BIN_SHIFT`` in bit 16 of ``SCALE`` and raises the ``ID``
+revision to 0x03 (interface section 6.4) in the 40-gate block, both
+revisions. With ``BIN_SHIFT`` set, the port's ``map_bin[4]`` is inverted;
+the beat counter's bit 4 keeps its internal loads. ECO 2 is made in metal
+only on the routed layouts of release 1.3, which make rebuilds from the
+committed files with ECO 1's stage unchanged. Before anything is built on
+them, ``make eco2-start-check`` compares their final DEFs with the sha256
+figures of run R19 in ``tests/cases/bonito_release_1.3.sha256``, taken
+from R19's build folder. The RTL, bench and model changes are patches in
+``eco/eco2/``, applied on top of ECO 1's patched copy, and the patched
+RTL's synthesized netlist is ECO 2's synthesized netlist for the
+sign-off.
+
+Metal only means that no cell is added, removed, moved or resized, fill
+and tie cells included: the change is built from the spare cells that
+ECO 1 placed (section 9.4), and only the wiring and the nets on their pins
+change. The sign-off's frozen check holds each revision to that, with the
+start's ports, pins, outline, placement, base layers and clock trees.
+
+10.2 Patch
+----------
+
+``scripts/eco2_patch.py`` finds the difference between the start layout
+and the patched RTL's netlist as ECO 1's patch does (section 9.2): net
+signatures from random values of the registers, SRAM outputs and inputs,
+with a SAT solver for what random values rarely reach. The endpoints of
+ECO 2 are the new register ``bin_shift_q``, bits 8 and 16 of the read
+data register and the port ``map_bin[4]``.
+
+Each endpoint's new function is mapped onto the spare kinds (inverter,
+buffer, NAND2, NOR2, AOI21, OAI21, mux2 and the reset flop). The script
+searches for forms of at most four spare gates over nets that the layout
+already has, proves each form equal to the new netlist's cone with the
+SAT solver, and takes the form of least cost: 100 for each gate plus the
+distance in um from the endpoint to the nearest free spares of the form's
+kinds. Each gate then takes the nearest free spare of its kind. No tool
+computes the patch. A used spare's inputs leave their tie
+nets; its unused inputs stay tied.
+
+- The register is the spare flop of cluster 12. Its reset pin goes on the
+  nearest net of the core reset's tree with room, proved equal to the new
+  register's reset, and its load on the ``SCALE`` write is a spare mux2 of
+  cluster 08 that keeps the flop's value unless the write enable is set.
+- Its clock pin goes on a net of the configuration clock's tree, chosen
+  with the flop before routing. For each net of that tree with room within
+  the fanout limit of 8, the script estimates the slew at the flop's pin at
+  the slow corner from the driver's transition table at its load and the
+  branch's wire (Metal2 and Metal3, with resistance and capacitance 11%
+  above the flow's values), and takes the net of lowest estimate among
+  those at 120 ps or less, a margin below the limit of 150 ps. A spare buffer of the cluster would have become the flop's own
+  leaf where no net served; none was needed (table below).
+- Full scan stays: the spare flop has no scan input, so a spare mux2 on its
+  D, selected by ``scan_en``'s tree, takes the scan data of the flop ahead
+  of it. The flop joins chain 8 before ``read_data_q[16]``, which now
+  takes the new flop's output as its scan input, so chain 8 holds 451
+  flops and the 15 core chains stay within one flop of each other.
+- The read-back at bit 16 of 0x05 and the ID revision's bit 8 are new
+  forms on the D inputs of ``read_data_q[16]`` and ``read_data_q[8]``.
+- ``map_bin[4]`` is inverted by a NAND2 and a mux2 (an exclusive OR of the
+  counter's bit and ``BIN_SHIFT``) on the branch to the output port only.
+
+The reduced revision uses the same ten spare instances and the same forms
+as the base: the script takes the base's list first and replays the base's
+forms, mapped onto the reduced layout's nets, and proves them again there.
+
++-----------------------------------+----------------------------+----------------------------+
+| Figure (``make eco2``, run R20)   | Base                       | Reduced                    |
++===================================+============================+============================+
+| spares used                       | 10: flop 1, mux2 3, NAND2  | the same 10 instances      |
+|                                   | 2, inverter 2, AOI21 1,    |                            |
+|                                   | OAI21 1                    |                            |
++-----------------------------------+----------------------------+----------------------------+
+| clock net of the flop, estimated  | ``clknet_0__00781_``, the  | ``clknet_leaf_3__00781_``, |
+| slew at the slow corner           | tree's root buffer, 63.0   | a leaf, 70.1 ps            |
+|                                   | ps                         |                            |
++-----------------------------------+----------------------------+----------------------------+
+| estimated length of the clock     | 141 um                     | 77 um                      |
+| branch                            |                            |                            |
++-----------------------------------+----------------------------+----------------------------+
+| nearest leaf with room, refused   | ``clknet_leaf_3__00781_``, | none refused               |
+|                                   | 124 um, 189.4 ps           |                            |
++-----------------------------------+----------------------------+----------------------------+
+| nets changed (of them tie nets)   | 30 (7)                     | 30 (7)                     |
++-----------------------------------+----------------------------+----------------------------+
+| tie nets left without a load      | 2                          | 2                          |
++-----------------------------------+----------------------------+----------------------------+
+| held nets released                | 0                          | 0                          |
++-----------------------------------+----------------------------+----------------------------+
+
+10.3 Routing
+------------
+
+Only the changed nets are routed, in a scratch copy in which every other
+net's wires are special wiring that the router keeps, as in ECO 1
+(section 9.3), and their routes are spliced back; clock trees keep their
+signed-off wiring. A metal-only change may add no antenna diode, so the
+router cures antenna faults with metal bridges alone. Where the router
+leaves markers beside held wires, the held nets within reach of them may
+be released and routed again, and each is named in the sign-off's goal of
+``nets_rerouted``; neither revision needed it. Fill is not touched, since
+no cell moves.
+
+10.4 Spares used
+----------------
+
+The table lists each used spare with its cluster and place, the nets on
+its pins with the routed length of each whole net in the final layout
+(for a net of the start that gains a pin, its held wires included), and
+the worst setup (slow corner) and
+hold (fast corner) slack of the paths through it in function and shift
+mode, from ``runs/eco2_base_spares.tsv`` and
+``runs/eco2_reduced_spares.tsv``, which ``make eco2-report`` writes from
+the final layouts and ``make eco2-paths`` (run R20). ``runs/eco2_base.png``
+and ``runs/eco2_reduced.png`` show them.
+
+Base revision:
+
++----------------------+----------+---------------------+----------------------------------------------+------------+
+| Spare                | Kind     | Cluster; place (um) | Pin, net, routed length (um)                 | Setup /    |
+|                      |          |                     |                                              | hold (ns)  |
++======================+==========+=====================+==============================================+============+
+| ``spare_12_flop_11`` | flop     | 12; 1,555.68, 37.80 | D ``eco2_scan_d`` 50.1; CLK                  | +1.600 /   |
+|                      |          |                     | ``clknet_0__00781_`` 435.2; RESET_B          | +0.440     |
+|                      |          |                     | ``net6414`` 56.5; Q                          |            |
+|                      |          |                     | ``eco2_u_reg_file_bin_shift_q`` 1,316.5      |            |
++----------------------+----------+---------------------+----------------------------------------------+------------+
+| ``spare_12_mux2_10`` | mux2     | 12; 1,584.00, 56.70 | A0 ``eco2_form_1_1`` 363.3; A1               | +1.333 /   |
+|                      |          |                     | ``u_reg_file.read_data_q[13]`` 71.3; S       | +0.256     |
+|                      |          |                     | ``scan_enable_tree_0_557_net`` 103.9; X      |            |
+|                      |          |                     | ``eco2_scan_d`` 50.1                         |            |
++----------------------+----------+---------------------+----------------------------------------------+------------+
+| ``spare_08_mux2_10`` | mux2     | 08; 1,269.60, 11.34 | A0 ``eco2_u_reg_file_bin_shift_q`` 1,316.5;  | +1.333 /   |
+|                      |          |                     | A1 ``net9709`` 732.9; S ``_02641_`` 657.7; X | +0.731     |
+|                      |          |                     | ``eco2_form_1_1`` 363.3                      |            |
++----------------------+----------+---------------------+----------------------------------------------+------------+
+| ``spare_12_nand2_5`` | NAND2    | 12; 1,582.56, 37.80 | A ``eco2_u_reg_file_bin_shift_q`` 1,316.5; B | +5.653 /   |
+|                      |          |                     | ``net10309`` 158.5; Y ``eco2_form_2_1`` 13.0 | +0.478     |
++----------------------+----------+---------------------+----------------------------------------------+------------+
+| ``spare_12_inv_0``   | inverter | 12; 1,554.72, 26.46 | A ``_38775_`` 97.0; Y ``eco2_form_2_2`` 53.1 | +1.552 /   |
+|                      |          |                     |                                              | +0.366     |
++----------------------+----------+---------------------+----------------------------------------------+------------+
+| ``spare_12_oai21_9`` | OAI21    | 12; 1,585.92, 49.14 | A1 ``_01286_`` 273.7; A2 ``eco2_form_2_1``   | +1.552 /   |
+|                      |          |                     | 13.0; B1 ``eco2_form_2_2`` 53.1; Y           | +0.366     |
+|                      |          |                     | ``eco2_form_2_3`` 45.5                       |            |
++----------------------+----------+---------------------+----------------------------------------------+------------+
+| ``spare_12_aoi21_8`` | AOI21    | 12; 1,548.48, 11.34 | A1 ``net10311`` 188.9; A2 ``net2855`` 268.9; | +0.879 /   |
+|                      |          |                     | B1 ``eco1_21327`` 131.6; Y ``eco2_form_3_1`` | +0.449     |
+|                      |          |                     | 30.9                                         |            |
++----------------------+----------+---------------------+----------------------------------------------+------------+
+| ``spare_12_inv_1``   | inverter | 12; 1,543.20, 37.80 | A ``eco2_form_3_1`` 30.9; Y                  | +0.879 /   |
+|                      |          |                     | ``eco2_form_3_2`` 75.5                       | +0.449     |
++----------------------+----------+---------------------+----------------------------------------------+------------+
+| ``spare_17_nand2_5`` | NAND2    | 17; 1,761.60,       | A ``eco2_u_reg_file_bin_shift_q`` 1,316.5; B | +1.600 /   |
+|                      |          | 793.80              | ``net75`` 413.0; Y ``eco2_form_4_1`` 24.3    | +0.552     |
++----------------------+----------+---------------------+----------------------------------------------+------------+
+| ``spare_17_mux2_10`` | mux2     | 17; 1,763.04,       | A0 ``eco2_u_reg_file_bin_shift_q`` 1,316.5;  | +1.600 /   |
+|                      |          | 816.48              | A1 ``eco2_form_4_1`` 24.3; S ``net75``       | +0.517     |
+|                      |          |                     | 413.0; X ``eco2_form_4_2`` 373.9             |            |
++----------------------+----------+---------------------+----------------------------------------------+------------+
+
+Reduced revision:
+
++----------------------+----------+---------------------+----------------------------------------------+------------+
+| Spare                | Kind     | Cluster; place (um) | Pin, net, routed length (um)                 | Setup /    |
+|                      |          |                     |                                              | hold (ns)  |
++======================+==========+=====================+==============================================+============+
+| ``spare_12_flop_11`` | flop     | 12; 1,768.80, 30.24 | D ``eco2_scan_d`` 60.2; CLK                  | +1.213 /   |
+|                      |          |                     | ``clknet_leaf_3__00781_`` 200.2; RESET_B     | +0.384     |
+|                      |          |                     | ``net13983`` 144.9; Q                        |            |
+|                      |          |                     | ``eco2_u_reg_file_bin_shift_q`` 728.5        |            |
++----------------------+----------+---------------------+----------------------------------------------+------------+
+| ``spare_12_mux2_10`` | mux2     | 12; 1,725.60, 52.92 | A0 ``eco2_form_1_1`` 455.9; A1               | +0.843 /   |
+|                      |          |                     | ``u_reg_file.read_data_q[13]`` 190.7; S      | +0.185     |
+|                      |          |                     | ``net17945`` 111.9; X ``eco2_scan_d`` 60.2   |            |
++----------------------+----------+---------------------+----------------------------------------------+------------+
+| ``spare_08_mux2_10`` | mux2     | 08; 1,274.88, 49.14 | A0 ``eco2_u_reg_file_bin_shift_q`` 728.5; A1 | +0.843 /   |
+|                      |          |                     | ``net10514`` 724.2; S ``net3005`` 679.9; X   | +0.655     |
+|                      |          |                     | ``eco2_form_1_1`` 455.9                      |            |
++----------------------+----------+---------------------+----------------------------------------------+------------+
+| ``spare_12_nand2_5`` | NAND2    | 12; 1,729.92, 30.24 | A ``eco2_u_reg_file_bin_shift_q`` 728.5; B   | +4.277 /   |
+|                      |          |                     | ``_38505_`` 163.7; Y ``eco2_form_2_1`` 87.2  | +0.525     |
++----------------------+----------+---------------------+----------------------------------------------+------------+
+| ``spare_12_inv_0``   | inverter | 12; 1,783.68, 30.24 | A ``_38775_`` 34.4; Y ``eco2_form_2_2`` 30.5 | +2.565 /   |
+|                      |          |                     |                                              | +0.358     |
++----------------------+----------+---------------------+----------------------------------------------+------------+
+| ``spare_12_oai21_9`` | OAI21    | 12; 1,795.68, 11.34 | A1 ``_01286_`` 377.5; A2 ``eco2_form_2_1``   | +2.565 /   |
+|                      |          |                     | 87.2; B1 ``eco2_form_2_2`` 30.5; Y           | +0.358     |
+|                      |          |                     | ``eco2_form_2_3`` 34.9                       |            |
++----------------------+----------+---------------------+----------------------------------------------+------------+
+| ``spare_12_aoi21_8`` | AOI21    | 12; 1,810.08, 26.46 | A1 ``net10676`` 401.1; A2 ``_23047_`` 636.7; | +1.020 /   |
+|                      |          |                     | B1 ``eco1_21327`` 344.0; Y ``eco2_form_3_1`` | +0.532     |
+|                      |          |                     | 19.3                                         |            |
++----------------------+----------+---------------------+----------------------------------------------+------------+
+| ``spare_12_inv_1``   | inverter | 12; 1,793.76, 30.24 | A ``eco2_form_3_1`` 19.3; Y                  | +1.020 /   |
+|                      |          |                     | ``eco2_form_3_2`` 324.8                      | +0.532     |
++----------------------+----------+---------------------+----------------------------------------------+------------+
+| ``spare_17_nand2_5`` | NAND2    | 17; 1,949.28, 30.24 | A ``eco2_u_reg_file_bin_shift_q`` 728.5; B   | +0.723 /   |
+|                      |          |                     | ``net19266`` 909.1; Y ``eco2_form_4_1``      | +0.824     |
+|                      |          |                     | 122.8                                        |            |
++----------------------+----------+---------------------+----------------------------------------------+------------+
+| ``spare_17_mux2_10`` | mux2     | 17; 1,838.88, 15.12 | A0 ``eco2_u_reg_file_bin_shift_q`` 728.5; A1 | +0.723 /   |
+|                      |          |                     | ``eco2_form_4_1`` 122.8; S ``net19266``      | +0.697     |
+|                      |          |                     | 909.1; X ``eco2_form_4_2`` 895.9             |            |
++----------------------+----------+---------------------+----------------------------------------------+------------+
+
+The spare check (``make eco2-spares``) counts the spares that remain and
+their largest distance from the rows: 374 spares remain in both revisions (23 flops, 21 mux2, 46 inverters,
+46 NAND2, 48 NOR2, 48 buffers, 23 AOI21, 23 OAI21 and the 96 tie cells),
+and the largest distance from a point of the rows to a free spare of any
+kind stays 486.4 um (base) and 573.4 um (reduced), as in release 1.3
+(design review, finding R-2). Taken kind by kind the distances are larger:
+up to 758.2 um (base) and 699.3 um (reduced) to the nearest free mux2, and
+about 490 to 610 um for the other kinds (run R20).
+
+10.5 Timing of the new paths
+----------------------------
+
+``make eco2-paths`` times each path that ECO 2 makes on the final layout
+with the sign-off's copy of the cell Liberty and its extraction, in both
+modes at the slow corner (setup) and the fast corner (hold). The table
+gives the worst slack of each in ns, setup / hold, from run R20. In shift
+mode the data input of the new flop sees both the scan data and the write
+path through the load mux, since ``scan_en`` is not held there; the row
+"into ``BIN_SHIFT``, shift" gives the worst of both and the row below it
+the scan path alone.
+
++--------------------------------------------+-------+-------------------+-------------------+
+| Path                                       | Mode  | Base              | Reduced           |
++============================================+=======+===================+===================+
+| beat counter bit 4 to ``map_bin[4]``       | func  | +2.342 / +0.517   | +0.723 / +0.858   |
+| (3.8 ns output budget)                     |       |                   |                   |
++--------------------------------------------+-------+-------------------+-------------------+
+| ``BIN_SHIFT`` to ``map_bin[4]``            | func  | +1.600 / +0.671   | +1.213 / +0.697   |
++--------------------------------------------+-------+-------------------+-------------------+
+| write of ``BIN_SHIFT``                     | func  | +1.333 / +0.731   | +0.843 / +0.655   |
++--------------------------------------------+-------+-------------------+-------------------+
+| ``BIN_SHIFT`` to its read-back, bit 16     | func  | +5.700 / +0.478   | +5.570 / +0.525   |
++--------------------------------------------+-------+-------------------+-------------------+
+| ``ID`` revision bit 8 to the read data     | func  | +0.879 / +0.449   | +1.020 / +0.532   |
++--------------------------------------------+-------+-------------------+-------------------+
+| both paths to ``map_bin[4]``               | shift | +32.917 / +0.517  | +32.040 / +0.697  |
++--------------------------------------------+-------+-------------------+-------------------+
+| into ``BIN_SHIFT``, shift                  | shift | +2.224 / +0.256   | +0.843 / +0.185   |
++--------------------------------------------+-------+-------------------+-------------------+
+| scan into ``BIN_SHIFT``                    | shift | +38.286 / +0.256  | +38.336 / +0.185  |
++--------------------------------------------+-------+-------------------+-------------------+
+| out of ``BIN_SHIFT``, shift                | shift | +37.017 / +0.440  | +36.887 / +0.384  |
++--------------------------------------------+-------+-------------------+-------------------+
+| scan out of ``BIN_SHIFT``                  | shift | +37.402 / +0.440  | +37.654 / +0.384  |
++--------------------------------------------+-------+-------------------+-------------------+
+
+The write of ``BIN_SHIFT`` and the read of ``ID`` are register crossings
+from ``clk_reg``, held to the 8.333 ns maximum delay of the crossing
+(section 5); the base's worst shift-mode setup, +0.879 ns, is the ``ID``
+bit's path through the two spares of cluster 12, and the reduced
+revision's, +0.843 ns, the write of ``BIN_SHIFT``.
+
+The same run gives the clock slew at the new flop's clock pin and the
+worst slack into the 31 registers of the configuration clock. Before the
+change the figures are those of the same script on the release 1.3
+layouts with the extraction of R19's sign-off, over the 30 registers of
+that clock then.
+
++----------------------------------------------+-------------------+-------------------+
+| Figure                                       | Base              | Reduced           |
++==============================================+===================+===================+
+| clock slew at ``spare_12_flop_11/CLK``,      | 60.4 ps / 27.0 ps | 58.4 ps / 25.1 ps |
+| slow / fast corner (limit 150 ps)            |                   |                   |
++----------------------------------------------+-------------------+-------------------+
+| hold into the configuration registers,       | +0.165 / +0.158   | +0.122 / +0.122   |
+| shift mode, fast corner, before / after (ns) |                   |                   |
++----------------------------------------------+-------------------+-------------------+
+| setup into the configuration registers,      | +1.206 / +1.150   | +1.631 / +0.843   |
+| shift mode, slow corner, before / after (ns) |                   |                   |
++----------------------------------------------+-------------------+-------------------+
+
+The base's hold into the configuration registers is 7 ps lower after
+the change, at ``range_start_q[8]``, whose worst path runs through no
+spare. The new flop is one more load on the root buffer of that clock's
+tree, which is the likely cause; it was not measured apart. The sign-off's clock
+check measures the worst clock slew of each layout at the typical corner,
+86.6 ps (base) and 69.4 ps (reduced), both at pins that ECO 2 does not
+touch, as in release 1.3.

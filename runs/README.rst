@@ -83,3 +83,9 @@ revisions, the figure before the slash is the base's.
 |      | all   | all own checks  | +0.825    |          | +0.084    | 15 / 11   |           | 933,384     |
 |      | four  | pass            |           |          |           |           |           |             |
 +------+-------+-----------------+-----------+----------+-----------+-----------+-----------+-------------+
+| R20  | 40    | ECO 2 in metal  | +0.815 /  | 0        | +0.085 /  | none      | 0         | 859,626 /   |
+|      | ECO 2 | only, both      | +0.624    |          | +0.079    | (held     |           | 863,529     |
+|      |       | revisions,      |           |          |           | wires)    |           |             |
+|      |       | SIGNOFF PASS at |           |          |           |           |           |             |
+|      |       | release bars    |           |          |           |           |           |             |
++------+-------+-----------------+-----------+----------+-----------+-----------+-----------+-------------+

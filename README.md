@@ -192,6 +192,93 @@ checks and its synthesized-netlist proof included) passed in 1,071 s on
 an otherwise idle build machine, after the release run (R19); in R18 it
 took 1,315 s beside a whole sign-off.
 
+## ECO 2 on the 40-gate block
+
+ECO 2 makes stepping 3 of the 40-gate block: bit 16 of `SCALE`,
+`BIN_SHIFT`, which inverts bit 4 of every beat's `map_bin` so that zero
+Doppler is bin 16, and `ID` revision 0x03 (`doc/interface.rst`, section
+6.4). It is made in metal only on the routed layouts of release 1.3, both
+revisions: no cell is added, removed, moved or resized, fill and tie
+cells included, and ten of ECO 1's spare cells carry the change with
+their new wiring. `make eco2-base` and `make eco2-reduced` rebuild it: the
+release 1.3 layouts are rebuilt, checked against R19's sha256
+(`tests/cases/bonito_release_1.3.sha256`), the netlist difference of the
+patched RTL is mapped onto spare kinds with forms that a SAT solver
+proves, each gate takes the nearest free spare of its kind, and only the
+changed nets are routed, with every other wire held, and spliced back
+(specification, section 10). The RTL, bench and model changes are
+patches in `eco/eco2/`, applied on top of ECO 1's patched copy, so
+`rtl/`, `tb/`, `model/` and ECO 1's files keep release 1.3's content.
+The derivative keeps release 1.2.
+
+On the working build, run R20 signed off both revisions with the release
+bars (`signoff run signoff/bonito_eco2.toml --release`, with
+`-D variant=reduced` for the reduced revision):
+
+    SIGNOFF PASS bonito-eco2-base: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS bonito-eco2-reduced: 31 passed; not applicable: rebuilt, levels, faults
+
+The ECO's own targets, written into `signoff/eco2_base.toml` and
+`signoff/eco2_reduced.toml` by `scripts/eco2_targets.py` from each
+revision's patch and route before the sign-off, beside ECO 1's figures,
+and the figures that the sign-off's frozen check measured:
+
+| Figure | ECO 1, base (R19) | ECO 2 goal, base | ECO 2, base (R20) | ECO 1, reduced (R19) | ECO 2 goal, reduced | ECO 2, reduced (R20) |
+|---|---|---|---|---|---|---|
+| `cells_added` | 528 | 0 | 0 | 529 | 0 | 0 |
+| `cells_removed` | 96 | 0 | 0 | 98 | 0 | 0 |
+| `cells_moved` | 0 | 0 | 0 | 0 | 0 | 0 |
+| `cells_resized` | 0 | 0 | 0 | 0 | 0 | 0 |
+| `nets_rerouted` | 464 | at most 30 (28 routed nets, spare ties included, and 2 tie nets left without a load; no held net released) | 30 | 479 | at most 30 (the same) | 30 |
+
+The frozen start keeps ports, pins, pin order, outline, placement, base
+layers and clock trees; its one exception is the spare flop
+`spare_12_flop_11`, a new sink of the configuration clock. Timing against
+release 1.3 (slow-corner setup, fast hold, in ns, sign-off's figures),
+with the worst clock slew at the typical corner (limit 150 ps):
+
+| Layout | Setup, func | Hold | Setup, shift | Clock slew | Power | Run |
+|---|---|---|---|---|---|---|
+| ECO 1 base (release 1.3) | +0.815 | +0.085 | +1.206 | 86.6 ps | 35.4 mW | R19 |
+| ECO 2 base | +0.815 | +0.085 | +0.879 | 86.6 ps | 35.4 mW | R20 |
+| ECO 1 reduced (release 1.3) | +0.624 | +0.079 | +1.631 | 69.4 ps | 36.1 mW | R19 |
+| ECO 2 reduced | +0.624 | +0.079 | +0.843 | 69.4 ps | 36.1 mW | R20 |
+
+The worst shift-mode setup is now an ECO 2 path in both revisions, a
+register crossing from `clk_reg` under its 8.333 ns maximum delay: the
+read of the `ID` bit through two spares in the base, the write of
+`BIN_SHIFT` in the reduced revision. The port's `map_bin[4]` keeps
++0.723 ns (reduced) and +2.342 ns (base) against its 3.8 ns output
+budget. The clock slew at the new flop is 60.4 ps (base) and 58.4 ps
+(reduced) at the slow corner; its clock branch was chosen with the flop
+before routing from the slew estimate (design review, finding M-2). The
+shift-mode hold into the configuration registers moves from +0.165 to
++0.158 ns (base) and stays at +0.122 ns (reduced). Every path is in
+`doc/specification.rst`, section 10.5 (`make eco2-paths`, R20).
+
+The spares used, the same ten instances in both revisions (each one's
+pins, nets, routed lengths and slacks are in `runs/eco2_base_spares.tsv`
+and `runs/eco2_reduced_spares.tsv`, written by `make eco2-report`):
+
+| Spare | Kind | Does | Longest net but the flop's output, base / reduced |
+|---|---|---|---|
+| `spare_12_flop_11` | reset flop | holds `BIN_SHIFT`, on the core reset, chain 8 | its clock branch, 435.2 / 200.2 um; its output 1,316.5 / 728.5 um |
+| `spare_12_mux2_10` | mux2 | scan stage of the flop, selected by `scan_en` | its load input, 363.3 / 455.9 um |
+| `spare_08_mux2_10` | mux2 | load on the `SCALE` write | the write data bit, 732.9 / 724.2 um |
+| `spare_12_nand2_5`, `spare_12_inv_0`, `spare_12_oai21_9` | NAND2, inverter, OAI21 | read-back at bit 16 of 0x05 | 273.7 / 377.5 um (OAI21 input) |
+| `spare_12_aoi21_8`, `spare_12_inv_1` | AOI21, inverter | `ID` revision bit 8 | 268.9 / 636.7 um (AOI21 input) |
+| `spare_17_nand2_5`, `spare_17_mux2_10` | NAND2, mux2 | `map_bin[4]` exclusive OR, port branch only | the counter's bit, 413.0 / 909.1 um |
+
+374 spares remain in each revision, and the largest distance from the
+rows to a free spare stays 486.4 um (base) and 573.4 um (reduced), as in
+release 1.3; to the nearest free mux2 it is 758.2 um and 699.3 um (design
+review, finding R-2, which stays open). In R20 the ECO 2 stage of both
+revisions, from the start check and the patched RTL's synthesis to the
+views and the targets check, took 593 s at 8 threads, after 833 s for
+ECO 1 and 351 s for the release 1.2 layouts.
+
+![ECO 2 on the base revision: used spares red, their nets blue, free spares black](runs/eco2_base.png)
+
 ## The 48-gate derivative
 
 `bonito48` is the same RTL built with `BONITO_GATES` = 48, the window that
@@ -324,6 +411,28 @@ fill that keeps its site keeps its name; the spare clusters lie up to
 486.4 um (base) and 573.4 um (reduced) from parts of the rows, and the
 spare check holds them to 600 um.
 
+Closed in release 1.4: ECO 2 on both revisions of the 40-gate block in
+metal only, with findings M-1 to M-5 and R-3 of the design review
+(`doc/design_review.rst`, section 4): the spare-aware checks take the
+list of used spares and each was seen to fail on wrongly wired spares
+(M-1), the flop and its clock branch were chosen together from a slew
+estimate (M-2), both revisions were signed off on the working build
+before the release run (M-3), the `nets_rerouted` goals are written from
+the route (M-4), the bench keeps its twelve runs (M-5), and ECO 2's stage
+stops unless the rebuilt release 1.3 layouts equal R19's sha256 (R-3).
+
+Open in ECO 2: finding R-2 stays open, since a metal-only change cannot
+add spares: the free spares lie up to 486.4 um (base) and 573.4 um
+(reduced) from parts of the rows, and a free mux2 up to 758.2 um; the
+spare check holds the first figure to 600 um, not to its own default of
+300 um. The before-figures of the configuration registers' timing
+(specification, section 10.5) come from the same script on R19's
+extraction, which make does not rebuild, since the sign-off no longer
+runs on the release 1.3 layouts. The bench does not check the beat at
+which a change of `BIN_SHIFT` takes effect, nor `BIN_SHIFT` with the
+wrap, saturate and mixed cases, gaps in the sample stream or an overrun
+(`doc/verification.rst`, section 13.6).
+
 ## Layout of the repository
 
 | Folder | Content |
@@ -354,20 +463,27 @@ the equivalence proof of the placed netlist against the RTL, and the
 early sign-off of the placed design. The two blocks' placements run side
 by side, and the 40-gate block's synthesized netlist and placed DEF must
 equal those of release 1.1 by their sha256 figures
-(`tests/cases/bonito_release_1.1.sha256`). For ECO 1 it adds the lock,
-design, testbench, coverage and mutant checks on the patched sources and
-the proof of the patched RTL's synthesized netlist against that RTL.
+(`tests/cases/bonito_release_1.1.sha256`). For ECO 2 it adds the check
+that the committed ECO 2 case is what its generator writes, the lock,
+design, testbench, coverage and mutant checks on ECO 2's patched sources
+and the proof of their synthesized netlist against that RTL. ECO 1's
+function checks (its bench, coverage and mutant checks and its
+synthesized-netlist proof) no longer fit beside ECO 2's in about 20
+minutes, so they moved from CI to `make signoff` (`make eco1-function`).
 
 `make` builds the 40-gate block's base revision from RTL to GDS and the
 hand-off views in `build/bonito/base/`, and `make reduced-views` its
 reduced revision in `build/bonito/reduced/`. `BLOCK=bonito48` does the same
 for the derivative in `build/bonito48/`. `make signoff` rebuilds the
 40-gate block's release 1.2 layouts as the starts of ECO 1 and checks
-them against R17's sha256, applies the ECO to both revisions, lays out
-the derivative's two revisions, runs the whole sign-off on the four
-layouts (`bonito-eco1-base`, `bonito-eco1-reduced`, `bonito48-base`,
-`bonito48-reduced`; `SIGNOFF_FLAGS=--release` for the release bars) and
-then each revision's own checks: the four-state
+them against R17's sha256, applies ECO 1 to both revisions and checks
+the result against R19's sha256, applies ECO 2 to both revisions, lays
+out the derivative's two revisions, runs the whole sign-off on the four
+layouts (`bonito-eco2-base`, `bonito-eco2-reduced`, `bonito48-base`,
+`bonito48-reduced`; `SIGNOFF_FLAGS=--release` for the release bars), two
+at a time at 7 threads each, with each run's output in
+`build/signoff_logs/`, then ECO 1's function checks and each revision's
+own checks: the four-state
 reset check, the scan-shift simulation of every chain, the floorplan
 check of the final layout, the equivalence proofs, the views check
 (abstract, netlist, plain hand-off SDCs timed in OpenSTA alone against
@@ -376,8 +492,9 @@ the clock report and the timing of the final layout under both copies
 of the cell Liberty, and for the reduced revision the pin comparison and
 the proof against the base's routed netlist; for the ECO revisions also
 the spare check (count, ties, open outputs, distance and `dont_touch`),
-the pin comparison against the release 1.2 starts and the report of the
-paths that the ECO adds. It fails when any committed
+the pin comparison against the ECO's starts and the report of the
+paths that the ECO adds, where the spare checks hold each spare that
+ECO 2 uses to the nets that its list gives. It fails when any committed
 file has changed, and writes the wall time of each part to
 `build/signoff_times.txt`. Each block is one flat level, so there is no
 timing across a hierarchy to check and no script for it.
