@@ -14,6 +14,11 @@ Release 1.4 adds stepping 3 of the 40-gate block, made by ECO 2 in metal
 only on the spare cells of release 1.3's layouts, both revisions
 (section 2). The derivative ``bonito48`` is release 1.2's, and steppings
 1 and 2 of the 40-gate block stay as releases 1.2 and 1.3 built them.
+Release 1.4 is commit d2c2e06. Run R21 (``runs/r21-release-1.4.rst``)
+built it from a clean checkout with one ``make signoff
+SIGNOFF_FLAGS=--release``: SIGNOFF PASS for ``bonito-eco2-base``,
+``bonito-eco2-reduced``, ``bonito48-base`` and ``bonito48-reduced``,
+every own check passed and no committed file changed, in 10,382 s.
 
 Release 1.3 adds stepping 2 of the 40-gate block, made by ECO 1 on the
 routed layouts of release 1.2, both revisions (section 3). The derivative
@@ -387,3 +392,8 @@ The list gives each limitation of the release with its reason.
   ``BIN_SHIFT`` takes effect, since a write is applied only while idle,
   nor ``BIN_SHIFT`` with the wrap, saturate and mixed cases, gaps in the
   sample stream or an overrun (verification plan, section 13.6).
+- ECO 2: a release run leaves out the kit's extra DRC rules. The DRC
+  check alone, without the release bars and with the extra rules (862
+  rules), passed with 0 violations on the GDS files of both ECO 2 layouts
+  of the working build (R20, 3,156 s and 3,157 s at 4 cores), whose final
+  DEFs the release run rebuilt byte for byte.

@@ -89,3 +89,9 @@ revisions, the figure before the slash is the base's.
 |      |       | SIGNOFF PASS at |           |          |           |           |           |             |
 |      |       | release bars    |           |          |           |           |           |             |
 +------+-------+-----------------+-----------+----------+-----------+-----------+-----------+-------------+
+| R21  | 40    | release run     | +0.815 /  | 0        | +0.085 /  | none      | 0         | 859,626 /   |
+|      | ECO 2,| 1.4, SIGNOFF    | +0.624;   |          | +0.079;   | (held     |           | 863,529;    |
+|      | 48,   | PASS all four,  | +0.840 /  |          | +0.078 /  | wires);   |           | 926,554 /   |
+|      | all   | all own checks  | +0.825    |          | +0.084    | 48: not   |           | 933,384     |
+|      | four  | pass            |           |          |           | read      |           |             |
++------+-------+-----------------+-----------+----------+-----------+-----------+-----------+-------------+

@@ -114,3 +114,15 @@ Each passed, on the final layouts of this run:
 
 ``make eco2-report`` wrote ``runs/eco2_base_spares.tsv``,
 ``runs/eco2_reduced_spares.tsv`` and their pictures from this run.
+
+4. The kit's extra DRC rules
+============================
+
+A release run leaves out the kit's extra DRC rules on a block of this
+size. ``signoff run signoff/bonito_eco2.toml -D variant=REVISION --only
+drc -j 4 --out FOLDER``, without the release bars, ran them, 862 rules in
+all, on the GDS files of this run's two ECO 2 layouts, both at once: 0
+violations in both revisions, with every shape of the database in the
+GDS and no cell differing, in 3,156 s (base) and 3,157 s (reduced).
+Density was not checked. The release run of R21 rebuilt final DEFs
+byte-identical to this run's.

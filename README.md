@@ -13,28 +13,35 @@ with a window of 40 gates and eight SRAM macros, and the derivative
 
 ## Status
 
-**Release 1.3** is commit cc9da0a. Run R19 built it from a clean checkout
+**Release 1.4** is commit d2c2e06. Run R21 built it from a clean checkout
 with one `make signoff`: release 1.2's 40-gate layouts rebuilt and checked
-against R17's sha256, ECO 1 applied to both revisions, the derivative's
-layouts from RTL to GDS and views, the whole sign-off of each of the four
-layouts with the release bars, every own check of each, and a final
-check that no committed file had changed. The sign-off gave
+against R17's sha256, ECO 1 applied to both revisions and checked against
+R19's sha256, ECO 2 applied to both revisions in metal only, the
+derivative's layouts from RTL to GDS and views, the whole sign-off of
+each of the four layouts with the release bars, two at a time, every own
+check of each and ECO 1's function checks, and a final check that no
+committed file had changed, in 10,382 s (2 h 53 min). The sign-off gave
 
-    SIGNOFF PASS bonito-eco1-base: 31 passed; not applicable: rebuilt, levels, faults
-    SIGNOFF PASS bonito-eco1-reduced: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS bonito-eco2-base: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS bonito-eco2-reduced: 31 passed; not applicable: rebuilt, levels, faults
     SIGNOFF PASS bonito48-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS bonito48-reduced: 31 passed; not applicable: rebuilt, levels, faults
 
-and every own check passed (`runs/r19-release-1.3.rst`). Release 1.3
-adds stepping 2 of the 40-gate block, made by ECO 1 (section below), and
-keeps the derivative as release 1.2 built it.
+and every own check passed (`runs/r21-release-1.4.rst`). Release 1.4
+adds stepping 3 of the 40-gate block, made by ECO 2 on ten spare cells
+of stepping 2 (section below), and keeps the derivative as release 1.2
+built it. Its ECO 2 final DEFs are byte-identical to those of the working
+build's run R20, and their sha256 are in
+`tests/cases/bonito_release_1.4.sha256`.
 
+Release 1.3 is commit cc9da0a, run R19, which signed off stepping 2
+(`bonito-eco1-base`, `bonito-eco1-reduced`) and the derivative.
 Release 1.2 is commit 90d33bd, run R17, which signed off the 40-gate
 block's stepping 1 (`bonito-base`, `bonito-reduced`) and the derivative;
 its 40-gate layouts are byte-identical to release 1.1's (R14), but for
 the GDS files' write dates. Release 1.1 is commit f56914c, run R14, and
 release 1.0 commit 0d461d9, run R12. The 40-gate figures of the next
-section are stepping 1's, from R17; the ECO's are in its own section.
+section are stepping 1's, from R17; the ECOs' are in their own sections.
 
 Each block has two revisions. The reduced revision keeps the base's
 width, pins, macros and scan-stitched logic, its north edge lies 5% of
@@ -213,7 +220,8 @@ The derivative keeps release 1.2.
 
 On the working build, run R20 signed off both revisions with the release
 bars (`signoff run signoff/bonito_eco2.toml --release`, with
-`-D variant=reduced` for the reduced revision):
+`-D variant=reduced` for the reduced revision), and the release run R21
+repeated it on byte-identical layouts:
 
     SIGNOFF PASS bonito-eco2-base: 31 passed; not applicable: rebuilt, levels, faults
     SIGNOFF PASS bonito-eco2-reduced: 31 passed; not applicable: rebuilt, levels, faults
@@ -278,6 +286,14 @@ views and the targets check, took 593 s at 8 threads, after 833 s for
 ECO 1 and 351 s for the release 1.2 layouts.
 
 ![ECO 2 on the base revision: used spares red, their nets blue, free spares black](runs/eco2_base.png)
+
+CI (`.ci/run` in a fresh clone of the release commit d2c2e06 with an
+empty home folder, with ECO 2's case check, its lock, design, bench,
+coverage and mutant checks and its synthesized-netlist proof in place of
+ECO 1's) passed in 1,164 s beside the release run's own checks (R21).
+The kit's extra DRC rules, which a release run leaves out, passed with 0
+violations on the GDS files of both ECO 2 layouts (R20, whose final DEFs
+the release run rebuilt byte for byte).
 
 ## The 48-gate derivative
 
@@ -440,12 +456,13 @@ wrap, saturate and mixed cases, gaps in the sample stream or an overrun
 | `rtl/` | Verilog, one module per file; `rtl/files.f` lists them in order |
 | `tb/` | top-level testbench, four-state check and scan-shift bench |
 | `model/` | bit-exact reference model and its tests |
-| `tests/cases/` | generated test cases (register values, samples, expected maps), those of 48 gates in `gates48/`, and release 1.1's sha256 figures |
+| `tests/cases/` | generated test cases (register values, samples, expected maps), those of 48 gates in `gates48/` and of the ECOs in `eco1/` and `eco2/`, and the releases' sha256 figures |
+| `eco/` | ECO 1's patches of the RTL, bench and model and its case generator; ECO 2's in `eco/eco2/` |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | Tcl layout flow, one file per stage, and the reduced revision's stages |
 | `scripts/` | floorplan, scan-chain, pin, view and clock checks and reports |
 | `tools/` | tool-specific scripts and commands, see `tools/README.rst` |
-| `designs/` | design file of the 48-gate derivative |
+| `designs/` | design files of the 48-gate derivative and of the two ECOs |
 | `signoff/` | sign-off configuration of each block and revision, and the locked limits |
 | `doc/` | specification, interface, integration notes, review, verification plan, release notes |
 | `runs/` | run table, run records, layout picture and report excerpts |
