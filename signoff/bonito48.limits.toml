@@ -1,7 +1,7 @@
 # Bonito-RDP range processor, 48-gate derivative: limits of the specification
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 66000
+cells = 33000
 
 [limits]
 ir_drop_pct = 2
