@@ -197,7 +197,9 @@ released through a two-stage synchronizer in its own domain.
 |                       | stops, samples are ignored and ``map_valid`` is low. Frames   |
 |                       | in flight are lost. The contents of the code memory become    |
 |                       | undefined. A register request is held unanswered until the    |
-|                       | core leaves reset, and is then served.                        |
+|                       | core leaves reset, and is then served. An access already      |
+|                       | acknowledged on ``reg_ack`` completes normally, and           |
+|                       | ``reg_ack`` stays high until ``reg_req`` falls.               |
 +-----------------------+---------------------------------------------------------------+
 | ``rst_reg_n`` low     | ``reg_ack`` is low and ``reg_req`` is ignored. The core side  |
 |                       | is untouched: an access that the core had already taken       |
@@ -238,7 +240,9 @@ acknowledged.
 +---------+-----------------+------+---------------+-------------------------------------------+
 | 0x02    | ``STATUS``      | RO   | 0x0000_0001   | 0 ``IDLE``, 1 ``PRIMING``, 2 ``WAITING``, |
 |         |                 |      |               | 3 ``OPEN``, 4 ``BACK_BUSY``,              |
-|         |                 |      |               | 12:8 pulse of the open frame              |
+|         |                 |      |               | 12:8 pulse of the open frame to which the |
+|         |                 |      |               | next pair belongs, 0 while no frame is    |
+|         |                 |      |               | open                                      |
 +---------+-----------------+------+---------------+-------------------------------------------+
 | 0x03    | ``FLAGS``       | W1C  | 0             | 0 ``OVERRUN``, 1 ``SYNC``, 2 ``CONFIG``,  |
 |         |                 |      |               | 3 ``PRIME``                               |
@@ -269,9 +273,11 @@ changes nothing.
 ``STATUS.IDLE`` is 1 when ``CTRL.RUN`` is 0, the sequencer is stopped, and
 no committed frame remains anywhere in the block: no partial sums waiting,
 nothing in the derotator, the corner turn, the FFT or the output buffer, and
-``map_valid`` low. ``WAITING`` and ``OPEN`` show the sequencer state, and
-``BACK_BUSY`` is 1 while a committed or open frame is held behind the
-correlators.
+``map_valid`` low. ``WAITING`` and ``OPEN`` show the sequencer state.
+``BACK_BUSY`` is 1 while a committed frame remains in the block, and for an
+open frame from the hand-over of its pulse 0 to the derotator, at most
+``GATES`` + 24 cycles after the last pair of that pulse. It is free for a
+frame that is dropped or discarded.
 
 ``FLAGS`` bits are sticky. A write of 1 to a bit clears it, and a bit whose
 event and clear fall in the same ``clk_core`` cycle stays set.
@@ -316,8 +322,8 @@ derotator, frame f+1 is dropped whole: none of its beats reach the map,
 ``FLAGS.OVERRUN`` is set and the dropped count of ``FRAMES`` increments.
 Frame f completes unchanged. The input side stays in phase, and the next
 frame is processed normally unless it overruns too. With ``map_ready``
-held high, no frame overruns, whatever the placement of the idle cycles in
-a frame period of 73,728 cycles.
+held high no frame overruns, whether each frame follows the previous one at
+once or later and wherever the idle cycles fall.
 
 6.4 Steppings
 -------------
@@ -456,9 +462,9 @@ to 1 (section 6.4), the beat of bin m carries ``map_bin`` =
 8. Throughput
 =============
 
-A frame strobe may follow the last pair of the previous frame at once. The
-block keeps up with frame strobes 73,728 cycles apart with ``map_ready``
-high, however the 8,192 idle cycles of a frame period are placed. The
-latency figure ``frame_cycles`` is the number of ``clk_core`` cycles from
-the frame start to the last beat of that frame, with the frame sent without
-gaps and ``map_ready`` high. It is at most 73,728.
+A frame strobe may follow the last pair of the previous frame at once or
+any number of cycles later. With ``map_ready`` high the block keeps up with
+every such spacing (section 6.3). The latency figure ``frame_cycles`` is
+the number of ``clk_core`` cycles from the frame start to the last beat of
+that frame, with the frame sent without gaps and ``map_ready`` high. It is
+at most 73,728.

@@ -298,11 +298,12 @@ Python                3.11.7
 
 The list gives each limitation of the release with its reason.
 
-- The requirements estimate about 33,000 cells at 48 gates. ``bonito48``
-  has 49,320 cells after synthesis and ``bonito`` 45,692 at 40 gates. The
-  specification (section 2.6) gives the size of each unit at both counts
-  and the reason for each large one. The locked cell limit of 66,000 is
-  twice the estimate and binds neither block.
+- The requirements estimate about 33,000 cells at 48 gates, and the
+  sign-off holds the synthesized cell count to at most 1.5 times that
+  estimate, 49,500 cells. The synthesized netlists of the last sign-off
+  hold 45,692 cells (40 gates), 45,968 (40 gates with ECO 2) and 49,311
+  (48 gates). The specification (section 2.6) gives the size of each unit
+  at both counts and the reason for each large one.
 - The derivative's top cell is named ``bonito`` in its layout, netlist and
   sign-off files, since the RTL's top module is shared. Only its views
   carry the name ``bonito48``.
@@ -338,7 +339,7 @@ The list gives each limitation of the release with its reason.
 - DRC runs without the kit's density rules, which is the sign-off's
   default for a block, and no metal fill is added. Density is left to the
   SoC's fill.
-- The extraction corners are the kit's nominal rules scaled by 12%, since
+- The extraction corners are the kit's nominal rules scaled by 11%, since
   the kit carries one set of rules.
 - The scan-shift simulation of the routed netlists runs without delays.
   Hold in shift rests on the sign-off's timing of the shift mode.

@@ -17,7 +17,8 @@ phase drift of moving targets across the eight 512-chip blocks of the code
 with four fine-Doppler hypotheses, and transforms 32 pulses per gate into a
 range-Doppler map. Samples arrive at 240 Msps as two complex 6-bit samples
 per 120 MHz core cycle, so a pulse lasts 2,048 core cycles and a frame of 32
-pulses lasts 65,536. Frames start every 73,728 cycles or later.
+pulses lasts 65,536. A frame may follow the previous one at once or any
+time later, and no frame overruns while the map sink is ready.
 
 The block is one flat level, ``bonito``, in IHP SG13G2. ``GATES`` is 40,
 the value of the allowed 40, 48 and 56 whose synthesized size came nearest
@@ -124,18 +125,18 @@ cycles a gate and fail, which is why the FFT takes two points a cycle, with
 no idle cycle between transforms, into an output buffer of at least four
 beats.
 
-The latency from a frame start to its last map beat is the frame's 65,536
-cycles, the block-7 drain and derotation of pulse 31, and the readout of
-all gates, about 65,536 + 40 + 32 x 40 + 64 x 40 cycles plus the pipelines.
-The workload run measures it as ``frame_cycles``, 68,242 cycles at 40
+The latency from a frame start to its last map beat is about
+``65,536 + GATES + 32 + 64 GATES`` cycles plus the pipelines. The terms are
+the frame's own cycles, the block-7 drain, the derotation of the first gate
+of pulse 31, and the readout of all gates, which overlaps the rest of that
+derotation. The sum is 68,168 cycles at 40 gates and 68,688 at 48. The
+workload run measures the latency as ``frame_cycles``, 68,242 cycles at 40
 gates against the limit of 73,728.
 
 At 48 gates the same rule leaves about 1,984 - 32 x 47 - 36 = 444 cycles
-for the last gate, and the frame rate is unchanged, because the frame still
-lasts 65,536 sample cycles and the readout of 48 gates (3,072 cycles) ends
-well inside the 8,192 cycles between frames. The workload run of the
-48-gate build measures ``frame_cycles`` at 68,763 cycles, 4,965 below the
-limit.
+for the last gate, so frames may still follow each other at once. The
+workload run of the 48-gate build measures ``frame_cycles`` at 68,763
+cycles, 4,965 below the limit.
 
 2.6 Size
 --------

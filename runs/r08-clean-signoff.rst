@@ -68,5 +68,5 @@ compared at their pins.
 
 The DRC ran without the kit's density rules, as the sign-off's default
 for this block prints. The extraction corners are the kit's nominal rules
-scaled by 12%, since the rules carry one model, as the corners check
+scaled by 11%, since the rules carry one model, as the corners check
 notes.

@@ -181,6 +181,6 @@ added. The sign-off's comparison of the final netlist with the RTL rests
 on 20,000 random cycles for 250 of its 22,389 compare points (derotator
 products); the equivalence proof of the own checks covers the whole
 routed netlist with ``scan_en`` at 0. The extraction corners are the
-kit's nominal rules scaled by 12%. The scan-shift simulation runs without
+kit's nominal rules scaled by 11%. The scan-shift simulation runs without
 delays. The global routes end 1 (base) and 5 (reduced) tracks over the
 adjusted capacity; detailed routing and DRC are clean.

@@ -276,7 +276,7 @@ should.
 
 As in R12: the DRC ran without the kit's density rules and, in a release
 of over 10,000 cells, without its extra rules; no fill is added. The
-extraction corners are the kit's nominal rules scaled by 12%. The
+extraction corners are the kit's nominal rules scaled by 11%. The
 scan-shift simulation runs without delays. The global routes end 1 (base)
 and 5 (reduced) tracks over the adjusted capacity; detailed routing and
 DRC are clean. New in this release: the hand-off SDCs are compared with
