@@ -39,6 +39,19 @@ $(error BLOCK is bonito or bonito48, not $(BLOCK))
 endif
 export RTL_DEFINES VIEW_CELL
 
+# The derivative is built from a copy of rtl/ with ECO 3's repair of the
+# derotator applied, remade when the content of a source or the patch
+# changes. The 40-gate block's rtl/ stays as released, since its
+# steppings are made from those layouts.
+ifeq ($(BLOCK),bonito48)
+SOURCE_COPY   := build/bonito48/src
+REPAIR_PATCH  := eco/eco3/derotator.patch
+SOURCE_INPUTS := rtl/files.f $(RTL_FILES) $(REPAIR_PATCH)
+RTL_LIST      := $(SOURCE_COPY)/files.f
+RTL_FILES     := $(addprefix $(SOURCE_COPY)/,$(RTL_FILES))
+export XCHECK_RTL_LIST := $(RTL_LIST)
+endif
+
 # The derivative's views also hold its GDS under the block's name.
 VIEW_GDS := $(if $(filter-out bonito,$(VIEW_CELL)),$(VIEWS)/$(VIEW_CELL).gds)
 
@@ -100,6 +113,24 @@ FORCE:
 
 # run_stage(log, command): runs a stage into its log, shows the end on failure
 run_stage = mkdir -p $(LOGS) $(REPORTS_DIR) && { $(2) > $(LOGS)/$(1).log 2>&1 || { tail -25 $(LOGS)/$(1).log; exit 1; }; }
+
+# repaired source copy of the derivative
+ifdef SOURCE_COPY
+$(SOURCE_COPY)/stamps/sources.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(SOURCE_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+$(RTL_LIST): $(SOURCE_COPY)/stamps/sources.sha256
+	@rm -rf $(SOURCE_COPY)/rtl && mkdir -p $(SOURCE_COPY)
+	@cp --parents $(filter rtl/%,$(SOURCE_INPUTS)) $(SOURCE_COPY)/
+	@patch -s -p1 -d $(SOURCE_COPY) < $(REPAIR_PATCH) || { echo "sources: $(REPAIR_PATCH) does not apply"; exit 1; }
+	@find $(SOURCE_COPY) -name '*.orig' -delete
+	@sed -e "s#^rtl/#$(SOURCE_COPY)/rtl/#" rtl/files.f > $@
+	@echo "repaired sources -> $(SOURCE_COPY)"
+
+$(BUILD)/stamps/synth.sha256: | $(RTL_LIST)
+endif
 
 synth: $(BUILD)/1_synth.v
 $(BUILD)/1_synth.v: $(BUILD)/stamps/synth.sha256
@@ -213,3 +244,4 @@ clean:
 -include eco.mk
 -include eco2.mk
 -include checks_eco2.mk
+-include eco3.mk

@@ -19,7 +19,7 @@ SIGNOFF_OUT    := build/signoff
 model-test:
 	python3 -m unittest discover -s model
 
-bench:
+bench: $(RTL_LIST)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/$(BLOCK)-bench
 
 # --------------------------------------------------------------------------
@@ -33,17 +33,17 @@ early: $(BUILD)/3_place.def
 # Continuous integration
 # --------------------------------------------------------------------------
 
-# CI takes both blocks through the same list, and ECO 2's patched sources
+# CI takes both blocks through the same list, and ECO 3's patched sources
 # through the bench, coverage and mutant checks and a proof of their
-# synthesized netlist. ECO 1's function checks and the ECOs' routed
-# stages run in make signoff, which keeps CI near 20 minutes. The two
+# synthesized netlist. The function checks of ECO 1 and ECO 2 and the
+# ECOs' routed stages run in make signoff, which keeps CI near 20 minutes. The two
 # placements run side by side, each at its block's pinned thread count,
 # and the 40-gate block's synthesized netlist and placed DEF must equal
 # those of release 1.1.
 ci: model-test
 	$(MAKE) --no-print-directory BLOCK=bonito bench
 	$(MAKE) --no-print-directory BLOCK=bonito48 bench
-	$(MAKE) --no-print-directory BLOCK=bonito eco2-cases-check eco2-bench eco2-synth-equiv
+	$(MAKE) --no-print-directory BLOCK=bonito eco3-bench eco3-synth-equiv
 	$(MAKE) --no-print-directory -j 2 ci-flow-bonito ci-flow-bonito48
 	$(MAKE) --no-print-directory release-1.1-hashes
 	$(MAKE) --no-print-directory BLOCK=bonito scan-chains equiv early
@@ -65,11 +65,12 @@ release-1.1-hashes:
 # --------------------------------------------------------------------------
 
 # make signoff rebuilds the 40-gate block's release 1.2 layouts, checks
-# them against the released sha256, applies ECO 1 and checks its result
-# against release 1.3's sha256, applies ECO 2 to both revisions and lays
-# out the derivative. It runs the whole sign-off on the two ECO 2
-# revisions and the derivative's two, two at a time, then every own check
-# of those four layouts and ECO 1's function checks, which CI leaves out.
+# them against the released sha256, applies ECO 1 and ECO 2 and checks
+# their results against the sha256 of releases 1.3 and 1.4, applies ECO 3
+# to both revisions and lays out the derivative. It runs the whole
+# sign-off on the two ECO 3 revisions and the derivative's two, two at a
+# time, then every own check of those four layouts and the function
+# checks of ECO 1 and ECO 2, which CI leaves out.
 # One failing part fails the target, but
 # every part still runs. SIGNOFF_FLAGS passes --record or --release to
 # every sign-off run. The wall time of each part goes to
@@ -87,14 +88,15 @@ timed = start=$$(date +%s); $(2); status=$$?; \
 signoff:
 	@mkdir -p build && echo "make signoff $$(date -u +%FT%TZ) $$(git rev-parse --short HEAD 2>/dev/null)" > $(TIMES)
 	@status=0; \
-	$(MAKE) --no-print-directory BLOCK=bonito eco2-layout || status=1; \
+	$(MAKE) --no-print-directory BLOCK=bonito eco3-layout || status=1; \
 	for part in signoff-base-layout signoff-reduced-layout; do \
 	    $(MAKE) --no-print-directory BLOCK=bonito48 $$part || status=1; \
 	done; \
-	$(MAKE) --no-print-directory -j 2 signoff-pair-eco2 || status=1; \
+	$(MAKE) --no-print-directory -j 2 signoff-pair-eco3 || status=1; \
 	$(MAKE) --no-print-directory -j 2 signoff-pair-bonito48 || status=1; \
-	$(MAKE) --no-print-directory BLOCK=bonito eco2-own-checks || status=1; \
-	$(MAKE) --no-print-directory BLOCK=bonito eco1-function || status=1; \
+	$(MAKE) --no-print-directory BLOCK=bonito eco3-own-checks || status=1; \
+	$(MAKE) --no-print-directory BLOCK=bonito eco1-function eco2-function || status=1; \
+	$(MAKE) --no-print-directory BLOCK=bonito deadline-sweep || status=1; \
 	for part in own-checks reduced-own-checks; do \
 	    $(MAKE) --no-print-directory BLOCK=bonito48 $$part || status=1; \
 	done; \
@@ -102,23 +104,47 @@ signoff:
 	cat $(TIMES); \
 	if [ $$status -ne 0 ]; then echo "make signoff: a part failed"; exit 1; fi
 
-# ECO 1's bench, coverage and mutant checks and the proof of its
-# synthesized netlist, which CI no longer runs
-.PHONY: eco1-function
+# The bench, coverage and mutant checks of ECO 1 and ECO 2 and the proofs
+# of their synthesized netlists, which CI no longer runs
+.PHONY: eco1-function eco2-function
 eco1-function:
 	@$(call timed,bonito eco1-function,$(MAKE) --no-print-directory eco1-bench eco1-synth-equiv)
 
+eco2-function:
+	@$(call timed,bonito eco2-function,$(MAKE) --no-print-directory eco2-cases-check eco2-bench eco2-synth-equiv)
+
+# The overrun deadline sweep alone must fail on the derotator as it was
+# before ECO 3, in ECO 2's sources and in rtl/ at 48 gates, and pass on
+# the repaired sources of both blocks.
+DEADLINE := build/deadline
+.PHONY: deadline-sweep deadline-runs
+deadline-sweep:
+	@$(call timed,bonito deadline-sweep,$(MAKE) --no-print-directory deadline-runs)
+
+deadline-runs: eco2-sources eco3-sources
+	@$(MAKE) --no-print-directory BLOCK=bonito48 build/bonito48/src/files.f
+	@status=0; \
+	python3 scripts/deadline_before.py --config signoff/bonito_eco2.toml --design designs/bonito_eco2.json \
+	    --gates 40 --out $(DEADLINE)/eco2 || status=1; \
+	python3 scripts/deadline_before.py --config signoff/bonito48.toml --design designs/bonito48.json \
+	    --sources build/bonito48/src/rtl/=rtl/ --gates 48 --out $(DEADLINE)/rtl48 || status=1; \
+	python3 scripts/deadline_before.py --config signoff/bonito_eco3.toml --design designs/bonito_eco3.json \
+	    --gates 40 --expect pass --out $(DEADLINE)/eco3 || status=1; \
+	python3 scripts/deadline_before.py --config signoff/bonito48.toml --design designs/bonito48.json \
+	    --gates 48 --expect pass --out $(DEADLINE)/bonito48 || status=1; \
+	exit $$status
+
 # The sign-offs of the two revisions of a block run side by side, each
 # into its own folder and log, so that their lines do not mix.
-.PHONY: signoff-pair-eco2 signoff-pair-bonito48 signoff-part-eco2-base signoff-part-eco2-reduced \
+.PHONY: signoff-pair-eco3 signoff-pair-bonito48 signoff-part-eco3-base signoff-part-eco3-reduced \
         signoff-part-bonito48-base signoff-part-bonito48-reduced
-signoff-pair-eco2: signoff-part-eco2-base signoff-part-eco2-reduced
+signoff-pair-eco3: signoff-part-eco3-base signoff-part-eco3-reduced
 signoff-pair-bonito48: signoff-part-bonito48-base signoff-part-bonito48-reduced
 
-signoff-part-eco2-base signoff-part-eco2-reduced: signoff-part-eco2-%:
+signoff-part-eco3-base signoff-part-eco3-reduced: signoff-part-eco3-%:
 	@mkdir -p build/signoff_logs
-	@$(MAKE) --no-print-directory BLOCK=bonito eco2-signoff-$* > build/signoff_logs/eco2-$*.log 2>&1; \
-	    status=$$?; grep -e '^SIGNOFF' -e '^FAIL' -e '^ERROR' build/signoff_logs/eco2-$*.log; exit $$status
+	@$(MAKE) --no-print-directory BLOCK=bonito eco3-signoff-$* > build/signoff_logs/eco3-$*.log 2>&1; \
+	    status=$$?; grep -e '^SIGNOFF' -e '^FAIL' -e '^ERROR' build/signoff_logs/eco3-$*.log; exit $$status
 
 signoff-part-bonito48-base signoff-part-bonito48-reduced: signoff-part-bonito48-%:
 	@mkdir -p build/signoff_logs

@@ -1,27 +1,27 @@
 {
   "top": "bonito",
   "files": [
-    "rtl/bonito_sync.v",
-    "rtl/bonito_reset_sync.v",
-    "rtl/bonito_clock_gate.v",
-    "rtl/bonito_sram_256x16.v",
-    "rtl/bonito_sram_512x32.v",
-    "rtl/bonito_sram_512x64.v",
-    "rtl/bonito_reg_front.v",
-    "rtl/bonito_reg_file.v",
-    "rtl/bonito_sequencer.v",
-    "rtl/bonito_code_store.v",
-    "rtl/bonito_broadcast.v",
-    "rtl/bonito_correlator.v",
-    "rtl/bonito_correlator_bank.v",
-    "rtl/bonito_psum_buffer.v",
-    "rtl/bonito_derotator.v",
-    "rtl/bonito_corner_turn.v",
-    "rtl/bonito_fft_stage.v",
-    "rtl/bonito_fft.v",
-    "rtl/bonito_map_output.v",
-    "rtl/bonito_back_end.v",
-    "rtl/bonito.v"
+    "build/bonito48/src/rtl/bonito_sync.v",
+    "build/bonito48/src/rtl/bonito_reset_sync.v",
+    "build/bonito48/src/rtl/bonito_clock_gate.v",
+    "build/bonito48/src/rtl/bonito_sram_256x16.v",
+    "build/bonito48/src/rtl/bonito_sram_512x32.v",
+    "build/bonito48/src/rtl/bonito_sram_512x64.v",
+    "build/bonito48/src/rtl/bonito_reg_front.v",
+    "build/bonito48/src/rtl/bonito_reg_file.v",
+    "build/bonito48/src/rtl/bonito_sequencer.v",
+    "build/bonito48/src/rtl/bonito_code_store.v",
+    "build/bonito48/src/rtl/bonito_broadcast.v",
+    "build/bonito48/src/rtl/bonito_correlator.v",
+    "build/bonito48/src/rtl/bonito_correlator_bank.v",
+    "build/bonito48/src/rtl/bonito_psum_buffer.v",
+    "build/bonito48/src/rtl/bonito_derotator.v",
+    "build/bonito48/src/rtl/bonito_corner_turn.v",
+    "build/bonito48/src/rtl/bonito_fft_stage.v",
+    "build/bonito48/src/rtl/bonito_fft.v",
+    "build/bonito48/src/rtl/bonito_map_output.v",
+    "build/bonito48/src/rtl/bonito_back_end.v",
+    "build/bonito48/src/rtl/bonito.v"
   ],
   "inc": [],
   "clocks": [
@@ -62,7 +62,7 @@
       "+test=workload",
       "+test=worst",
       "+test=stalls",
-      "+test=overrun",
+      "+test=overrun +deadline=1",
       "+test=reset_core",
       "+test=reset_reg",
       "+test=config",

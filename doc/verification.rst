@@ -87,7 +87,8 @@ acted.
 |                       | takes ``GATES`` from it and fails unless every case it loads  |
 |                       | was written for the same ``GATES``.                           |
 +-----------------------+---------------------------------------------------------------+
-| watchdog              | A run that passes 6 ms of simulated time fails.               |
+| watchdog              | A run that passes 6 ms of simulated time fails. The deadline  |
+|                       | sweep (section 4) moves the limit to 30 ms after its start.   |
 +-----------------------+---------------------------------------------------------------+
 
 3. Cases
@@ -119,85 +120,104 @@ run may send the frames of a case in any order and more than once.
 4. Runs
 =======
 
-The runs are listed in ``tb/runs.txt``, one line of plusargs each. The
-table gives what each run drives, what it checks beyond section 2, and
-which design-review finding (DR-n or R2-n) or section of the interface
-specification it covers.
+``tb/runs.txt`` lists the runs of this bench, one line of plusargs each,
+as the design files of the blocks with the derotator repair
+(``eco/eco3/derotator.patch``) give them. The design files of the blocks
+without it (``design.json``, ``designs/bonito_eco1.json`` and
+``designs/bonito_eco2.json``) give ``+test=overrun`` without
+``+deadline=1``, since their RTL fails the deadline sweep (section 9). The
+design files of the ECO steppings add ``iq_swap`` and ``input_config``
+(sections 12 and 13). The table below gives what each run drives, what it
+checks beyond section 2, and which design-review finding (DR-n or R2-n) or
+section of the interface specification it covers.
 
-+----------------+--------------------------------------+--------------------------------------+-------------------+
-| Run            | Stimulus                             | Checks                               | Covers            |
-+================+======================================+======================================+===================+
-| ``workload``   | targets, 3 frames, ``smp_valid``     | 3 frames exact, prints               | DR-6, section 8   |
-|                | high through each frame and low for  | ``FIGURE frame_cycles N`` (largest   |                   |
-|                | 8,192 cycles after it, map ready,    | strobe-to-last-beat count), fails    |                   |
-|                | background register reads and        | above 73,728, ``FLAGS`` = 0,         |                   |
-|                | ``CTRL.RUN`` = 1 rewrites            | ``FRAMES`` = 3                       |                   |
-+----------------+--------------------------------------+--------------------------------------+-------------------+
-| ``worst``      | targets, 3 frames with all 8,192     | every beat exact, strobes exactly    | DR-6, DR-8,       |
-|                | idle cycles inside the frame (spread | 73,728 cycles apart, no overrun,     | section 6.3       |
-|                | at random, in eight bursts, and in   | ``FRAMES`` = 3                       |                   |
-|                | pulse 31), strobes back to back      |                                      |                   |
-+----------------+--------------------------------------+--------------------------------------+-------------------+
-| ``stalls``     | targets, 2 frames back to back,      | both frames exact, no overrun,       | DR-8, section 4.1 |
-|                | ``map_ready`` low in random bursts   | stalled beats held                   |                   |
-|                | of 1 to 16 cycles, about a quarter   |                                      |                   |
-|                | of the time                          |                                      |                   |
-+----------------+--------------------------------------+--------------------------------------+-------------------+
-| ``overrun``    | targets, 3 frames, map held low from | frame 0 exact, frame 1 absent, frame | section 6.3       |
-|                | the 40th beat of frame 0 to pulse 4  | 2 exact, ``FLAGS.OVERRUN``,          |                   |
-|                | of frame 1                           | ``FRAMES`` = 0x0001_0002, W1C clear  |                   |
-+----------------+--------------------------------------+--------------------------------------+-------------------+
-| ``reset_core`` | three core resets while frames and   | request unanswered during the reset, | DR-1, R2-1, R2-2, |
-|                | accesses run: after an odd count     | then served with the post-reset      | section 5.2       |
-|                | with a read in flight (previous      | value, every register at its reset   |                   |
-|                | frame on the map), after an even     | value, ``map_valid`` low, the write  |                   |
-|                | count with a write in flight, and    | applied, sweep outcomes as in        |                   |
-|                | with an access on the first edge     | section 5.1, code reloaded and a new |                   |
-|                | after the release. Then the core     | frame exact, ``FRAMES`` = 1          |                   |
-|                | reset sweeps of section 5 while      |                                      |                   |
-|                | stopped, the last at 16 ``clk_reg``  |                                      |                   |
-|                | offsets                              |                                      |                   |
-+----------------+--------------------------------------+--------------------------------------+-------------------+
-| ``reset_reg``  | register resets in mid-frame: odd    | ``reg_ack`` low in reset, first      | DR-1, R2-1,       |
-|                | count with a read abandoned, even    | access served, ``CTRL`` and          | section 5.2       |
-|                | count with a request held through    | ``RANGE_START`` untouched, held      |                   |
-|                | the reset, during the map readout,   | request served, frame exact, no      |                   |
-|                | and while idle around ``CODE_DATA``  | phantom or repeated access           |                   |
-|                | writes. Then the register reset      | (``CODE_ADDR`` moves once at most),  |                   |
-|                | sweeps of section 5 while stopped    | sweep outcomes as in section 5.2     |                   |
-+----------------+--------------------------------------+--------------------------------------+-------------------+
-| ``config``     | cfg writes while running, then a     | writes rejected with                 | DR-4, sections    |
-|                | stop right after the last pair with  | ``FLAGS.CONFIG``, values unchanged,  | 6.1, 6.2          |
-|                | the map stalled and writes of all    | ``STATUS`` busy, held frame exact,   |                   |
-|                | phasors, ``SCALE`` and               | then the wrap configuration applied  |                   |
-|                | ``RANGE_START``. Last, a stop after  | when idle and a wrap frame exact.    |                   |
-|                | a wrap frame with the sink taking    | With only the last beat offered,     |                   |
-|                | every beat but the last              | ``STATUS`` reads ``BACK_BUSY`` alone |                   |
-|                |                                      | and a ``RANGE_START`` write is       |                   |
-|                |                                      | rejected, and once the beat is taken |                   |
-|                |                                      | the write is applied                 |                   |
-+----------------+--------------------------------------+--------------------------------------+-------------------+
-| ``sync``       | frame strobes during priming, then   | ``FLAGS.PRIME`` or ``FLAGS.SYNC``    | DR-5, sections    |
-|                | early, late and missing pulse        | after each, no beat of an aborted    | 3.2, 6.1          |
-|                | strobes, a frame strobe on pulse 2   | frame, the frame before exact, the   |                   |
-|                | and one on pair 1 of pulse 0. Last,  | frames after exact, ``FRAMES`` = 3.  |                   |
-|                | ``FLAGS`` clears and ``STATUS``      | ``SYNC`` kept when its event falls   |                   |
-|                | reads raised against an abort at     | in the cycle of the clear, and       |                   |
-|                | four ``clk_reg`` offsets (section 6) | cleared when the event comes first   |                   |
-+----------------+--------------------------------------+--------------------------------------+-------------------+
-| ``edges``      | wrap (2 frames back to back, gap     | 4 frames exact, each delivered whole | DR-7, sections    |
-|                | free), saturate and mixed, each      | after the stop, ``STATUS`` idle      | 6.2, 7            |
-|                | stopped right after its last pair    | before each reload                   |                   |
-|                | and reloaded while idle              |                                      |                   |
-+----------------+--------------------------------------+--------------------------------------+-------------------+
-| ``regs``       | register accesses while idle, a      | reset values, field masks, distinct  | section 6.1       |
-|                | partial frame, a stop, a cfg write   | phasor addresses, ``CODE_ADDR``      |                   |
-|                | while running and an early strobe    | increment and wrap, unmapped         |                   |
-|                |                                      | addresses read 0 and alias nothing,  |                   |
-|                |                                      | read-only registers, ``STATUS``      |                   |
-|                |                                      | through start, open frame and stop,  |                   |
-|                |                                      | ``FLAGS`` write-one-to-clear         |                   |
-+----------------+--------------------------------------+--------------------------------------+-------------------+
++----------------------+--------------------------------------+--------------------------------------+-------------------+
+| Run                  | Stimulus                             | Checks                               | Covers            |
++======================+======================================+======================================+===================+
+| ``workload``         | targets, 3 frames, ``smp_valid``     | 3 frames exact, prints               | DR-6, section 8   |
+|                      | high through each frame and low for  | ``FIGURE frame_cycles N`` (largest   |                   |
+|                      | 8,192 cycles after it, map ready,    | strobe-to-last-beat count), fails    |                   |
+|                      | background register reads and        | above 73,728, ``FLAGS`` = 0,         |                   |
+|                      | ``CTRL.RUN`` = 1 rewrites            | ``FRAMES`` = 3                       |                   |
++----------------------+--------------------------------------+--------------------------------------+-------------------+
+| ``worst``            | targets, 3 frames with all 8,192     | every beat exact, strobes exactly    | DR-6, DR-8,       |
+|                      | idle cycles inside the frame (spread | 73,728 cycles apart, no overrun,     | section 6.3       |
+|                      | at random, in eight bursts, and in   | ``FRAMES`` = 3                       |                   |
+|                      | pulse 31), strobes back to back      |                                      |                   |
++----------------------+--------------------------------------+--------------------------------------+-------------------+
+| ``stalls``           | targets, 2 frames back to back,      | both frames exact, no overrun,       | DR-8, section 4.1 |
+|                      | ``map_ready`` low in random bursts   | stalled beats held                   |                   |
+|                      | of 1 to 16 cycles, about a quarter   |                                      |                   |
+|                      | of the time                          |                                      |                   |
++----------------------+--------------------------------------+--------------------------------------+-------------------+
+| ``overrun``          | targets, 3 frames, map held low from | frame 0 exact, frame 1 absent, frame | section 6.3       |
+|                      | the 40th beat of frame 0 to pulse 4  | 2 exact, ``FLAGS.OVERRUN``,          |                   |
+|                      | of frame 1                           | ``FRAMES`` = 0x0001_0002, W1C clear  |                   |
++----------------------+--------------------------------------+--------------------------------------+-------------------+
+| ``overrun``,         | the ``overrun`` run, a stop and a    | as ``overrun``, then for each N      | section 6.3       |
+| ``+deadline=1``      | start, then the deadline sweep with  | frame 0 exact, frame 1 either absent |                   |
+|                      | targets frames 0 and 1 back to back  | with ``FLAGS.OVERRUN`` and the       |                   |
+|                      | and gap free, map held low from      | dropped count up by one, or exact    |                   |
+|                      | before the first beat of frame 0 and | with neither, ``FRAMES`` counted     |                   |
+|                      | raised N cycles after its last pair, | from its value at the start of the   |                   |
+|                      | for 20 values of N in a row (1,474   | sweep, no frame 1 kept after a       |                   |
+|                      | to 1,493 at 40 gates, 995 to 1,014   | smaller N dropped it, and both       |                   |
+|                      | at 48)                               | outcomes seen in the window          |                   |
++----------------------+--------------------------------------+--------------------------------------+-------------------+
+| ``reset_core``       | three core resets while frames and   | request unanswered during the reset, | DR-1, R2-1, R2-2, |
+|                      | accesses run: after an odd count     | then served with the post-reset      | section 5.2       |
+|                      | with a read in flight (previous      | value, every register at its reset   |                   |
+|                      | frame on the map), after an even     | value, ``map_valid`` low, the write  |                   |
+|                      | count with a write in flight, and    | applied, sweep outcomes as in        |                   |
+|                      | with an access on the first edge     | section 5.1, code reloaded and a new |                   |
+|                      | after the release. Then the core     | frame exact, ``FRAMES`` = 1          |                   |
+|                      | reset sweeps of section 5 while      |                                      |                   |
+|                      | stopped, the last at 16 ``clk_reg``  |                                      |                   |
+|                      | offsets                              |                                      |                   |
++----------------------+--------------------------------------+--------------------------------------+-------------------+
+| ``reset_reg``        | register resets in mid-frame: odd    | ``reg_ack`` low in reset, first      | DR-1, R2-1,       |
+|                      | count with a read abandoned, even    | access served, ``CTRL`` and          | section 5.2       |
+|                      | count with a request held through    | ``RANGE_START`` untouched, held      |                   |
+|                      | the reset, during the map readout,   | request served, frame exact, no      |                   |
+|                      | and while idle around ``CODE_DATA``  | phantom or repeated access           |                   |
+|                      | writes. Then the register reset      | (``CODE_ADDR`` moves once at most),  |                   |
+|                      | sweeps of section 5 while stopped    | sweep outcomes as in section 5.2     |                   |
++----------------------+--------------------------------------+--------------------------------------+-------------------+
+| ``config``           | cfg writes while running, then a     | writes rejected with                 | DR-4, sections    |
+|                      | stop right after the last pair with  | ``FLAGS.CONFIG``, values unchanged,  | 6.1, 6.2          |
+|                      | the map stalled and writes of all    | ``STATUS`` busy, held frame exact,   |                   |
+|                      | phasors, ``SCALE`` and               | then the wrap configuration applied  |                   |
+|                      | ``RANGE_START``. Last, a stop after  | when idle and a wrap frame exact.    |                   |
+|                      | a wrap frame with the sink taking    | With only the last beat offered,     |                   |
+|                      | every beat but the last              | ``STATUS`` reads ``BACK_BUSY`` alone |                   |
+|                      |                                      | and a ``RANGE_START`` write is       |                   |
+|                      |                                      | rejected, and once the beat is taken |                   |
+|                      |                                      | the write is applied                 |                   |
++----------------------+--------------------------------------+--------------------------------------+-------------------+
+| ``sync``             | frame strobes during priming, then   | ``FLAGS.PRIME`` or ``FLAGS.SYNC``    | DR-5, sections    |
+|                      | early, late and missing pulse        | after each, no beat of an aborted    | 3.2, 6.1          |
+|                      | strobes, a frame strobe on pulse 2   | frame, the frame before exact, the   |                   |
+|                      | and one on pair 1 of pulse 0. Last,  | frames after exact, ``FRAMES`` = 3.  |                   |
+|                      | ``FLAGS`` clears and ``STATUS``      | ``SYNC`` kept when its event falls   |                   |
+|                      | reads raised against an abort at     | in the cycle of the clear, and       |                   |
+|                      | four ``clk_reg`` offsets (section 6) | cleared when the event comes first   |                   |
++----------------------+--------------------------------------+--------------------------------------+-------------------+
+| ``edges``            | wrap (2 frames back to back, gap     | 4 frames exact, each delivered whole | DR-7, sections    |
+|                      | free), saturate and mixed, each      | after the stop, ``STATUS`` idle      | 6.2, 7            |
+|                      | stopped right after its last pair    | before each reload                   |                   |
+|                      | and reloaded while idle              |                                      |                   |
++----------------------+--------------------------------------+--------------------------------------+-------------------+
+| ``regs``             | register accesses while idle, a      | reset values, field masks, distinct  | section 6.1       |
+|                      | partial frame, a stop, a cfg write   | phasor addresses, ``CODE_ADDR``      |                   |
+|                      | while running and an early strobe    | increment and wrap, unmapped         |                   |
+|                      |                                      | addresses read 0 and alias nothing,  |                   |
+|                      |                                      | read-only registers, ``STATUS``      |                   |
+|                      |                                      | through start, open frame and stop,  |                   |
+|                      |                                      | ``FLAGS`` write-one-to-clear         |                   |
++----------------------+--------------------------------------+--------------------------------------+-------------------+
+
+The plusarg ``+test=overrun_deadline`` runs the deadline sweep alone after
+the normal load and start. No design file lists it.
 
 5. Reset sweeps across the register crossing
 ============================================
@@ -464,49 +484,65 @@ in the table below.
 | reset check compiled for 48 gates on the     | reset check    | ``ID`` reads 0x5244_0128, expected       |
 | same copy                                    |                | 0x5244_0130, non-zero exit               |
 +----------------------------------------------+----------------+------------------------------------------+
+| derotator without the repair (ECO 2 sources  | ``overrun``    | frame 1 kept with values that differ     |
+| at 40 gates, release RTL at 48), run with    |                | from the model at N = 1,482 to 1,485 at  |
+| ``+deadline=1``                              |                | 40 gates and 1,003 to 1,007 at 48, and   |
+|                                              |                | first dropped at 1,486 and 1,008         |
++----------------------------------------------+----------------+------------------------------------------+
 
 10. Run times
 =============
 
-The table gives the time of each run in Verilator at ``GATES`` = 40, on
-one thread and without the build, as the sign-off bench check reports
-them. The offset sweep adds 0.22 ms to ``reset_core`` (1.44 ms before) and
-the flag sweep 0.07 ms to ``sync`` (1.84 ms before). The workload run
-prints ``FIGURE frame_cycles 68242`` against the limit of 73,728. Every
+The table below gives the time of each run in Verilator at ``GATES`` =
+40, on one thread and without the build, as the sign-off bench check
+reports them. The release runs were timed on the release sources, and the
+``overrun`` run with ``+deadline=1`` on the ECO 3 sources, since only
+sources with the derotator repair pass it. Wall times vary by up to a
+fifth between repeats on the same machine.
+
++-------------------+-------------------+---------------+
+| Run               | Simulated (ms)    | Wall time (s) |
++===================+===================+===============+
+| ``workload``      |              1.89 |           0.7 |
++-------------------+-------------------+---------------+
+| ``worst``         |              1.91 |           0.7 |
++-------------------+-------------------+---------------+
+| ``stalls``        |              1.21 |           0.4 |
++-------------------+-------------------+---------------+
+| ``overrun``       |              1.84 |           0.7 |
++-------------------+-------------------+---------------+
+| ``overrun``,      |             24.39 |           9.4 |
+| ``+deadline=1``   |                   |               |
++-------------------+-------------------+---------------+
+| ``reset_core``    |              1.66 |           0.8 |
++-------------------+-------------------+---------------+
+| ``reset_reg``     |              0.88 |           0.4 |
++-------------------+-------------------+---------------+
+| ``config``        |              1.81 |           0.8 |
++-------------------+-------------------+---------------+
+| ``sync``          |              1.91 |           0.8 |
++-------------------+-------------------+---------------+
+| ``edges``         |              2.39 |           0.9 |
++-------------------+-------------------+---------------+
+| ``regs``          |              0.17 |           0.1 |
++-------------------+-------------------+---------------+
+| total of the ten  |                   |           6.3 |
+| release runs      |                   |               |
++-------------------+-------------------+---------------+
+
+The offset sweep adds 0.22 ms to ``reset_core`` (1.44 ms before) and the
+flag sweep 0.07 ms to ``sync`` (1.84 ms before). The workload run prints
+``FIGURE frame_cycles 68242`` against the limit of 73,728. Every release
 run also passes in the four-state simulator, and in Verilator from
-all-ones and from three random start states.
+all-ones and from three random start states. The run with
+``+deadline=1`` passes in the four-state simulator at 40 and 48 gates.
 
 At ``GATES`` = 48 the workload run prints ``FIGURE frame_cycles 68763``
 against the same limit, and every run passes in Verilator and in the
-four-state simulator. The sign-off bench check gave 12.0 s of simulation
-for the ten runs at 48 gates, against 10.5 s at 40 gates on the same
-machine.
-
-+----------------+-------------------+---------------+
-| Run            | Simulated (ms)    | Wall time (s) |
-+================+===================+===============+
-| ``workload``   |              1.89 |           1.3 |
-+----------------+-------------------+---------------+
-| ``worst``      |              1.91 |           1.6 |
-+----------------+-------------------+---------------+
-| ``stalls``     |              1.21 |           1.0 |
-+----------------+-------------------+---------------+
-| ``overrun``    |              1.84 |           1.4 |
-+----------------+-------------------+---------------+
-| ``reset_core`` |              1.66 |           1.2 |
-+----------------+-------------------+---------------+
-| ``reset_reg``  |              0.88 |           0.8 |
-+----------------+-------------------+---------------+
-| ``config``     |              1.81 |           1.3 |
-+----------------+-------------------+---------------+
-| ``sync``       |              1.91 |           1.4 |
-+----------------+-------------------+---------------+
-| ``edges``      |              2.39 |           1.9 |
-+----------------+-------------------+---------------+
-| ``regs``       |              0.17 |           0.2 |
-+----------------+-------------------+---------------+
-| total          |                   |          12.2 |
-+----------------+-------------------+---------------+
+four-state simulator. With ``+deadline=1`` the sign-off bench check gave
+15.8 s of simulation for the ten runs at 48 gates with the derotator
+repair, and 17.0 s for the twelve runs of the 40-gate ECO 3 sources. Both
+are within the 40 s that the sign-off allows for all runs together.
 
 11. Not checked
 ===============
@@ -540,7 +576,10 @@ The following behaviour is not checked by these runs:
   every run performs after a core reset.
 * Two frames dropped in a row, and the 16-bit wrap of ``FRAMES``.
 * Map stalls longer than 16 cycles with frames 73,728 cycles apart, other
-  than the forced overrun.
+  than the forced overrun. The deadline sweep holds the map only with
+  frames back to back and gap free, and only around the deadline.
+* The overrun deadline on the blocks without the derotator repair, whose
+  design files run ``overrun`` without the sweep.
 * ``GATES`` other than 40 and 48, other seeds, and other clock periods.
 * Scan (``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``). These are
   held low here and are covered by the scan shift simulation.

@@ -17,12 +17,18 @@ set tech  [ord::get_db_tech]
 # included, and keeps only special wiring in place. In this scratch copy
 # every net outside the change becomes special with its shapes as special
 # wires, and only the changed nets' wiring is taken back into the layout.
+# Nets that the patch makes carry its prefix (ECO_NET_PREFIX, eco2_ unless
+# set), and the layout's own changed nets are routed first.
+set new_prefix eco2_
+if {[info exists ::env(ECO_NET_PREFIX)]} {
+    set new_prefix $::env(ECO_NET_PREFIX)
+}
 set changed_nets [dict create]
 set layout_nets {}
 set stream [open $::env(ECO_NETS) r]
 foreach name [split [string trim [read $stream]] \n] {
     dict set changed_nets $name 1
-    if {![string match eco2_* $name]} {
+    if {![string match ${new_prefix}* $name]} {
         lappend layout_nets $name
     }
 }

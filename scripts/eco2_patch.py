@@ -66,6 +66,15 @@ def parse_arguments():
     parser.add_argument("--replay-def", help="the base revision's start layout, whose nets the forms name")
     parser.add_argument("--logic", required=True, help="forms of this revision, written")
     parser.add_argument("--prefix", default="eco2_")
+    parser.add_argument("--renamed", help="registers that an earlier patch put on spare flops: spare and register")
+    parser.add_argument("--leaves", help="nets of the layout offered to every form, such as those that an earlier "
+                        "patch's forms read")
+    parser.add_argument("--reuse", help="spares of an earlier patch that this patch frees, back in the stock")
+    parser.add_argument("--choices-per-size", action="store_true",
+                        help="prove up to the same number of forms of each size, so that a larger form over nearer "
+                        "spares can win")
+    parser.add_argument("--or-in", help="REGISTER:INSTANCE/PIN, the register's output ORed with the net on that "
+                        "pin, taken to those of its loads that make the new netlist's logic")
     parser.add_argument("--tcl", required=True, help="odb commands of the patch")
     parser.add_argument("--nets", required=True, help="nets whose wiring the patch changes")
     parser.add_argument("--unloaded", required=True, help="nets left with their driver alone")
@@ -207,7 +216,35 @@ class SparePatch(eco_patch.Patch):
         self.new_nets = set()
         self.extra_touched = set()
         self.clock_lines = []
+        self.clock_choice = None
+        self.chain_insert = None
+        self.chain_lengths = None
         self.read_spares(arguments.spares)
+        if arguments.renamed:
+            self.rename_registers(arguments.renamed)
+        self.reused = {}
+        if arguments.reuse:
+            for line in open(arguments.reuse):
+                spare = line.strip()
+                if not spare or spare.startswith("#"):
+                    continue
+                match = SPARE_NAME.match(spare)
+                if match is None or spare not in self.old.instances:
+                    netlist.fail("spare %s to reuse is not in the layout" % spare)
+                output = SPARE_CELLS[match.group(2)][2]
+                self.reused[spare] = self.old.instances[spare].pins[output]
+                self.free[match.group(2)][spare] = self.position(spare)
+                self.spare_cluster[spare] = int(match.group(1))
+        self.extra_leaves = []
+        if arguments.leaves:
+            for line in open(arguments.leaves):
+                net = line.strip()
+                if not net or net.startswith("#"):
+                    continue
+                if net not in self.old.net_pins:
+                    netlist.fail("leaf %s is not a net of the layout" % net)
+                if self.loads(net) + 1 <= MAX_FANOUT and not self.is_clock_net(net):
+                    self.extra_leaves.append(net)
         self.logic = []
         self.replay_notes = []
         self.replayed = None
@@ -222,6 +259,26 @@ class SparePatch(eco_patch.Patch):
                 fields = line.rstrip("\n").split("\t")
                 if len(fields) >= 5 and not line.startswith("#") and fields[0] != "instance":
                     self.prefer.setdefault(fields[4], fields[0])
+
+    def rename_registers(self, path):
+        """A register that an earlier patch put on a spare flop takes the
+        spare's name in the new netlist, so that both simulations share its
+        value."""
+        for line in open(path):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 2 or line.startswith("#"):
+                continue
+            spare, register = fields
+            instance = self.new.instances.pop(register, None)
+            if instance is None:
+                netlist.fail("register %s is not in the new netlist" % register)
+            if spare not in self.old.instances:
+                netlist.fail("spare %s is not in the layout" % spare)
+            instance.name = spare
+            self.new.instances[spare] = instance
+            for net in set(instance.pins.values()):
+                self.new.net_pins[net] = [(spare if name == register else name, pin)
+                                          for name, pin in self.new.net_pins[net]]
 
     def read_spares(self, path):
         self.free = defaultdict(dict)
@@ -363,6 +420,11 @@ class SparePatch(eco_patch.Patch):
                         found[wanted] = ("old", old_net)
                         self.leaf_depth.setdefault(("old", old_net), depth + 1)
             frontier = following
+        for net in self.extra_leaves:
+            value = self.old_sim.value(net)
+            if value not in found:
+                found[value] = ("old", net)
+                self.leaf_depth.setdefault(("old", net), 1)
         for reference in keep:
             if reference[1] == "old":
                 self.distant_leaves(target, reference[0], anchor, found)
@@ -470,8 +532,9 @@ class SparePatch(eco_patch.Patch):
             # the spares of a kind are few and far between.
             candidates.sort(key=lambda expression: (self.form_depth(expression),
                                                     self.spare_distance(expression, anchor)))
+            proven_before = len(proven) if self.arguments.choices_per_size else 0
             for expression in candidates:
-                if tries >= FORM_PROOFS or len(proven) >= FORM_CHOICES:
+                if tries >= FORM_PROOFS or len(proven) - proven_before >= FORM_CHOICES:
                     break
                 if self.evaluate(expression) != goal:
                     continue
@@ -597,6 +660,9 @@ class SparePatch(eco_patch.Patch):
             netlist.fail("the new netlist equals the layout's logic")
         self.port_branches = []
         self.forms = []
+        if self.arguments.or_in:
+            settled = self.or_in(changed)
+            changed = [item for item in changed if item not in settled]
 
         for name in new_registers:
             instance = self.new.instances[name]
@@ -642,6 +708,151 @@ class SparePatch(eco_patch.Patch):
             net = self.patch_net(instance.pins[pin], old_net, anchor, "fan-in of %s/%s" % (name, pin))
             self.reconnected.append((name, pin, old_net, net))
             self.touched.add(old_net)
+
+    # ----------------------------------------------------------------------
+    # A register's output widened by an OR
+    # ----------------------------------------------------------------------
+
+    def load_pins(self, net, inverted=False):
+        """Logic inputs that a net reaches through buffers and inverters,
+        scan inputs aside, each with the polarity at which it sees the
+        net."""
+        pins = []
+        for name, pin in self.old.net_pins[net]:
+            if name == "PIN" or pin == "SCD":
+                continue
+            instance = self.old.instances[name]
+            cell = self.cells.get(instance.master)
+            if cell is None or pin in cell.outputs:
+                continue
+            if instance.master.startswith("sg13g2_buf_"):
+                pins += self.load_pins(instance.pins["X"], inverted)
+            elif instance.master.startswith("sg13g2_inv_"):
+                pins += self.load_pins(instance.pins["Y"], not inverted)
+            else:
+                pins.append((name, pin, inverted))
+        return pins
+
+    def cone_endpoints(self, pins):
+        """Register and macro inputs that the pins reach through logic."""
+        endpoints = set()
+        stack = list(pins)
+        seen = set()
+        while stack:
+            name, pin = stack.pop()
+            if (name, pin) in seen:
+                continue
+            seen.add((name, pin))
+            if name == "PIN":
+                netlist.fail("the widened register reaches port %s through logic" % pin)
+            instance = self.old.instances[name]
+            if pin in self.endpoint_pins(instance):
+                endpoints.add((name, pin))
+                continue
+            if self.old_sim.is_source(instance):
+                continue
+            for output in self.cells[instance.master].outputs:
+                net = instance.pins.get(output)
+                if net is not None:
+                    stack += [item for item in self.old.net_pins[net] if item != (name, output)]
+        return endpoints
+
+    def or_in_trial(self, register_net, other_net, subset):
+        design = netlist.Design()
+        design.instances = dict(self.old.instances)
+        design.port_nets = self.old.port_nets
+        design.net_pins = self.old.net_pins
+        gate = netlist.Instance(self.prefix + "or_model", "sg13g2_or2_1")
+        gate.pins = {"A": register_net, "B": other_net, "X": self.prefix + "or_model"}
+        design.instances[gate.name] = gate
+        inverse = netlist.Instance(self.prefix + "nor_model", "sg13g2_nor2_1")
+        inverse.pins = {"A": register_net, "B": other_net, "Y": self.prefix + "nor_model"}
+        design.instances[inverse.name] = inverse
+        for name, pin, inverted in subset:
+            copy = netlist.Instance(name, self.old.instances[name].master)
+            copy.pins = dict(self.old.instances[name].pins)
+            copy.pins[pin] = inverse.name if inverted else gate.name
+            design.instances[name] = copy
+        held = {self.old.port_nets[port]: value for port, value in eco_patch.HELD_PORTS.items()}
+        simulation = netlist.Simulation(design, self.cells, eco_patch.SIGNATURE_BITS, held)
+        simulation.port_key = self.old_sim.port_key
+        return design, simulation
+
+    def or_in(self, changed):
+        """The smallest set of the register's loads that, fed with the OR,
+        gives every register and macro input that they reach the new
+        netlist's function, proved by the SAT solver."""
+        register, point = self.arguments.or_in.split(":")
+        instance, pin = point.rsplit("/", 1)
+        # A register may be named without the suffix that synthesis gives it.
+        matches = [name for name in self.old.instances if name == register or name.startswith(register + "$")]
+        if len(matches) != 1 or instance not in self.old.instances:
+            netlist.fail("or-in names %s and %s, which the layout lacks or holds more than once" % (register, instance))
+        register = matches[0]
+        register_net = self.old.instances[register].pins["Q"]
+        other_net = self.old.instances[instance].pins[pin]
+        loads = self.load_pins(register_net)
+        endpoints = sorted(self.cone_endpoints([(name, pin) for name, pin, inverted in loads]))
+        if not any(item in endpoints for item in changed):
+            netlist.fail("no changed endpoint lies behind %s" % register)
+        for size in range(1, len(loads) + 1):
+            for subset in itertools.combinations(loads, size):
+                design, simulation = self.or_in_trial(register_net, other_net, subset)
+                if any(simulation.value(design.instances[name].pins[pin])
+                       != self.new_sim.value(self.new.instances[name].pins[pin]) for name, pin in endpoints):
+                    continue
+                for name, pin in endpoints:
+                    self.proofs += 1
+                    if netlist.nets_differ(simulation, design.instances[name].pins[pin], self.new_sim,
+                                           self.new.instances[name].pins[pin], eco_patch.SOLVER):
+                        netlist.fail("or-in at %s matches %s/%s by signature only" % (subset, name, pin))
+                self.apply_or_in(register, register_net, other_net, subset)
+                return set(endpoints)
+        netlist.fail("no set of the loads of %s gives the new netlist's logic" % register)
+
+    def apply_or_in(self, register, register_net, other_net, subset):
+        reason = "%s ORed with %s at %d of its loads" % (register, other_net, len(subset))
+        points = [self.position(name) for name, pin, inverted in subset]
+        anchor = (sum(point[0] for point in points) // len(points), sum(point[1] for point in points) // len(points))
+
+        # The register's buffered copy nearest the loads feeds the OR, and
+        # both of its gates come from the cluster nearest the loads.
+        def distance(point):
+            return abs(point[0] - anchor[0]) + abs(point[1] - anchor[1])
+
+        copies = sorted({self.old.instances[name].pins[pin] for name, pin, inverted in subset if not inverted})
+        if copies:
+            register_net = min(copies, key=lambda net: (distance(self.net_position(net)), net))
+        nor_name = self.prefix + "or_in_nor"
+        inv_name = self.prefix + "or_in_inv"
+        pair = (self.prefer.get(nor_name), self.prefer.get(inv_name))
+        if not (pair[0] in self.free["nor2"] and pair[1] in self.free["inv"]):
+            pairs = []
+            for nor in self.free["nor2"]:
+                cluster = self.spare_cluster[nor]
+                for inv in self.free["inv"]:
+                    if self.spare_cluster[inv] == cluster:
+                        pairs.append((distance(self.free["nor2"][nor]), nor, inv))
+            if not pairs:
+                netlist.fail("no cluster has a free nor2 and inverter for %s" % reason)
+            pair = min(pairs)[1:]
+        inverted_net = self.prefix + "or_in_n"
+        output = self.prefix + "or_in"
+        self.new_nets.update([inverted_net, output])
+        self.add_gate(nor_name, "nor2", {"A": register_net, "B": other_net}, inverted_net, anchor, reason)
+        self.add_gate(inv_name, "inv", {"A": inverted_net}, output, anchor, reason)
+        self.take_spare(nor_name, pair[0])
+        self.take_spare(inv_name, pair[1])
+        self.old_added_loads[register_net] += 1
+        self.old_added_loads[other_net] += 1
+        self.touched.update([register_net, other_net])
+        for name, pin, inverted in subset:
+            old_net = self.old.instances[name].pins[pin]
+            self.reconnected.append((name, pin, old_net, inverted_net if inverted else output))
+            self.touched.add(old_net)
+        places = ["%s/%s%s" % (name, pin, " inverted" if inverted else "") for name, pin, inverted in subset]
+        self.forms.append((reason, "or2 of nor2 and inv at " + " ".join(places)))
+        self.logic.append({"reason": reason, "form": None, "loads": places})
 
     def patch_net(self, target, old_net, anchor, reason, leaf_anchor=None):
         """A proved form of few spare gates over nearby signals where one
@@ -987,6 +1198,20 @@ class SparePatch(eco_patch.Patch):
 
     def write(self):
         arguments = self.arguments
+
+        # A reused spare's old output may feed only pins that the patch
+        # moves elsewhere, or other reused spares.
+        moved = {(name, pin) for name, pin, old_net, new_net in self.reconnected}
+        for spare, net in sorted(self.reused.items()):
+            for name, pin in self.old.net_pins[net]:
+                if name == spare or name in self.reused or (name, pin) in moved:
+                    continue
+                netlist.fail("reused spare %s still drives %s/%s" % (spare, name, pin))
+            self.touched.add(net)
+        taken = {gate["spare"] for gate in self.gates.values()}
+        if not set(self.reused) <= taken:
+            netlist.fail("reused spares left wired as before: %s" % " ".join(sorted(set(self.reused) - taken)))
+
         tie_nets = set()
         used = []
         for name in self.gate_order:
@@ -1065,7 +1290,8 @@ class SparePatch(eco_patch.Patch):
                     pass
                 out.write("\t".join(fields) + "\n")
         with open(arguments.logic, "w") as out:
-            json.dump({"forms": self.logic, "scan_successor": self.chain_insert[1]}, out, indent=1)
+            successor = self.chain_insert[1] if self.chain_insert else None
+            json.dump({"forms": self.logic, "scan_successor": successor}, out, indent=1)
         self.used = used
         self.tie_nets = tie_nets
 
@@ -1158,10 +1384,14 @@ def main():
     for name in patch.gate_order:
         gate = patch.gates[name]
         print("  %-40s %-6s %-20s %s" % (name, gate["kind"], gate["spare"], gate["reason"]))
-    spare, net, buffer, slew = patch.clock_choice
-    print("clock: %s on %s%s, estimated slew %.1f ps" % (spare, net, " through %s" % buffer if buffer else "", slew))
-    print("scan: chain %d before %s, now %d flops" % patch.chain_insert)
-    print("scan: chain lengths before %s" % patch.chain_lengths)
+    if patch.clock_choice:
+        spare, net, buffer, slew = patch.clock_choice
+        print("clock: %s on %s%s, estimated slew %.1f ps" % (spare, net, " through %s" % buffer if buffer else "", slew))
+    if patch.chain_insert:
+        print("scan: chain %d before %s, now %d flops" % patch.chain_insert)
+        print("scan: chain lengths before %s" % patch.chain_lengths)
+    else:
+        print("scan: no new register, chains unchanged")
     print("nets changed %d, of which tie nets %d and nets left without a load %d"
           % (len(patch.touched | patch.new_nets | patch.tie_nets), len(patch.tie_nets), len(patch.unloaded)))
 

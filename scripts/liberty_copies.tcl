@@ -202,6 +202,35 @@ if {[info exists ::env(LIBERTY_ECO2_PATHS)]} {
     close $channel
 }
 
+# With LIBERTY_SPARE_SLACKS set, the worst slack through the output of
+# each spare in the list LIBERTY_SPARES_USED goes to that file.
+if {[info exists ::env(LIBERTY_SPARE_SLACKS)]} {
+    set stream [open $::env(LIBERTY_SPARES_USED) r]
+    set outputs {}
+    foreach line [split [read $stream] \n] {
+        lassign [split $line \t] instance cell pin
+        if {[string match spare_* $instance] && $pin in {Y X Q}} {
+            lappend outputs $instance/$pin
+        }
+    }
+    close $stream
+    if {[llength $outputs] == 0} {
+        error "no spare output in $::env(LIBERTY_SPARES_USED)"
+    }
+    set channel [open $::env(LIBERTY_SPARE_SLACKS) w]
+    foreach output $outputs {
+        set path [lindex [find_timing_paths -path_delay $delay -through [get_pins $output] -group_path_count 1 \
+            -sort_by_slack] 0]
+        if {$path eq ""} {
+            error "no constrained path through $output in mode $mode"
+        }
+        puts $channel [join [list $mode $corner $check [lindex [split $output /] 0] \
+            [format %.4f [get_property $path slack]] [get_full_name [get_property $path startpoint]] \
+            [get_full_name [get_property $path endpoint]]] \t]
+    }
+    close $channel
+}
+
 # With LIBERTY_CONFIG_HOLD set, the worst slack into the registers of the
 # configuration clock goes to that file, and with LIBERTY_ECO2_FLOP set the
 # worst slew at that flop's clock pin too.

@@ -52,7 +52,8 @@ def main():
     target_lines, target_blocks = net_blocks(arguments.target)
     routed_lines, routed_blocks = net_blocks(arguments.routed)
 
-    escaped = {re.sub(r"([\[\]])", r"\\\1", name): name for name in wanted}
+    # Names taken from the database carry their escapes already.
+    escaped = {re.sub(r"(?<!\\)([\[\]])", r"\\\1", name): name for name in wanted}
     replacements = {}
     for def_name, name in escaped.items():
         if def_name not in target_blocks or def_name not in routed_blocks:

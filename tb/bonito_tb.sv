@@ -176,9 +176,13 @@ module bonito_tb;
     endfunction
 
     string test_name  = "workload";
+    bit    deadline   = 1'b0;
     int    errors     = 0;
     int    group_base = 0;
     string group_name = "";
+
+    // Watchdog limit, which the deadline sweep raises
+    realtime watchdog_ns = 6_000_000.0;
 
     function automatic void fail(input string text);
         errors++;
@@ -626,18 +630,23 @@ module bonito_tb;
     localparam int READY_LOW    = 1;
     localparam int READY_RANDOM = 2;
     localparam int READY_COUNT  = 3;
+    localparam int READY_FROM   = 4;
 
-    int ready_mode   = READY_HIGH;
-    int stall_left   = 0;
-    int ready_credit = 0;
+    int     ready_mode   = READY_HIGH;
+    int     stall_left   = 0;
+    int     ready_credit = 0;
+    longint ready_cycle  = 0;
 
     // Bursts of 1 to 16 low cycles start with a probability of 10/256, which
     // holds map_ready low about a quarter of the time. The counting mode
-    // takes exactly ready_credit beats and then holds map_ready low.
+    // takes exactly ready_credit beats and then holds map_ready low. The
+    // timed mode raises map_ready in cycle ready_cycle, counted as the
+    // stream counts its strobes, so the first beat is taken a cycle later.
     always @(posedge clk_core) begin : sink
         case (ready_mode)
             READY_LOW:  map_ready <= 1'b0;
             READY_HIGH: map_ready <= 1'b1;
+            READY_FROM: map_ready <= (cycle >= ready_cycle);
             READY_COUNT: begin
                 if (map_valid === 1'b1 && map_ready)
                     ready_credit--;
@@ -1202,6 +1211,148 @@ module bonito_tb;
         reg_write_word(ADDR_FLAGS, FLAG_OVERRUN);
         reg_expect(ADDR_FLAGS, 32'h0, "FLAGS.OVERRUN after clear");
         group_end();
+    endtask
+
+    // ======================================================================
+    // Run: overrun deadline
+    // ======================================================================
+
+    // The release of the map is counted in cycles from the one in which the
+    // last pair of the first frame is taken. The last release that keeps the
+    // second frame has been seen at 1,481 at 40 gates and 1,002 at 48, and
+    // the first that drops it at 1,482 to 1,486 and 1,003 to 1,008. Each
+    // window leaves seven or more points on either side of those.
+    localparam int DEADLINE_POINTS = 20;
+
+    function automatic int deadline_first_delay();
+        case (gates)
+            40:      return 1474;
+            48:      return 995;
+            default: return -1;
+        endcase
+    endfunction
+
+    // Frames 0 and 1 of the targets case differ at every gate, so a
+    // transform input of the second frame left over from the first one
+    // changes its map. Each point sends two whole frames, about 1.1 ms, so
+    // the sweep gives the watchdog 1.5 ms a point from where it starts.
+    // Counts are judged against FRAMES as the sweep finds it, since the
+    // overrun run leaves its own counts behind.
+    task automatic overrun_deadline_sweep();
+        logic [31:0] data;
+        longint      last_pair;
+        int          first_delay;
+        int          delay;
+        int          second_tag;
+        int          checked_before;
+        int          base_delivered;
+        int          base_dropped;
+        bit          dropped;
+        string       outcome;
+        int          delivered     = 0;
+        int          dropped_total = 0;
+        int          kept_points   = 0;
+        int          first_dropped = -1;
+
+        first_delay = deadline_first_delay();
+        if (first_delay < 0) begin
+            fail($sformatf("no release window for %0d gates", gates));
+            finish_run();
+        end
+        watchdog_ns = $realtime + DEADLINE_POINTS * 1_500_000.0;
+
+        group_begin("counts before the deadline sweep");
+        reg_expect(ADDR_FLAGS, 32'h0, "FLAGS before the deadline sweep");
+        reg_read_word(ADDR_FRAMES, data);
+        base_delivered = data[15:0];
+        base_dropped   = data[31:16];
+        note($sformatf("FRAMES %08h at the start of the sweep", data));
+        group_end();
+
+        for (int point = 0; point < DEADLINE_POINTS; point++) begin
+            delay          = first_delay + point;
+            checked_before = frames_checked;
+            group_begin($sformatf("release at last pair + %0d", delay));
+
+            // Map held from before the first beat, frames back to back
+            ready_mode = READY_LOW;
+            queue_frame(slot_of(CASE_TARGETS, 0), 1'b1, GAP_NONE, $sformatf("targets/0, release %0d", delay));
+            second_tag = next_tag;
+            queue_frame(slot_of(CASE_TARGETS, 1), 1'b1, GAP_NONE, $sformatf("targets/1, release %0d", delay));
+
+            wait (stream_tag == second_tag);
+            last_pair = strobe_cycles[$] - 1;
+            if (strobe_cycles[$] - strobe_cycles[$ - 1] != PAIRS)
+                fail($sformatf("frame strobes %0d cycles apart, expected %0d", strobe_cycles[$] - strobe_cycles[$ - 1], PAIRS));
+            ready_cycle = last_pair + delay;
+            ready_mode  = READY_FROM;
+
+            // Pulse 1 is derotated early in pulse 2, so the outcome is
+            // settled by pulse 4.
+            wait (stream_tag == second_tag && stream_pair >= 4 * PULSE_PAIRS);
+            reg_read_word(ADDR_FLAGS, data);
+            dropped = (data & FLAG_OVERRUN) != 0;
+            wait_stream();
+
+            // A kept frame's last beat leaves about 2.1 cycles a beat after
+            // its last pair, so twice that with no beat shows the drop whole.
+            if (dropped) begin
+                if (expected_frames.size() == 0 || expected_frames[$].tag != second_tag)
+                    fail("record of the second frame missing");
+                else
+                    void'(expected_frames.pop_back());
+                wait_core(4 * beats);
+            end
+            drain(20000);
+
+            if (frames_checked - checked_before != (dropped ? 1 : 2))
+                fail($sformatf("%0d frames checked, expected %0d", frames_checked - checked_before, dropped ? 1 : 2));
+            delivered     += dropped ? 1 : 2;
+            dropped_total += dropped;
+            expect_counts(dropped ? FLAG_OVERRUN : 32'h0, base_delivered + delivered, base_dropped + dropped_total);
+            if (dropped)
+                clear_flags();
+
+            if (dropped && first_dropped < 0)
+                first_dropped = delay;
+            if (!dropped) begin
+                kept_points++;
+                if (first_dropped >= 0)
+                    fail($sformatf("second frame kept at %0d after a drop at %0d", delay, first_dropped));
+            end
+            outcome = dropped ? "dropped" : "kept";
+            note($sformatf("release at last pair + %0d: second frame %s", delay, outcome));
+            group_end();
+        end
+
+        // A window that misses the deadline would pass without testing it.
+        group_begin("overrun deadline inside the window");
+        note($sformatf("releases %0d to %0d: %0d kept, %0d dropped, first drop at %0d",
+                       first_delay, first_delay + DEADLINE_POINTS - 1, kept_points, DEADLINE_POINTS - kept_points, first_dropped));
+        if (kept_points == 0 || kept_points == DEADLINE_POINTS)
+            fail($sformatf("releases %0d to %0d do not straddle the overrun deadline", first_delay, first_delay + DEADLINE_POINTS - 1));
+        group_end();
+    endtask
+
+    task automatic run_overrun_deadline();
+        load_case(CASE_TARGETS);
+        configure(CASE_TARGETS);
+        start_block();
+        overrun_deadline_sweep();
+    endtask
+
+    // The overrun run ends with the block running and the targets
+    // configuration loaded, so a stop and a new start are enough.
+    task automatic run_overrun_with_deadline();
+        run_overrun();
+
+        group_begin("stop before the deadline sweep");
+        reg_write_word(ADDR_CTRL, 32'h0);
+        wait_idle("stop before the deadline sweep");
+        group_end();
+
+        start_block();
+        overrun_deadline_sweep();
     endtask
 
     // ======================================================================
@@ -2167,11 +2318,16 @@ module bonito_tb;
             ;
         if ($value$plusargs("seed=%d", value))
             seed = value;
+        if ($value$plusargs("deadline=%d", value))
+            deadline = (value != 0);
+        if (deadline && test_name != "overrun")
+            fail($sformatf("+deadline applies to the overrun run, not to %s", test_name));
         rand_gaps   = 32'h1234_5678 ^ (seed * 32'h9E37_79B9);
         rand_ready  = 32'h2468_ACE1 ^ (seed * 32'h85EB_CA6B);
         rand_idle   = 32'h1357_9BDF ^ (seed * 32'hC2B2_AE35);
         rand_access = 32'h0F0F_1E1E ^ (seed * 32'h27D4_EB2F);
-        note($sformatf("test %s, seed %0d, clk_core period %.3f ns", test_name, seed, period_ns));
+        note($sformatf("test %s%s, seed %0d, clk_core period %.3f ns", test_name, deadline ? " with the deadline sweep" : "",
+                       seed, period_ns));
 
         #60.0;
         rst_core_n = 1'b0;
@@ -2207,8 +2363,12 @@ module bonito_tb;
             run_worst();
         else if (test_name == "stalls")
             run_stalls();
+        else if (test_name == "overrun" && deadline)
+            run_overrun_with_deadline();
         else if (test_name == "overrun")
             run_overrun();
+        else if (test_name == "overrun_deadline")
+            run_overrun_deadline();
         else if (test_name == "reset_core")
             run_reset_core();
         else if (test_name == "reset_reg")
@@ -2239,8 +2399,10 @@ module bonito_tb;
     // ======================================================================
 
     initial begin : watchdog
-        #6_000_000.0;
-        fail("watchdog: run did not finish in 6 ms");
+        #(watchdog_ns);
+        while ($realtime < watchdog_ns)
+            #(watchdog_ns - $realtime);
+        fail($sformatf("watchdog: run did not finish in %0.0f ms", watchdog_ns / 1.0e6));
         finish_run();
     end
 
