@@ -285,8 +285,9 @@ eco3-liberty-copies:
 	$(call liberty_copies,$(ECO3)/base,$(SIGNOFF_OUT)/bonito-eco3-base)
 	$(call liberty_copies,$(ECO3)/reduced,$(SIGNOFF_OUT)/bonito-eco3-reduced)
 
-# Worst slack through each spare that ECO 3 uses, in both modes at both
-# corners, with the sign-off's copy of the cell Liberty and its extraction
+# Worst slack through each spare that ECO 2 or ECO 3 uses, in both modes at
+# both corners, with the sign-off's copy of the cell Liberty and its
+# extraction
 eco3-paths:
 	@status=0; for revision in $(ECO3_REVISIONS); do \
 	    rm -rf $(ECO3)/$$revision/eco3_paths && mkdir -p $(ECO3)/$$revision/eco3_paths; \
@@ -296,7 +297,7 @@ eco3-paths:
 	            LIBERTY_MODE=$$mode LIBERTY_CORNER=$$corner LIBERTY_COPY=platform \
 	            LIBERTY_FIGURES=$(ECO3)/$$revision/eco3_paths/$$name.worst.tsv \
 	            LIBERTY_SPARE_SLACKS=$(ECO3)/$$revision/eco3_paths/$$name.tsv \
-	            LIBERTY_SPARES_USED=$(ECO3)/$$revision/eco3_spares.tsv \
+	            LIBERTY_SPARES_USED=$(ECO3)/$$revision/used_spares.tsv \
 	            openroad -no_splash -exit scripts/liberty_copies.tcl > $(ECO3)/$$revision/eco3_paths/$$name.log 2>&1 \
 	            || { echo "eco3-paths: $$revision $$name failed"; status=1; }; \
 	    done; done; \
@@ -325,3 +326,18 @@ eco3-signoff-base:
 eco3-signoff-reduced:
 	@$(call timed,bonito eco3-reduced-signoff,signoff run signoff/bonito_eco3.toml -D variant=reduced \
 	    -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS))
+
+# The committed record of the spares that ECO 2 and ECO 3 use, with the
+# slacks of make eco3-paths, and the pictures
+.PHONY: eco3-report
+eco3-report:
+	@for revision in $(ECO3_REVISIONS); do \
+	    rm -rf $(ECO3)/$$revision/eco3_report && mkdir -p $(ECO3)/$$revision/eco3_report; \
+	    for file in $(ECO3)/$$revision/eco3_paths/*.tsv; do \
+	        case $$file in *.worst.tsv) continue ;; esac; \
+	        cut -f1-5 $$file > $(ECO3)/$$revision/eco3_report/$$(basename $$file).spares; \
+	    done; \
+	    python3 scripts/eco2_report.py $(ECO3)/$$revision/6_final.def $(ECO3)/$$revision/used_spares.tsv \
+	        $(ECO3)/$$revision/eco3_report $(ECO1)/$$revision/spares.tsv runs/eco3_$${revision}_spares.tsv \
+	        runs/eco3_$$revision.png || exit 1; \
+	done

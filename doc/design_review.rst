@@ -421,3 +421,45 @@ after a core reset.
 The sign-off judges the static drop against the whole 2% of the locked
 limits, so the block's share of F-5 is compared with the sign-off's figures
 in the integration notes and not by a check.
+
+5. ECO 3
+========
+
+The trial runs of ECO 3 (specification section 11) on the release 1.4
+layouts gave the findings below. Each was fixed before the layouts that
+the sign-off judged, and the last column names the check that shows it.
+
++------+----------+-----------------------------------+-----------------------------------+-----------------------------------+
+| No.  | Severity | Failing case                      | Fix                               | Covered by                        |
++======+==========+===================================+===================================+===================================+
+| N-1  | high     | Forms for each changed register   | The pass flag is widened by an OR | The layout stage's timing of the  |
+|      |          | input: the repair changes the     | with the clock-gate enable at the | trial: 58 spares, 167 nets and    |
+|      |          | start term of 21 registers of the | smallest set of its logic loads   | -11.043 ns of setup. With the     |
+|      |          | derotator's control, and the      | that gives every register behind  | OR-in, 2 spares and the sign-off's|
+|      |          | patch built 42 spare gates for    | them the new function, each       | slack check in R22.               |
+|      |          | them across 18 clusters.          | register proved by SAT.           |                                   |
++------+----------+-----------------------------------+-----------------------------------+-----------------------------------+
+| N-2  | high     | Revision 0x04 needs bit 9 of      | Revision 0x06: bit 8 returns to   | The layout stage's timing of the  |
+|      |          | ``ID`` cleared and bit 10 set.    | ECO 1's net, and ECO 2's two      | trial with 0x04 (-0.315 ns on the |
+|      |          | The free spares near the register | bit-8 gates in cluster 12, freed  | crossing into ``read_data_q[10]``)|
+|      |          | file are too few, so the forms    | by that, make bit 10.             | and the sign-off's slack check in |
+|      |          | took mux2s of clusters 20 and 21  |                                   | R22.                              |
+|      |          | and the register crossing missed  |                                   |                                   |
+|      |          | its 8.333 ns.                     |                                   |                                   |
++------+----------+-----------------------------------+-----------------------------------+-----------------------------------+
+| N-3  | high     | In the reduced revision the       | The search follows the flag       | The layout stage's timing of the  |
+|      |          | smallest set of loads was one     | through buffers and inverters to  | trial (-1.114 ns, 161.8 ns total) |
+|      |          | inverter of the flag's tree, which| logic inputs only, with the       | and the sign-off's slack check in |
+|      |          | also feeds the idle term of every | polarity at each, and finds the   | R22.                              |
+|      |          | configuration register; the OR    | same three inputs as in the base. |                                   |
+|      |          | put them behind two far gates.    |                                   |                                   |
++------+----------+-----------------------------------+-----------------------------------+-----------------------------------+
+| N-4  | medium   | The first form of the repair      | The repair ORs the existing clock | The sign-off's size check in R22  |
+|      |          | synthesized the derivative to     | gate enable, which synthesizes to | (49,253 cells).                   |
+|      |          | 49,512 cells, over the 49,500 of  | 49,262 cells.                     |                                   |
+|      |          | the sign-off's size check.        |                                   |                                   |
++------+----------+-----------------------------------+-----------------------------------+-----------------------------------+
+| N-5  | low      | The bench has twelve runs, so a   | The sweep is a variant of the     | The sign-off's design check, which|
+|      |          | deadline run would be a           | ``overrun`` run (``+deadline=1``).| passed with twelve runs in R22.   |
+|      |          | thirteenth.                       |                                   |                                   |
++------+----------+-----------------------------------+-----------------------------------+-----------------------------------+

@@ -473,7 +473,7 @@ Configuration is accepted only while ``STATUS.IDLE`` reads 1, and a write
 at any other time sets ``FLAGS.CONFIG``. There is no interrupt, so the
 driver polls ``STATUS`` and ``FLAGS``.
 
-The driver tells the three steppings of the 40-gate block apart by the
+The driver tells the four steppings of the 40-gate block apart by the
 revision field of ``ID`` (interface section 6.4), bits 15:8.
 
 +----------+-------------+---------------------+---------------------------+
@@ -486,11 +486,14 @@ revision field of ``ID`` (interface section 6.4), bits 15:8.
 | 3        | 0x5244_0328 | ECO 2, release 1.4  | ``SCALE.BIN_SHIFT``,      |
 |          |             |                     | bit 16 of 0x05            |
 +----------+-------------+---------------------+---------------------------+
+| 4        | 0x5244_0428 | ECO 3, release 1.5  | none; repairs the overrun |
+|          |             |                     | decision                  |
++----------+-------------+---------------------+---------------------------+
 
 Where an instance's ADC lanes reach the block with I and Q exchanged, the
 driver sets ``INPUT.IQ_SWAP`` while the block is idle, before it sets
 ``CTRL.RUN``. A write to 0x09 has no effect in stepping 1, so such an
-instance needs stepping 2 or 3.
+instance needs stepping 2 or later.
 
 Where the angle processor reads the bins from the most negative to the
 most positive velocity, the driver sets ``SCALE.BIN_SHIFT`` with the rest
@@ -500,7 +503,15 @@ and the order of the beats do not change. Like every field of ``SCALE``,
 the bit changes only on a write while ``STATUS.IDLE`` reads 1 and takes
 effect from the next frame. Steppings 1 and 2 ignore bit 16 of a write and
 read it as 0, so a driver that finds revision 0x01 or 0x02 turns the bins
-itself. The derivative ``bonito48`` is stepping 1.
+itself. The derivative ``bonito48`` has the registers of stepping 1.
+
+Steppings 1 to 3, and the derivative's views up to release 1.4, can keep
+a frame whose last gate has wrong bins 24 to 31 when the map sink stalls
+to within a few cycles of the overrun deadline (interface section 6.4).
+Where a sink can stall that long, the system takes stepping 4 and the
+derivative's views of release 1.5, which drop such a frame with
+``FLAGS.OVERRUN``. The derivative's ``ID`` does not tell its releases
+apart.
 
 9. Eight copies
 ===============
@@ -574,17 +585,20 @@ figures of this section.
 ----------------------
 
 The two revisions of the derivative differ only in the height of the
-outline, as those of ``bonito`` do. The table gives both outlines.
+outline, as those of ``bonito`` do. The table gives both outlines of
+release 1.5, whose repaired netlist makes the outline 5.76 um narrower and
+3.78 um lower than in releases 1.2 to 1.4; the pins, straps and supply
+points below are where they were.
 
 +-----------+-----------------------+-----------+-------------------------+
 | Revision  | Die (um)              | Area      | Core (um), inset from   |
 |           |                       | (mm2)     | the die edges           |
 +===========+=======================+===========+=========================+
-| base      | 2,159.04 x 1,349.46   | 2.914     | 2,136.00 x 1,326.78,    |
+| base      | 2,153.28 x 1,345.68   | 2.898     | 2,130.24 x 1,323.00,    |
 |           |                       |           | 11.52 west and east,    |
 |           |                       |           | 11.34 south and north   |
 +-----------+-----------------------+-----------+-------------------------+
-| reduced   | 2,159.04 x 1,281.42   | 2.767     | 2,136.00 x 1,258.74,    |
+| reduced   | 2,153.28 x 1,277.64   | 2.751     | 2,130.24 x 1,254.96,    |
 |           |                       |           | same insets             |
 +-----------+-----------------------+-----------+-------------------------+
 
@@ -641,44 +655,44 @@ supply points.
 +-------+------------------------------+------------------------------+
 
 The block keeps the share of section 4.3, 0.5% of each rail for its own
-grid and 1.5% for the SoC. The sign-off's static analysis of release 1.2
+grid and 1.5% for the SoC. The sign-off's static analysis of release 1.5
 gives the drops below.
 
 +-----------+-----+------------------+------------------+-------------+-------------+
 | Revision  | Run | Drop, VDD        | Drop, VSS        | Left of the | Power at    |
 |           |     |                  |                  | block share | workload    |
 +===========+=====+==================+==================+=============+=============+
-| base      | R17 | 0.048% (0.58 mV) | 0.037% (0.44 mV) | 0.45%       | 41.9 mW     |
+| base      | R22 | 0.052% (0.62 mV) | 0.047% (0.57 mV) | 0.45%       | 42.0 mW     |
 +-----------+-----+------------------+------------------+-------------+-------------+
-| reduced   | R17 | 0.044% (0.52 mV) | 0.039% (0.47 mV) | 0.46%       | 43.1 mW     |
+| reduced   | R22 | 0.050% (0.60 mV) | 0.045% (0.54 mV) | 0.45%       | 41.9 mW     |
 +-----------+-----+------------------+------------------+-------------+-------------+
 
 10.4 Clocks
 -----------
 
 The clocks are balanced as section 5 describes. The project's clock
-report gives the insertion delay over the registers of each final layout,
-SRAMs aside, from its own extraction.
+report gives the insertion delay over the registers of each final layout
+of release 1.5, SRAMs aside, from its own extraction (run R22).
 
 +----------------+----------+--------------------------+-----------------------------+
 | Clock          | Corner   | Base mean, spread (ns)   | Reduced mean, spread (ns)   |
 +================+==========+==========================+=============================+
-| ``clk_core``   | slow     | 1.829, 0.336             | 1.684, 0.397                |
+| ``clk_core``   | slow     | 1.767, 0.239             | 1.871, 0.389                |
 +----------------+----------+--------------------------+-----------------------------+
-| ``clk_core``   | fast     | 0.762, 0.161             | 0.710, 0.159                |
+| ``clk_core``   | fast     | 0.746, 0.116             | 0.774, 0.152                |
 +----------------+----------+--------------------------+-----------------------------+
-| ``clk_reg``    | slow     | 0.509, 0.006             | 0.493, 0.011                |
+| ``clk_reg``    | slow     | 0.516, 0.007             | 0.531, 0.009                |
 +----------------+----------+--------------------------+-----------------------------+
-| ``clk_reg``    | fast     | 0.214, 0.008             | 0.208, 0.008                |
+| ``clk_reg``    | fast     | 0.217, 0.003             | 0.224, 0.004                |
 +----------------+----------+--------------------------+-----------------------------+
 
 10.5 Placement
 --------------
 
 A copy of ``bonito48`` takes the place of a copy of ``bonito`` where the
-SoC wants a window of 48 gates. Its base outline is 114.72 um wider and
-71.82 um taller than that of ``bonito``, so the two do not share a slot.
+SoC wants a window of 48 gates. Its base outline is 108.96 um wider and
+68.04 um taller than that of ``bonito``, so the two do not share a slot.
 The orientations of section 9 apply. In FN a pin at x in the pin table lies
-at 2,159.04 - x, the south pins span x 54.24 to 1,021.92, and a VSS strap
-comes first from the west at 18.12 um. The north edge abuts the angle
+at 2,153.28 - x, the south pins span x 48.48 to 1,016.16, and a VSS strap
+comes first from the west at 12.36 um. The north edge abuts the angle
 processor, and in the reduced revision the strip given up is 68.04 um.

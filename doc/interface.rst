@@ -328,11 +328,12 @@ once or later and wherever the idle cycles fall.
 6.4 Steppings
 -------------
 
-The 40-gate block has three steppings, told apart by the revision field
+The 40-gate block has four steppings, told apart by the revision field
 of ``ID``. Stepping 2 is made by ECO 1 on the routed layouts of stepping 1
 and adds the ``INPUT`` register. Stepping 3 is made by ECO 2 on the
-layouts of stepping 2 and adds ``SCALE.BIN_SHIFT``. Everything else at the
-ports and registers is the same in all three.
+layouts of stepping 2 and adds ``SCALE.BIN_SHIFT``. Stepping 4 is made by
+ECO 3 on the layouts of stepping 3 and repairs the overrun decision.
+Everything else at the ports and registers is the same in all four.
 
 +----------+--------------+-----------------+-----------------------+------------------------------------------+
 | Stepping | ``ID``       | ``INPUT``       | ``SCALE`` bit 16      | Builds                                   |
@@ -345,6 +346,21 @@ ports and registers is the same in all three.
 +----------+--------------+-----------------+-----------------------+------------------------------------------+
 | 3        | 0x5244_0328  | cfg register    | ``BIN_SHIFT``         | release 1.4, ECO 2, both revisions       |
 +----------+--------------+-----------------+-----------------------+------------------------------------------+
+| 4        | 0x5244_0428  | cfg register    | ``BIN_SHIFT``         | release 1.5, ECO 3, both revisions       |
++----------+--------------+-----------------+-----------------------+------------------------------------------+
+
+Steppings 1 to 3, and the 48-gate derivative up to release 1.4, end the
+pass of pulse 0 when its last profile enters the derotator's pipeline, a
+few cycles before that profile is written. When pulse 1 is ready in those
+cycles, the frame is kept without ``FLAGS.OVERRUN``, and the last profile
+of pulse 0 (hypothesis 3 of the last gate) is written into the place of
+pulse 1, so bins 24 to 31 of the last gate are wrong. With frames sent
+back to back and the map stalled from before the first beat of the frame
+before, this happens when ``map_ready`` rises 1,482 to 1,485 cycles after
+that frame's last pair at 40 gates, and 1,003 to 1,007 cycles at 48 gates.
+Stepping 4 and the derivative of release 1.5 keep the pass busy until its
+last profile is written and drop the frame in that case, as section 6.3
+states. The derivative reads 0x5244_0130 in every release.
 
 ``INPUT`` is a cfg register like the others (section 6.2): a write while
 ``STATUS.IDLE`` is 0 is acknowledged, changes nothing and sets

@@ -4,15 +4,21 @@
 .. ==========================================================================
 
 ==========================
-Bonito-RDP release 1.4
+Bonito-RDP release 1.5
 ==========================
 
 1. Release
 ==========
 
+Release 1.5 repairs the overrun decision of the derotator in both blocks
+(section 2). Stepping 4 of the 40-gate block is made by ECO 3 in metal
+only on release 1.4's layouts, both revisions, and the derivative
+``bonito48`` is laid out again from its repaired RTL. Steppings 1 to 3
+stay as releases 1.2 to 1.4 built them.
+
 Release 1.4 adds stepping 3 of the 40-gate block, made by ECO 2 in metal
 only on the spare cells of release 1.3's layouts, both revisions
-(section 2). The derivative ``bonito48`` is release 1.2's, and steppings
+(section 3). The derivative ``bonito48`` is release 1.2's, and steppings
 1 and 2 of the 40-gate block stay as releases 1.2 and 1.3 built them.
 Release 1.4 is commit d2c2e06. Run R21 (``runs/r21-release-1.4.rst``)
 built it from a clean checkout with one ``make signoff
@@ -21,7 +27,7 @@ SIGNOFF_FLAGS=--release``: SIGNOFF PASS for ``bonito-eco2-base``,
 every own check passed and no committed file changed, in 10,382 s.
 
 Release 1.3 adds stepping 2 of the 40-gate block, made by ECO 1 on the
-routed layouts of release 1.2, both revisions (section 3). The derivative
+routed layouts of release 1.2, both revisions (section 4). The derivative
 ``bonito48`` is release 1.2's, and stepping 1 of the 40-gate block stays
 as release 1.2 built it.
 
@@ -67,7 +73,7 @@ further south (2,044.32 x 1,213.38 um). Its logic is the base's
 scan-stitched netlist, proved equal to the base's routed netlist.
 
 Release 1.1 changes the hand-off views and the integration notes only
-(section 5). Its layouts are those of release 1.0: the RTL, the
+(section 6). Its layouts are those of release 1.0: the RTL, the
 constraints that layout and sign-off read (apart from one comment in
 ``constraints/shift.sdc``) and every layout stage are unchanged, and the
 final DEFs come out byte-identical.
@@ -93,7 +99,53 @@ signoff`` from a clean checkout, with the sign-off's release bars
 Every own check of both revisions passed in that run (section 3 of the run
 record R12).
 
-2. ECO 2, in release 1.4
+2. ECO 3 and the derivative, in release 1.5
+===========================================
+
+Up to release 1.4 both blocks could keep a frame whose pulse 1 was ready
+in the few cycles between the last slot of pulse 0's pass and the write of
+its profile, with bins 24 to 31 of the last gate wrong and no
+``FLAGS.OVERRUN`` (interface section 6.4). The repaired derotator keeps a
+pass busy until its last profile is written and drops such a frame, as
+interface section 6.3 states (specification section 11).
+
+- ECO 3 makes stepping 4 of the 40-gate block in metal only on release
+  1.4's layouts, both revisions, checked against R21's sha256. Two new
+  spares of cluster 16 (a NOR2 and an inverter) widen the pass flag at
+  three logic inputs of the derotator's control, and ECO 2's two
+  read-back gates in cluster 12 move from bit 8 to bit 10 of ``ID``,
+  whose revision is 0x06. No cell is added, removed, moved or resized.
+- The derivative is built from ``rtl/`` with the repair patch
+  ``eco/eco3/derotator.patch`` and laid out from RTL. Its synthesized
+  netlist is smaller, so by the sizing rule of specification section 6.1
+  its base outline is 2,153.28 x 1,345.68 um, 5.76 um narrower and 3.78
+  um lower than release 1.4's, and its pins, straps and macros sit where
+  that outline puts them (integration notes, section 10). Its ``ID`` is
+  unchanged, 0x5244_0130.
+- The bench's ``overrun`` run takes ``+deadline=1`` on the repaired blocks
+  and sweeps the map release across the deadline (verification plan,
+  section 4). ``make deadline-sweep`` runs the sweep alone and requires it
+  to fail on the derotator of releases 1.2 to 1.4 at both gate counts.
+
+The views of each ECO 3 revision are built with ``make eco3-base-views``
+and ``make eco3-reduced-views`` into ``build/bonito/eco3/REVISION/views``.
+The table gives the folder of each stepping's views.
+
++-------------+-------------+----------------------------------------+
+| Stepping    | ``ID``      | Views                                  |
++=============+=============+========================================+
+| 1           | 0x5244_0128 | ``build/bonito/REVISION/views``        |
++-------------+-------------+----------------------------------------+
+| 2           | 0x5244_0228 | ``build/bonito/eco1/REVISION/views``   |
++-------------+-------------+----------------------------------------+
+| 3           | 0x5244_0328 | ``build/bonito/eco2/REVISION/views``   |
++-------------+-------------+----------------------------------------+
+| 4           | 0x5244_0628 | ``build/bonito/eco3/REVISION/views``   |
++-------------+-------------+----------------------------------------+
+| 48 gates    | 0x5244_0130 | ``build/bonito48/REVISION/views``      |
++-------------+-------------+----------------------------------------+
+
+3. ECO 2, in release 1.4
 ========================
 
 ECO 2 makes stepping 3 of the 40-gate block: ``SCALE.BIN_SHIFT``, which
@@ -116,7 +168,7 @@ other spares keep their ties.
 
 The views of each ECO 2 revision are built with ``make eco2-base-views``
 and ``make eco2-reduced-views`` into ``build/bonito/eco2/REVISION/views``,
-with the same files as section 6 lists. The table gives the folder of each
+with the same files as section 7 lists. The table gives the folder of each
 stepping's views.
 
 +-------------+-------------+----------------------------------------+
@@ -131,7 +183,7 @@ stepping's views.
 | 1, 48 gates | 0x5244_0130 | ``build/bonito48/REVISION/views``      |
 +-------------+-------------+----------------------------------------+
 
-3. ECO 1, in release 1.3
+4. ECO 1, in release 1.3
 ========================
 
 ECO 1 makes stepping 2 of the 40-gate block: the ``INPUT`` register with
@@ -154,12 +206,12 @@ its own nets among the held wires of the rest.
 
 The views of each ECO revision are built with ``make eco1-base-views`` and
 ``make eco1-reduced-views`` into ``build/bonito/eco1/REVISION/views``, with
-the same files as section 6 lists, and belong to stepping 2. The views of
+the same files as section 7 lists, and belong to stepping 2. The views of
 ``build/bonito/REVISION/views`` belong to stepping 1, and those of
 ``build/bonito48/REVISION/views`` to the derivative, whose ``ID``
 revision stays 0x01.
 
-4. Changes in release 1.2
+5. Changes in release 1.2
 =========================
 
 - The derivative. ``make BLOCK=bonito48`` builds the RTL with
@@ -187,7 +239,7 @@ revision stays 0x01.
 - CI runs the same list for both blocks, with the two placements side by
   side.
 
-5. Changes in release 1.1
+6. Changes in release 1.1
 =========================
 
 Release 1.0 was read as the SoC team would take it, and two of its views
@@ -222,7 +274,7 @@ and H-2). A third finding (H-3) concerned the test program.
   slack with the sign-off's, a plain-SDC part, and clearance and access
   rules for the abstract. Each part fails on the 1.0 views (run R14).
 
-6. Views
+7. Views
 ========
 
 ``make`` builds the base revision and ``make reduced-views`` the reduced
@@ -273,7 +325,7 @@ the revision's sign-off folder, so it runs after the sign-off (``make
 signoff`` runs it there) and fails without one. ``doc/integration.rst``
 describes how the views are used.
 
-7. Tools
+8. Tools
 ========
 
 The synthesis, layout, simulation and equivalence tools and their versions
@@ -293,25 +345,24 @@ Verilator             5.046
 Python                3.11.7
 ====================  ======================================
 
-8. Known limitations
+9. Known limitations
 ====================
 
 The list gives each limitation of the release with its reason.
 
 - The requirements estimate about 33,000 cells at 48 gates, and the
   sign-off holds the synthesized cell count to at most 1.5 times that
-  estimate, 49,500 cells. The synthesized netlists of the last sign-off
-  hold 45,692 cells (40 gates), 45,968 (40 gates with ECO 2) and 49,311
-  (48 gates). The specification (section 2.6) gives the size of each unit
-  at both counts and the reason for each large one.
+  estimate, 49,500 cells. The synthesized netlists hold 45,692 cells (40
+  gates, stepping 1), 45,914 (stepping 4) and 49,253 (48 gates), as the
+  sign-off counts them. The specification (section 2.6) gives the size of
+  each unit at both counts and the reason for each large one.
 - The derivative's top cell is named ``bonito`` in its layout, netlist and
   sign-off files, since the RTL's top module is shared. Only its views
   carry the name ``bonito48``.
 - A release run of the sign-off leaves out the kit's extra DRC rules on a
-  block of over 10,000 cells. A full sign-off of the derivative's base,
-  with the extra rules, passed on the layout before its hold repair (53
-  minutes of DRC); the released layout adds 28 repair cells to it and was
-  judged at the release bars only.
+  block of over 10,000 cells. The derivative's layouts of release 1.5
+  passed the DRC check with the extra rules (862 rules, 0 markers) in the
+  working build's sign-off of R22, whose layouts the release run rebuilds.
 - The layout flow and the timing models use the kit's cell Liberty from
   its own folder (``libs.ref``, revision 0.1.4); the sign-off reads the
   layout flow's platform copy (revision 0.1.3), a different
@@ -398,3 +449,21 @@ The list gives each limitation of the release with its reason.
   rules), passed with 0 violations on the GDS files of both ECO 2 layouts
   of the working build (R20, 3,156 s and 3,157 s at 4 cores), whose final
   DEFs the release run rebuilt byte for byte.
+- ECO 3: the base's route released 15 held nets within 2 um of its last
+  marker in the derotator's region, among them the root net of the
+  derotator's gated clock and one leaf net of ``clk_core``, and routed
+  them again; the reduced route released none (specification, section
+  11.3). The frozen check keeps the clock trees' cells, places and sinks,
+  not their wires.
+- ECO 3: revision 0x06 follows 0x03, because 0x04 needs bit 9 of ``ID``
+  cleared, which no free spare near the register file could carry within
+  the register crossing's 8.333 ns (specification, section 11.1).
+- ECO 3: 372 spares stay free in each revision, and R-2 of the design
+  review stays open: they lie up to 486.4 um (base) and 573.4 um
+  (reduced) from parts of the rows.
+- The derivative's ``ID`` reads 0x5244_0130 with and without the repair,
+  so software cannot tell its release 1.5 views from earlier ones.
+- The deadline sweep of the bench has a fixed window at each gate count,
+  seven or more release points either side of the deadline. A change that
+  moves the deadline further fails the sweep's own check that the window
+  holds kept and dropped frames, and the window must then be moved.

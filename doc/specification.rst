@@ -147,9 +147,10 @@ standard cells, as the sign-off counts them, and eight SRAMs: one 256x16 code st
 partial-sum banks and five 512x64 corner-turn banks. This is the planned
 size of the block. The design is neither padded nor cut to approach the
 estimate, and every unit holds only the logic that its function needs.
-The 48-gate derivative ``bonito48`` is the same RTL built with
-``BONITO_GATES`` = 48. Its synthesized netlist holds 49,320 cells and
-7,458 registers, with a sixth 512x64 bank for nine SRAMs.
+The 48-gate derivative ``bonito48`` is the same RTL, with the derotator
+repair of section 11, built with ``BONITO_GATES`` = 48. Its synthesized
+netlist holds 49,253 cells, as the sign-off counts them, and 7,458
+registers, with a sixth 512x64 bank for nine SRAMs.
 
 The synthesized netlist is flat and names most of its cells by number, so
 it cannot be split by unit. The split below comes from a second synthesis
@@ -406,23 +407,25 @@ south edge east of row 4. The north edge carries no pin.
 --------------------------
 
 The derivative ``bonito48`` follows the same outline rule from its own
-synthesized netlist. The table gives the figures of the floorplan stage.
+synthesized netlist. The table gives the figures of the floorplan stage
+of release 1.5 (run R22); the repaired netlist is 2,378 um2 smaller than
+release 1.4's, so the outline is 5.76 um narrower and 3.78 um lower.
 
 +-------------------------------------+-----------------------------+
 | Figure                              | Value                       |
 +=====================================+=============================+
 | macro area, nine SRAMs              | 1,088,181 um2               |
 +-------------------------------------+-----------------------------+
-| cell area, flops as scan flops      | 860,272 um2                 |
+| cell area, flops as scan flops      | 857,894 um2                 |
 +-------------------------------------+-----------------------------+
-| core                                | 2,136.00 x 1,326.78 um      |
+| core                                | 2,130.24 x 1,323.00 um      |
 +-------------------------------------+-----------------------------+
-| die                                 | 2,159.04 x 1,349.46 um,     |
-|                                     | 2.914 mm2                   |
+| die                                 | 2,153.28 x 1,345.68 um,     |
+|                                     | 2.898 mm2                   |
 +-------------------------------------+-----------------------------+
-| utilization at the floorplan        | 49.3%                       |
+| utilization at the floorplan        | 49.6%                       |
 +-------------------------------------+-----------------------------+
-| utilization after tree and repair   | 53.1%                       |
+| utilization after tree and repair   | 53.8%                       |
 +-------------------------------------+-----------------------------+
 
 The nine macros keep the four rows of section 6.2, with banks 4 and 5 in
@@ -450,7 +453,7 @@ split, since channel A already lies below it.
 | Row, north to     | Macros, west to east        | Lower edge  | Orientation                    |
 | south             |                             | (um)        |                                |
 +===================+=============================+=============+================================+
-| 1                 | banks 0 and 1, abutting     | 1,077.30    | R0, pins down into channel A   |
+| 1                 | banks 0 and 1, abutting     | 1,073.52    | R0, pins down into channel A   |
 +-------------------+-----------------------------+-------------+--------------------------------+
 | 2                 | bank 2, slot, bank 3        | 712.08      | MX, pins up into channel A     |
 +-------------------+-----------------------------+-------------+--------------------------------+
@@ -464,11 +467,11 @@ split, since channel A already lies below it.
 The west pair starts 9.6 um inside the core edge, as in section 6.2, and
 the east pair at x = 939.36 um. Channel A is sized as in section 6.2 from
 the 339 nets of banks 0 to 3 and then gives up height to the main band
-until the band holds its cells at 60%, which leaves 173.88 um against a
+until the band holds its cells at 60%, which leaves 170.10 um against a
 floor of 128.62 um. The main band is 287.82 um tall. Its free area, the
 core's full width from the south edge to the foot of row 2 less the
-macros, halos and slot, is 932,363 um2 for 557,276 um2 of cells, 59.8%.
-The east column, 423.68 um wide beside rows 1 to 3, holds the rest of the
+macros, halos and slot, is 928,348 um2 for 555,779 um2 of cells, 59.9%.
+The east column, 417.92 um wide beside rows 1 to 3, holds the rest of the
 FFT and the map output. With the slot, the first placement met setup by
 +0.541 ns at the slow corner and its probe overflowed by 20 tracks, at
 the two mouths of the slot (run R15).
@@ -529,8 +532,8 @@ comparison holds the west, east and south edges to the base's final
 layout.
 
 The derivative's reduced revision gives up 68.04 um, 18 rows, for a die
-of 2,159.04 x 1,281.42 um. Its cells fill 53.7% of the reduced core that
-the macros leave at the start and 58.3% after repair.
+of 2,153.28 x 1,277.64 um (run R22). Its cells fill 54.1% of the reduced
+core that the macros leave at the start and 58.5% after repair.
 
 9. ECO 1
 ========
@@ -921,3 +924,109 @@ tree, which is the likely cause; it was not measured apart. The sign-off's clock
 check measures the worst clock slew of each layout at the typical corner,
 86.6 ps (base) and 69.4 ps (reduced), both at pins that ECO 2 does not
 touch, as in release 1.3.
+
+11. ECO 3
+=========
+
+11.1 Change
+-----------
+
+ECO 3 repairs the overrun decision of the derotator and sets the ``ID``
+revision to 0x06 (interface sections 6.3 and 6.4) in the 40-gate block,
+both revisions, which makes stepping 4. The derivative takes the same
+repair of its RTL and is laid out again (section 6.4).
+
+A pass of the derotator issues its slots to a pipeline of six stages, and
+the corner turn takes the pulse of each profile that it writes from the
+pass that is running at that moment. Up to stepping 3 the pass of pulse 0
+ended when its last slot was issued. When pulse 1 became ready before that
+slot's profile was written, the pass of pulse 1 started, the frame was
+kept, and the last profile of pulse 0 went into pulse 1's half of its
+corner-turn word, where pulse 1 overwrote it. The repaired derotator
+counts a pass as busy while its slots are in the pipeline: the drop, the
+start of the next pass and the commit of a frame take the OR of the pass
+flag and the enable of the derotator's clock gate, which is high while a
+slot is issued or in flight. Pulse 1 found with pulse 0's pass busy drops
+the frame, as section 6.3 of the interface states. With the map sink
+ready the pass of pulse 0 ends about 1,480 cycles (40 gates) and 1,000
+cycles (48 gates) before pulse 1, so a few more cycles of pass change no
+timing of the frame.
+
+The repair is ``eco/eco3/derotator.patch``. It applies to ``rtl/`` as it
+is, since ECO 1 and ECO 2 leave the derotator alone; the 40-gate block
+takes it on top of ECO 2's patched copy, with ``eco/eco3/rtl.patch`` for
+the revision, and the derivative takes it alone. ``rtl/`` keeps release
+1.2's content, because the 40-gate block's steppings are made from its
+layouts. An earlier form of the repair (the pipeline's valid flags
+instead of the clock-gate enable) synthesized the derivative to 49,512
+cells, 12 over the sign-off's bound of 1.5 times the estimate; the form
+taken gives 49,262.
+
+The revision is 0x06, not 0x04, so that the change stays near the register
+file. From 0x03, revision 0x06 returns bit 8 to ECO 1's read-back net and
+sets bit 10 with the AOI21 and inverter that ECO 2 had used for bit 8.
+Revision 0x04 also needs bit 9 cleared on the register crossing's read
+path, which no free spare near the register file could carry; the patch
+put it on mux2s of clusters 20 and 21 and the crossing missed its 8.333 ns
+by 0.315 ns.
+
+ECO 3 is made in metal only on the routed layouts of release 1.4, which
+``make`` rebuilds with the stages of ECO 1 and ECO 2 unchanged.
+``make eco3-start-check`` compares their final DEFs with the sha256 of run
+R21 in ``tests/cases/bonito_release_1.4.sha256`` before anything is built
+on them.
+
+11.2 Patch
+----------
+
+``scripts/eco2_patch.py`` takes the difference between the start layout
+and the patched RTL's netlist as for ECO 2 (section 10.2), with four
+additions that ECO 3 passes to it:
+
+- The register that ECO 2 put on a spare flop (``bin_shift_q`` on
+  ``spare_12_flop_11``) takes the spare's name in the new netlist, so
+  that both netlists see the same register.
+- The flag ``pass_active_q`` is widened by an OR with the net on the
+  clock gate's enable pin. The script follows the flag through buffers
+  and inverters to the logic inputs that it reaches, and tries these
+  inputs in sets, smallest first, until every register input behind them
+  has the new netlist's function with the OR on that set. Each of those
+  21 register inputs is then proved equal by the SAT solver. The set is
+  three inputs in both revisions, and the OR is a NOR2 and an inverter of
+  the cluster nearest them, fed by the flag's buffered copy at the loads.
+- The nets that ECO 2's forms read are offered to every form search.
+- ECO 2's two gates of bit 8 go back to the stock, since bit 8 returns to
+  ECO 1's net, and the search finds them nearest for bit 10.
+
++---------------------------------+----------------------------------------------+----------------------------------------------+
+| Figure (``make eco3``, run R22) | Base                                         | Reduced                                      |
++=================================+==============================================+==============================================+
+| spares                          | ``spare_16_nor2_6``, ``spare_16_inv_0`` new; | the same four instances                      |
+|                                 | ``spare_12_aoi21_8``, ``spare_12_inv_1``     |                                              |
+|                                 | taken over from ECO 2                        |                                              |
++---------------------------------+----------------------------------------------+----------------------------------------------+
+| OR-in loads                     | ``_42681_/B_N``, ``_78244_/A``,              | the same three pins                          |
+|                                 | ``_42676_/A``                                |                                              |
++---------------------------------+----------------------------------------------+----------------------------------------------+
+| bit 10 of the read data         | inv(aoi21(``net10312``, ``net2855``, old D)) | inv(aoi21(``net10676``, ``net11601``, old D))|
++---------------------------------+----------------------------------------------+----------------------------------------------+
+| bit 8 of the read data          | ``eco1_21327``, ECO 1's net                  | ``eco1_21327``                               |
++---------------------------------+----------------------------------------------+----------------------------------------------+
+| nets routed, ties included      | 13                                           | 13                                           |
++---------------------------------+----------------------------------------------+----------------------------------------------+
+| nets left without a load        | 2 (ECO 2's outputs of the two gates)         | 2                                            |
++---------------------------------+----------------------------------------------+----------------------------------------------+
+| held nets released by the route | 15                                           | 0                                            |
++---------------------------------+----------------------------------------------+----------------------------------------------+
+
+11.3 Routing
+------------
+
+The changed nets are routed with every other wire held, as in section
+10.3. In the base one marker stayed in the derotator's region, and the
+route released the 15 held nets within 2 um of it, among them the root
+net of the derotator's gated clock (``clknet_0__00783_``) and the leaf
+``clknet_leaf_2_clk_core``; they count in the base's ``nets_rerouted``
+goal of 30. The frozen check keeps the clock trees' cells, places and
+sinks, and the sign-off times the layout with the clock nets as routed.
+The reduced revision's route released none.

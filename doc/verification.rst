@@ -988,3 +988,66 @@ bench check reports them.
 * ``BIN_SHIFT`` with the wrap, saturate and mixed cases, with gaps in the
   sample stream, or across an overrun. Map stalls are checked with
   ``BIN_SHIFT`` = 1 on one frame only.
+
+14. ECO 3
+=========
+
+ECO 3 makes stepping 4 of the 40-gate block (interface specification,
+section 6.4): the repaired overrun decision and revision 0x06 in ``ID``.
+The derivative takes the same repair of the derotator. The bench and
+model of ECO 3 are those of ECO 2 with ``eco/eco3/tb.patch`` and
+``eco/eco3/model.patch`` applied on top, as ``make eco3-sources`` writes
+them to ``build/bonito/eco3/src``.
+
+14.1 Bench and model changes
+----------------------------
+
+The bench takes stepping 4 at 40 gates, whose identity check expects
+0x5244_0628, and keeps the field mask of ``SCALE`` and the runs
+``iq_swap`` and ``input_config`` of steppings 3 and later. The model's
+``id_word`` knows revision 0x06 for stepping 4, and two unit tests
+check it and refuse stepping 4 at 48 gates. No case is added: the
+deadline sweep uses frames 0 and 1 of the targets case.
+
+14.2 Runs
+---------
+
+The design files of stepping 4 and of the derivative list the ``overrun``
+run with ``+deadline=1`` (section 4), so that the sweep runs in the
+sign-off's bench, coverage, mutant and netlist checks of both blocks.
+``make deadline-sweep`` runs the sweep alone through the sign-off's bench
+check on four source sets and judges each from the run's log.
+
++------------------------------------+-------+-----------------+-------------------------------------------+
+| Sources                            | Gates | Expected        | Result (run R22)                          |
++====================================+=======+=================+===========================================+
+| ECO 2's copy, stepping 3           | 40    | the sweep fails | fails at releases 1,482 to 1,485, 32      |
+|                                    |       |                 | errors, all in bins 24 to 31 of gate 39   |
++------------------------------------+-------+-----------------+-------------------------------------------+
+| ``rtl/``, releases 1.2 to 1.4      | 48    | the sweep fails | fails at releases 1,003 to 1,007, 40      |
+|                                    |       |                 | errors, all in bins 24 to 31 of gate 47   |
++------------------------------------+-------+-----------------+-------------------------------------------+
+| ECO 3's copy, stepping 4           | 40    | the sweep       | passes, first drop at 1,482               |
+|                                    |       | passes          |                                           |
++------------------------------------+-------+-----------------+-------------------------------------------+
+| ``rtl/`` with the repair           | 48    | the sweep       | passes, first drop at 1,003               |
+|                                    |       | passes          |                                           |
++------------------------------------+-------+-----------------+-------------------------------------------+
+
+``scripts/deadline_before.py``, which judges these runs, was seen to fail
+once on a bad input: asked to find the failure on the repaired 48-gate
+sources, where the sweep passes, it printed ``FAIL, the sweep passes on
+sources without the repair`` and exited 1.
+
+14.3 Not checked
+----------------
+
+- The sweep's window is fixed at each gate count. The sweep checks that
+  it holds kept and dropped frames, so a moved deadline fails the run
+  rather than passing it, and the window must then be moved.
+- The sweep sends frames back to back with the map stalled from before
+  the first beat of the frame before. Other stall patterns near the
+  deadline are not swept.
+- The patch's OR-in and forms are proved by the SAT solver against the
+  patched RTL's netlist at the register inputs behind them; the
+  sign-off's equivalence and RTL checks prove the final netlists whole.

@@ -95,3 +95,13 @@ revisions, the figure before the slash is the base's.
 |      | all   | all own checks  | +0.825    |          | +0.084    | 48: not   |           | 933,384     |
 |      | four  | pass            |           |          |           | read      |           |             |
 +------+-------+-----------------+-----------+----------+-----------+-----------+-----------+-------------+
+| R22  | 40    | ECO 3 in metal  | +0.435 /  | 0        | +0.086 /  | none      | 0         | 859,626 /   |
+|      | ECO 3,| only, both      | +0.320;   |          | +0.079;   | (held     |           | 863,529;    |
+|      | 48    | revisions, and  | +0.764 /  |          | +0.077 /  | wires);   |           | 931,232 /   |
+|      | again | the derivative  | +0.755    |          | +0.075    | 48: not   |           | 927,917     |
+|      |       | from its        |           |          |           | read      |           |             |
+|      |       | repaired RTL,   |           |          |           |           |           |             |
+|      |       | SIGNOFF PASS    |           |          |           |           |           |             |
+|      |       | all four        |           |          |           |           |           |             |
+|      |       | (--record)      |           |          |           |           |           |             |
++------+-------+-----------------+-----------+----------+-----------+-----------+-----------+-------------+

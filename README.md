@@ -13,6 +13,22 @@ with a window of 40 gates and eight SRAM macros, and the derivative
 
 ## Status
 
+**Release 1.5** repairs the overrun decision of the derotator, which up to
+release 1.4 could keep a frame with wrong bins 24 to 31 in its last gate
+when the map sink stalled to within a few cycles of the overrun deadline
+(interface section 6.4). Stepping 4 of the 40-gate block is made by ECO 3
+in metal only on release 1.4's layouts (section below), and the
+derivative is laid out again from its repaired RTL. On the working build,
+run R22 signed off the four layouts with `--record`:
+
+    SIGNOFF PASS bonito-eco3-base: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS bonito-eco3-reduced: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS bonito48-base: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS bonito48-reduced: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The release run from a clean checkout with the release bars is R23
+(`runs/r22-eco3.rst` records R22).
+
 **Release 1.4** is commit d2c2e06. Run R21 built it from a clean checkout
 with one `make signoff`: release 1.2's 40-gate layouts rebuilt and checked
 against R17's sha256, ECO 1 applied to both revisions and checked against
@@ -295,67 +311,136 @@ The kit's extra DRC rules, which a release run leaves out, passed with 0
 violations on the GDS files of both ECO 2 layouts (R20, whose final DEFs
 the release run rebuilt byte for byte).
 
+## ECO 3 on the 40-gate block
+
+ECO 3 makes stepping 4 of the 40-gate block. It repairs the overrun
+decision: up to stepping 3 a frame whose pulse 1 was ready in the few
+cycles between the last slot of pulse 0's pass and the write of its
+profile was kept, with bins 24 to 31 of the last gate wrong and no
+`FLAGS.OVERRUN`; stepping 4 keeps the pass busy until that write and drops
+the frame, as interface section 6.3 states. `ID` reads 0x5244_0628
+(interface section 6.4; the revision is 0x06 so that the change stays
+near the register file, specification section 11.1). ECO 3 is made in
+metal only on the routed layouts of release 1.4, both revisions, checked
+against R21's sha256 (`tests/cases/bonito_release_1.4.sha256`); `make
+eco3-base` and `make eco3-reduced` rebuild it. The repair is
+`eco/eco3/derotator.patch`, which the derivative takes too, and the
+stepping's RTL, bench and model are ECO 2's patched copy with the patches
+of `eco/eco3/` on top.
+
+The patch takes two new spares of cluster 16, a NOR2 and an inverter,
+which OR the pass flag with the enable of the derotator's clock gate and
+feed it to three logic inputs of the derotator's control, found and
+proved by the patch script (specification section 11.2). ECO 2's AOI21
+and inverter of cluster 12 move from bit 8 of `ID` to bit 10, and bit 8
+returns to ECO 1's net. The same four instances serve both revisions;
+372 spares stay free.
+
+On the working build, run R22 signed off both revisions (with `--record`,
+which writes `runs/signoff.csv`):
+
+    SIGNOFF PASS bonito-eco3-base: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS bonito-eco3-reduced: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The ECO's own targets, written into `signoff/eco3_base.toml` and
+`signoff/eco3_reduced.toml` by `scripts/eco2_targets.py` from each
+revision's patch and route, and the figures that the sign-off's frozen
+check measured:
+
+| Figure | Goal, base | Base (R22) | Goal, reduced | Reduced (R22) |
+|---|---|---|---|---|
+| `cells_added`, `cells_removed`, `cells_moved`, `cells_resized` | 0 | 0, 0, 0, 0 | 0 | 0, 0, 0, 0 |
+| `nets_rerouted` | at most 30 (13 routed nets, ties included, 2 left without a load, 15 held nets released) | 30 | at most 15 (13 routed, 2 without a load) | 15 |
+
+The base's route released the 15 held nets within 2 um of its last marker
+in the derotator's region, among them the root net of the derotator's
+gated clock, and routed them again; the reduced route released none.
+Timing against release 1.4 (slow-corner setup, fast hold, in ns,
+sign-off's figures), with the worst clock slew at the typical corner
+(limit 150 ps):
+
+| Layout | Setup, func | Hold | Setup, shift | Clock slew | Power | Run |
+|---|---|---|---|---|---|---|
+| ECO 2 base (release 1.4) | +0.815 | +0.085 | +0.879 | 86.6 ps | 35.4 mW | R20 |
+| ECO 3 base | +0.435 | +0.086 | +1.150 | 86.6 ps | 35.4 mW | R22 |
+| ECO 2 reduced (release 1.4) | +0.624 | +0.079 | +0.843 | 69.4 ps | 36.1 mW | R20 |
+| ECO 3 reduced | +0.320 | +0.079 | +0.844 | 69.4 ps | 36.1 mW | R22 |
+
+The worst setup in func of both revisions is now a path through ECO 3's
+two spares: from `slot_valid_q` through the clock-gate enable, the OR of
+cluster 16 and the derotator's start logic to `hyp_q[1]`, 380 ps (base)
+and 304 ps (reduced) below release 1.4's worst. The worst shift-mode setup
+is the write of `INPUT` in the base (+1.150 ns; ECO 2's `ID` path, its
+worst before, is gone with bit 8) and the write of `BIN_SHIFT` in the
+reduced revision (+0.844 ns, as in release 1.4). The kit's extra DRC
+rules (862 rules), which a release run leaves out, passed with 0 markers
+on both ECO 3 layouts in R22.
+
 ## The 48-gate derivative
 
 `bonito48` is the same RTL built with `BONITO_GATES` = 48, the window that
-the requirements plan, with six corner-turn banks for nine SRAMs. Its base
-is 2,159.04 x 1,349.46 um and its reduced revision 2,159.04 x 1,281.42 um,
-68.04 um (5.04%) lower. Its floorplan keeps the 40-gate block's four macro
-rows, and a slot through rows 2 and 3 lets the reads of banks 4 and 5
-reach the bank mux in channel A (specification, section 6.4; run R15).
+the requirements plan, with six corner-turn banks for nine SRAMs. Since
+release 1.5 it is built from a copy of `rtl/` with ECO 3's repair of the
+derotator (section above) and laid out from RTL. Its base is 2,153.28 x
+1,345.68 um and its reduced revision 2,153.28 x 1,277.64 um, 68.04 um
+(5.06%) lower; the repaired netlist is smaller, so the sizing rule gives
+an outline 5.76 um narrower and 3.78 um lower than release 1.4's. Its
+floorplan keeps the 40-gate block's four macro rows, and a slot through
+rows 2 and 3 lets the reads of banks 4 and 5 reach the bank mux in
+channel A (specification, section 6.4; run R15).
 
 ![Routed layout of the 48-gate base revision](runs/bonito48_routed.png)
 
-Every figure comes from the release run R17.
+Every figure comes from the working build's sign-off R22.
 
 | Target | Limit | Base | Reduced | Run |
 |---|---|---|---|---|
-| core clock setup, func | 8.333 ns, 0.25 ns uncertainty | +0.840 ns | +0.825 ns | R17 |
-| setup, shift (40 ns) | 0.6 ns uncertainty | +2.293 ns | +2.260 ns | R17 |
-| hold, both modes | 0.05 ns uncertainty | +0.078 ns (fast), +0.278 ns (slow) | +0.084 ns (fast), +0.303 ns (slow) | R17 |
-| port registers against mean clock | 500 ps func, 1.2 ns shift | 201 ps func, 210 ps shift | 92 ps func, 286 ps shift | R17 |
-| static IR drop per rail | 2% (block's share 0.5%) | 0.048% VDD, 0.037% VSS | 0.044% VDD, 0.039% VSS | R17 |
-| utilization at the floorplan | 50% base | 49.3% | 53.7% | R17 |
-| utilization after repair | 50% base, about 56% reduced | 53.1% | 58.3% | R17 |
-| utilization, sign-off's measure (macros counted) | none | 71.1% | 75.2% | R17 |
-| outline | 1.6:1; reduced 5% less height | 2,159.04 x 1,349.46 um | 2,159.04 x 1,281.42 um | R17 |
-| die area goal | at most 2,914,000 um2; reduced its own outline | 2,913,538 um2 | 2,766,637 um2 | R17 |
-| pins west, east, south | reduced: unchanged | 185 signal pins | all 185 unchanged in layer, position and order | R17 |
-| cells | about 33,000 (estimate) | 49,311 synthesized, 56,892 placed | 49,311 synthesized, 57,559 placed | R17 |
-| SRAM macros | nine at 48 gates | nine | nine | R17 |
-| `frame_cycles` | 73,728 cycles | 68,763 cycles | 68,763 cycles | R17 |
-| DRC, LVS, antennas, routing | clean | 0 markers, LVS 12 of 12, 0 antenna faults | 0 markers, LVS 12 of 12, 0 antenna faults | R17 |
-| equivalence | proved | routed netlist to the 48-gate RTL | routed netlist to the 48-gate RTL and to the base's routed netlist | R17 |
-| power at the workload | none | 41.9 mW, typical corner | 43.1 mW | R17 |
-| line and branch coverage | 90% | 99.7% lines, 95.9% branches | same | R17 |
-| mutants caught | 26 of 30 and 14 of 20 | 100% and 95% (the one survivor shown unable to reach a port) | same | R17 |
-| hand-off views | agree with the layout and the sign-off | plain SDCs give each interface slack of the sign-off within 52 ps; models within 35 ps of flat timing | within 60 ps; models within 6 ps | R17 |
+| core clock setup, func | 8.333 ns, 0.25 ns uncertainty | +0.764 ns | +0.755 ns | R22 |
+| setup, shift (40 ns) | 0.6 ns uncertainty | +2.117 ns | +2.579 ns | R22 |
+| hold, both modes | 0.05 ns uncertainty | +0.077 ns (fast), +0.285 ns (slow) | +0.075 ns (fast), +0.299 ns (slow) | R22 |
+| port registers against mean clock | 500 ps func, 1.2 ns shift | 62 ps func, 147 ps shift | 61 ps func, 288 ps shift | R22 |
+| static IR drop per rail | 2% (block's share 0.5%) | 0.052% VDD, 0.047% VSS | 0.050% VDD, 0.045% VSS | R22 |
+| utilization at the floorplan | 50% base | 49.6% | 54.1% | R22 |
+| utilization after repair | 50% base, about 56% reduced | 53.8% | 58.5% | R22 |
+| utilization, sign-off's measure (macros counted) | none | 71.7% | 75.4% | R22 |
+| outline | 1.6:1; reduced 5% less height | 2,153.28 x 1,345.68 um | 2,153.28 x 1,277.64 um | R22 |
+| die area goal | at most 2,914,000 um2; reduced its own outline | 2,897,626 um2 | 2,751,117 um2 | R22 |
+| pins west, east, south | reduced: unchanged | 185 signal pins | all 185 unchanged in layer, position and order | R22 |
+| cells | about 33,000 (estimate); the sign-off allows 49,500 | 49,253 synthesized (46,473 without buffers and ties), 57,371 placed | 49,253 synthesized, 57,015 placed | R22 |
+| SRAM macros | nine at 48 gates | nine | nine | R22 |
+| `frame_cycles` | 73,728 cycles | 68,763 cycles | 68,763 cycles | R22 |
+| DRC, LVS, antennas, routing | clean | 0 markers with the kit's extra rules, LVS 12 of 12, 0 antenna faults | the same | R22 |
+| equivalence | proved | routed netlist to the repaired 48-gate RTL | routed netlist to the repaired RTL and to the base's routed netlist | R22 |
+| power at the workload | none | 42.0 mW, typical corner | 41.9 mW | R22 |
+| line and branch coverage | 90% | 99.7% lines, 95.9% branches | same | R22 |
+| mutants caught | 26 of 30 and 14 of 20 | 100% and 100% | same | R22 |
+| hand-off views | agree with the layout and the sign-off | plain SDCs give each interface slack of the sign-off within 36 ps; models within 35 ps of flat timing | within 199 ps (the `clk_reg` register-to-register setup of +17.140 ns, inside its 3% tolerance), the rest within 26 ps; models within 30 ps | R22 |
 
 The worst slack of each interface of the derivative, from the sign-off's
-timing tables of R17, in ns:
+timing tables of R22 (`scripts/interface_slacks.py`), in ns:
 
 | Interface | Mode | Base setup | Base hold | Reduced setup | Reduced hold |
 |---|---|---|---|---|---|
-| samples in (3.3 ns budget) | func | +2.618 | +0.107 | +2.254 | +0.105 |
-| `map_ready` in (3.8 ns) | func | +1.435 | +0.169 | +1.440 | +0.181 |
-| map out (3.8 ns) | func | +2.954 | +0.154 | +2.546 | +0.154 |
-| register port in (9 ns) | func | +8.836 | +0.124 | +8.841 | +0.126 |
-| register port out (9 ns) | func | +9.688 | +0.159 | +9.458 | +0.161 |
-| `clk_reg` register to register (20 ns) | func | +15.856 | +0.158 | +16.863 | +0.158 |
-| `scan_in` in (10 ns) | shift | +27.991 | +0.103 | +27.812 | +0.103 |
-| `scan_en` in (10 ns) | shift | +21.241 | +0.377 | +18.774 | +0.281 |
-| `scan_out` out (10 ns) | shift | +27.991 | +0.185 | +27.508 | +0.252 |
+| samples in (3.3 ns budget) | func | +2.963 | +0.102 | +2.604 | +0.106 |
+| `map_ready` in (3.8 ns) | func | +1.330 | +0.181 | +1.353 | +0.141 |
+| map out (3.8 ns) | func | +3.029 | +0.187 | +3.351 | +0.165 |
+| register port in (9 ns) | func | +8.701 | +0.123 | +8.631 | +0.121 |
+| register port out (9 ns) | func | +9.724 | +0.159 | +9.592 | +0.156 |
+| `clk_reg` register to register (20 ns) | func | +16.678 | +0.163 | +17.140 | +0.171 |
+| `scan_in` in (10 ns) | shift | +27.908 | +0.077 | +27.368 | +0.117 |
+| `scan_en` in (10 ns) | shift | +22.608 | +0.694 | +22.838 | +0.626 |
+| `scan_out` out (10 ns) | shift | +28.018 | +0.196 | +27.438 | +0.213 |
 
 Clock insertion delay of the derivative, the sign-off's mean arrival at
 the registers, and skew, the spread of the registers' late arrivals from
-the project's clock report (SRAMs aside), in ns:
+the project's clock report (SRAMs aside), in ns (R22):
 
 | Clock | Corner | Base insertion | Base skew | Reduced insertion | Reduced skew |
 |---|---|---|---|---|---|
-| `clk_core` | slow | 1.716 | 0.336 | 1.577 | 0.397 |
-| `clk_core` | fast | 0.721 | 0.161 | 0.673 | 0.159 |
-| `clk_reg` | slow | 0.477 | 0.006 | 0.462 | 0.011 |
-| `clk_reg` | fast | 0.202 | 0.008 | 0.196 | 0.008 |
+| `clk_core` | slow | 1.654 | 0.239 | 1.757 | 0.389 |
+| `clk_core` | fast | 0.707 | 0.116 | 0.732 | 0.152 |
+| `clk_reg` | slow | 0.484 | 0.007 | 0.498 | 0.009 |
+| `clk_reg` | fast | 0.205 | 0.003 | 0.211 | 0.004 |
 
 ## Both copies of the cell Liberty
 
@@ -437,6 +522,22 @@ before the release run (M-3), the `nets_rerouted` goals are written from
 the route (M-4), the bench keeps its twelve runs (M-5), and ECO 2's stage
 stops unless the rebuilt release 1.3 layouts equal R19's sha256 (R-3).
 
+Closed in release 1.5: the overrun decision of both blocks (ECO 3 on the
+40-gate block, a new layout of the derivative), with the deadline sweep
+in the bench of both and `make deadline-sweep`, which shows the sweep
+failing on the derotator of releases 1.2 to 1.4. Findings N-1 to N-5 of
+the design review (section 5) were met on the way.
+
+Open in release 1.5: the derivative's `ID` does not tell its release 1.5
+views from earlier ones, since its revision field stayed 0x01; ECO 3's
+revision is 0x06, not 0x04, because a spare for bit 9 near the register
+file was missing; the base's ECO 3 route released 15 held nets, two of
+them clock nets, and routed them again; the deadline sweep's window is
+fixed at each gate count; the derivative's outline moved by 5.76 um in
+width and 3.78 um in height with its smaller netlist, so an SoC that
+placed release 1.4's derivative must place it again (integration notes,
+section 10).
+
 Open in ECO 2: finding R-2 stays open, since a metal-only change cannot
 add spares: the free spares lie up to 486.4 um (base) and 573.4 um
 (reduced) from parts of the rows, and a free mux2 up to 758.2 um; the
@@ -457,12 +558,12 @@ wrap, saturate and mixed cases, gaps in the sample stream or an overrun
 | `tb/` | top-level testbench, four-state check and scan-shift bench |
 | `model/` | bit-exact reference model and its tests |
 | `tests/cases/` | generated test cases (register values, samples, expected maps), those of 48 gates in `gates48/` and of the ECOs in `eco1/` and `eco2/`, and the releases' sha256 figures |
-| `eco/` | ECO 1's patches of the RTL, bench and model and its case generator; ECO 2's in `eco/eco2/` |
+| `eco/` | ECO 1's patches of the RTL, bench and model and its case generator; ECO 2's in `eco/eco2/` and ECO 3's in `eco/eco3/`, whose derotator patch the derivative takes too |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | Tcl layout flow, one file per stage, and the reduced revision's stages |
 | `scripts/` | floorplan, scan-chain, pin, view and clock checks and reports |
 | `tools/` | tool-specific scripts and commands, see `tools/README.rst` |
-| `designs/` | design files of the 48-gate derivative and of the two ECOs |
+| `designs/` | design files of the 48-gate derivative and of the three ECOs |
 | `signoff/` | sign-off configuration of each block and revision, and the locked limits |
 | `doc/` | specification, interface, integration notes, review, verification plan, release notes |
 | `runs/` | run table, run records, layout picture and report excerpts |
@@ -480,41 +581,45 @@ the equivalence proof of the placed netlist against the RTL, and the
 early sign-off of the placed design. The two blocks' placements run side
 by side, and the 40-gate block's synthesized netlist and placed DEF must
 equal those of release 1.1 by their sha256 figures
-(`tests/cases/bonito_release_1.1.sha256`). For ECO 2 it adds the check
-that the committed ECO 2 case is what its generator writes, the lock,
-design, testbench, coverage and mutant checks on ECO 2's patched sources
-and the proof of their synthesized netlist against that RTL. ECO 1's
-function checks (its bench, coverage and mutant checks and its
-synthesized-netlist proof) no longer fit beside ECO 2's in about 20
-minutes, so they moved from CI to `make signoff` (`make eco1-function`).
+(`tests/cases/bonito_release_1.1.sha256`). For ECO 3 it adds the lock,
+design, testbench, coverage and mutant checks on ECO 3's patched sources
+and the proof of their synthesized netlist against that RTL. The function
+checks of ECO 1 and ECO 2 (ECO 2's case check, each one's bench, coverage
+and mutant checks and synthesized-netlist proof) do not fit beside ECO
+3's in about 20 minutes, so they run in `make signoff` (`make
+eco1-function eco2-function`).
 
 `make` builds the 40-gate block's base revision from RTL to GDS and the
 hand-off views in `build/bonito/base/`, and `make reduced-views` its
 reduced revision in `build/bonito/reduced/`. `BLOCK=bonito48` does the same
-for the derivative in `build/bonito48/`. `make signoff` rebuilds the
-40-gate block's release 1.2 layouts as the starts of ECO 1 and checks
-them against R17's sha256, applies ECO 1 to both revisions and checks
-the result against R19's sha256, applies ECO 2 to both revisions, lays
-out the derivative's two revisions, runs the whole sign-off on the four
-layouts (`bonito-eco2-base`, `bonito-eco2-reduced`, `bonito48-base`,
-`bonito48-reduced`; `SIGNOFF_FLAGS=--release` for the release bars), two
-at a time at 7 threads each, with each run's output in
-`build/signoff_logs/`, then ECO 1's function checks and each revision's
-own checks: the four-state
-reset check, the scan-shift simulation of every chain, the floorplan
-check of the final layout, the equivalence proofs, the views check
-(abstract, netlist, plain hand-off SDCs timed in OpenSTA alone against
-the sign-off's interface slacks, and timing models against flat timing),
-the clock report and the timing of the final layout under both copies
-of the cell Liberty, and for the reduced revision the pin comparison and
-the proof against the base's routed netlist; for the ECO revisions also
-the spare check (count, ties, open outputs, distance and `dont_touch`),
-the pin comparison against the ECO's starts and the report of the
-paths that the ECO adds, where the spare checks hold each spare that
-ECO 2 uses to the nets that its list gives. It fails when any committed
-file has changed, and writes the wall time of each part to
-`build/signoff_times.txt`. Each block is one flat level, so there is no
-timing across a hierarchy to check and no script for it.
+for the derivative in `build/bonito48/`, from a copy of `rtl/` with ECO
+3's repair of the derotator (`eco/eco3/derotator.patch`). `make signoff`
+rebuilds the 40-gate block's release 1.2 layouts as the starts of ECO 1
+and checks them against R17's sha256, applies ECO 1 and ECO 2 to both
+revisions and checks their results against the sha256 of R19 and R21,
+applies ECO 3 to both revisions, lays out the derivative's two revisions,
+runs the whole sign-off on the four layouts (`bonito-eco3-base`,
+`bonito-eco3-reduced`, `bonito48-base`, `bonito48-reduced`;
+`SIGNOFF_FLAGS=--release` for the release bars), two at a time at 7
+threads each, with each run's output in `build/signoff_logs/`, then the
+function checks of ECO 1 and ECO 2, the overrun deadline sweep on its own
+(`make deadline-sweep`: it must fail on the derotator of ECO 2's sources
+and of `rtl/` at 48 gates, and pass on both repaired blocks), and each
+revision's own checks: the four-state reset check, the scan-shift
+simulation of every chain, the floorplan check of the final layout, the
+equivalence proofs, the views check (abstract, netlist, plain hand-off
+SDCs timed in OpenSTA alone against the sign-off's interface slacks, and
+timing models against flat timing), the clock report and the timing of
+the final layout under both copies of the cell Liberty, and for the
+reduced revision the pin comparison and the proof against the base's
+routed netlist; for the ECO revisions also the spare check (count, ties,
+open outputs, distance and `dont_touch`), the pin comparison against the
+ECO's starts and the slack through each spare that ECO 3 uses, where the
+spare checks hold each spare that ECO 2 or ECO 3 uses to the nets that
+the revision's list gives. It fails when any committed file has changed,
+and writes the wall time of each part to `build/signoff_times.txt`. Each
+block is one flat level, so there is no timing across a hierarchy to
+check and no script for it.
 
 Required tools, all installed on the build machine: the `signoff` command,
 which is the project's sign-off, the synthesis, layout, simulation and
