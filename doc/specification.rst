@@ -947,7 +947,13 @@ counts a pass as busy while its slots are in the pipeline: the drop, the
 start of the next pass and the commit of a frame take the OR of the pass
 flag and the enable of the derotator's clock gate, which is high while a
 slot is issued or in flight. Pulse 1 found with pulse 0's pass busy drops
-the frame, as section 6.3 of the interface states. With the map sink
+the frame, as section 6.3 of the interface states. No other pass can
+start while slots of the one before are in flight: only the pass of pulse
+0 waits for the reader, and every other pass starts at least 2,048 cycles
+after the one before, which ends within 32 x ``GATES`` cycles and six
+more for its pipeline. The gate, hypothesis and data of a write come down
+the pipeline with the slot, so every value of a corner-turn write now
+belongs to the slot that made the profile. With the map sink
 ready the pass of pulse 0 ends about 1,480 cycles (40 gates) and 1,000
 cycles (48 gates) before pulse 1, so a few more cycles of pass change no
 timing of the frame.

@@ -46,3 +46,14 @@
          reg_expect(ADDR_INPUT, 32'h0, "INPUT reset value");
          reg_write_word(ADDR_INPUT, 32'hFFFF_FFFF);
          reg_expect(ADDR_INPUT, IQ_SWAP, "INPUT after all-ones write");
+--- a/tb/bonito_xcheck_tb.sv
++++ b/tb/bonito_xcheck_tb.sv
+@@ -14,7 +14,7 @@
+     localparam int BUILD_GATES = 40;
+ `endif
+ 
+-    localparam logic [31:0] ID_VALUE = {24'h52_4403, 8'(BUILD_GATES)};
++    localparam logic [31:0] ID_VALUE = {24'h52_4406, 8'(BUILD_GATES)};
+ 
+     // ======================================================================
+     // Ports
