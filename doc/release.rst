@@ -367,9 +367,11 @@ The list gives each limitation of the release with its reason.
   its own folder (``libs.ref``, revision 0.1.4); the sign-off reads the
   layout flow's platform copy (revision 0.1.3), a different
   characterization of the same cells. Under the kit's own copy the worst
-  setup slack of each of the four layouts is 25 to 41 ps lower and its
-  worst hold slack 13 to 28 ps lower than the sign-off gives, and none is
-  negative (README, R17). Single interfaces read up to 0.35 ns less setup
+  setup slack of each layout of release 1.2 is 25 to 41 ps lower and its
+  worst hold slack 13 to 28 ps lower than the sign-off gives (R17). For
+  stepping 4 the worst setup, a path through ECO 3's two spares, is 136
+  ps (base) and 142 ps (reduced) lower, and for the derivative of release
+  1.5 33 and 26 ps lower (R22). None is negative (README). Single interfaces read up to 0.35 ns less setup
   slack (release 1.0 layout, base revision), so the models lean to the
   pessimistic side. The views check compares the hand-off SDCs under the
   sign-off's set.

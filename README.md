@@ -376,6 +376,23 @@ reduced revision (+0.844 ns, as in release 1.4). The kit's extra DRC
 rules (862 rules), which a release run leaves out, passed with 0 markers
 on both ECO 3 layouts in R22.
 
+The slack through each used spare, worst of both modes at the slow
+corner for setup and the fast corner for hold (`make eco3-paths`, R22;
+each spare's pins, nets, lengths and slacks are in
+`runs/eco3_base_spares.tsv` and `runs/eco3_reduced_spares.tsv`, written
+by `make eco3-report`), in ns:
+
+| Spares | Does | Base setup / hold | Reduced setup / hold |
+|---|---|---|---|
+| `spare_16_nor2_6`, `spare_16_inv_0` | OR of the pass flag and the clock-gate enable | +0.435 / +0.636 | +0.320 / +0.566 |
+| `spare_12_aoi21_8`, `spare_12_inv_1` | `ID` revision bit 10 | +1.586 / +0.460 | +2.092 / +0.360 |
+
+The free-spare figures of release 1.4 hold: 372 spares stay free,
+the largest distance from the rows to one is 486.4 um (base) and 573.4 um
+(reduced), and to a free mux2 758.2 um (base) and 699.3 um (reduced).
+
+![ECO 3 on the base revision: used spares of ECO 2 and ECO 3 red, their nets blue, free spares black](runs/eco3_base.png)
+
 ## The 48-gate derivative
 
 `bonito48` is the same RTL built with `BONITO_GATES` = 48, the window that
@@ -449,16 +466,21 @@ while the layout flow and the timing models read the kit's own copy. The
 table gives the worst slack of each final layout in both modes, setup at
 the slow corner and hold at the fast corner, under each copy, timed on the
 layout with the mode SDCs and the sign-off's extraction
-(`make liberty-copies`, R17). The figures under the platform's copy equal
-the sign-off's own to the printed digit. No slack is negative under either
-copy.
+(`make liberty-copies` and its ECO forms; stepping 1 from R17, the
+layouts of release 1.5 from R22). The figures under the platform's copy
+equal the sign-off's own to the printed digit. No slack is negative under
+either copy. The kit's copy takes 136 ps (base) and 142 ps (reduced) off
+the worst setup of stepping 4, a path through ECO 3's two spares, where
+the layouts of release 1.2 lost at most 41 ps.
 
 | Layout | Setup, sign-off's copy | Setup, kit's copy | Hold, sign-off's copy | Hold, kit's copy |
 |---|---|---|---|---|
-| `bonito` base | +0.814 ns | +0.782 ns | +0.083 ns | +0.055 ns |
-| `bonito` reduced | +0.674 ns | +0.639 ns | +0.079 ns | +0.067 ns |
-| `bonito48` base | +0.840 ns | +0.815 ns | +0.078 ns | +0.061 ns |
-| `bonito48` reduced | +0.825 ns | +0.785 ns | +0.084 ns | +0.058 ns |
+| `bonito` base, stepping 1 | +0.814 ns | +0.782 ns | +0.083 ns | +0.055 ns |
+| `bonito` reduced, stepping 1 | +0.674 ns | +0.639 ns | +0.079 ns | +0.067 ns |
+| `bonito` base, stepping 4 | +0.435 ns | +0.300 ns | +0.086 ns | +0.057 ns |
+| `bonito` reduced, stepping 4 | +0.320 ns | +0.178 ns | +0.079 ns | +0.067 ns |
+| `bonito48` base | +0.764 ns | +0.731 ns | +0.077 ns | +0.049 ns |
+| `bonito48` reduced | +0.755 ns | +0.729 ns | +0.075 ns | +0.059 ns |
 
 ## Closed and open
 
