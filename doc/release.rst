@@ -14,7 +14,13 @@ Release 1.5 repairs the overrun decision of the derotator in both blocks
 (section 2). Stepping 4 of the 40-gate block is made by ECO 3 in metal
 only on release 1.4's layouts, both revisions, and the derivative
 ``bonito48`` is laid out again from its repaired RTL. Steppings 1 to 3
-stay as releases 1.2 to 1.4 built them.
+stay as releases 1.2 to 1.4 built them. Release 1.5 is commit 3777612.
+Run R23 (``runs/r23-release-1.5.rst``) built it from a clean checkout
+with one ``make signoff SIGNOFF_FLAGS=--release``: SIGNOFF PASS for
+``bonito-eco3-base``, ``bonito-eco3-reduced``, ``bonito48-base`` and
+``bonito48-reduced``, every own check passed and no committed file
+changed, in 6,189 s. Its final DEFs equal those of the working build's
+run R22, which passed the kit's extra DRC rules too.
 
 Release 1.4 adds stepping 3 of the 40-gate block, made by ECO 2 in metal
 only on the spare cells of release 1.3's layouts, both revisions

@@ -105,3 +105,9 @@ revisions, the figure before the slash is the base's.
 |      |       | all four        |           |          |           |           |           |             |
 |      |       | (--record)      |           |          |           |           |           |             |
 +------+-------+-----------------+-----------+----------+-----------+-----------+-----------+-------------+
+| R23  | 40    | release run     | +0.435 /  | 0        | +0.086 /  | none      | 0         | 859,626 /   |
+|      | ECO 3,| 1.5, SIGNOFF    | +0.320;   |          | +0.079;   | (held     |           | 863,529;    |
+|      | 48,   | PASS all four,  | +0.764 /  |          | +0.077 /  | wires);   |           | 931,232 /   |
+|      | all   | all own checks  | +0.755    |          | +0.075    | 48: not   |           | 927,917     |
+|      | four  | pass            |           |          |           | read      |           |             |
++------+-------+-----------------+-----------+----------+-----------+-----------+-----------+-------------+

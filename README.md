@@ -13,43 +13,38 @@ with a window of 40 gates and eight SRAM macros, and the derivative
 
 ## Status
 
-**Release 1.5** repairs the overrun decision of the derotator, which up to
-release 1.4 could keep a frame with wrong bins 24 to 31 in its last gate
-when the map sink stalled to within a few cycles of the overrun deadline
-(interface section 6.4). Stepping 4 of the 40-gate block is made by ECO 3
-in metal only on release 1.4's layouts (section below), and the
-derivative is laid out again from its repaired RTL. On the working build,
-run R22 signed off the four layouts with `--record`:
+**Release 1.5** is commit 3777612. It repairs the overrun decision of the
+derotator, which up to release 1.4 could keep a frame with wrong bins 24
+to 31 in its last gate when the map sink stalled to within a few cycles
+of the overrun deadline (interface section 6.4). Stepping 4 of the
+40-gate block is made by ECO 3 in metal only on release 1.4's layouts
+(section below), and the derivative is laid out again from its repaired
+RTL. Run R23 built it from a clean checkout with one `make signoff`:
+release 1.2's 40-gate layouts, ECO 1 and ECO 2 rebuilt and checked
+against the sha256 of R17, R19 and R21, ECO 3 applied to both revisions,
+the derivative's layouts from RTL to GDS and views, the whole sign-off
+of each of the four layouts with the release bars, two at a time, every
+own check of each, the function checks of ECO 1 and ECO 2, the deadline
+sweep, and a final check that no committed file had changed, in 6,189 s
+(1 h 43 min). The sign-off gave
 
-    SIGNOFF PASS bonito-eco3-base: 30 passed; not applicable: rebuilt, levels, faults, record
-    SIGNOFF PASS bonito-eco3-reduced: 30 passed; not applicable: rebuilt, levels, faults, record
-    SIGNOFF PASS bonito48-base: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-    SIGNOFF PASS bonito48-reduced: 30 passed; not applicable: rebuilt, levels, faults, record
-
-The release run from a clean checkout with the release bars is R23
-(`runs/r22-eco3.rst` records R22).
-
-**Release 1.4** is commit d2c2e06. Run R21 built it from a clean checkout
-with one `make signoff`: release 1.2's 40-gate layouts rebuilt and checked
-against R17's sha256, ECO 1 applied to both revisions and checked against
-R19's sha256, ECO 2 applied to both revisions in metal only, the
-derivative's layouts from RTL to GDS and views, the whole sign-off of
-each of the four layouts with the release bars, two at a time, every own
-check of each and ECO 1's function checks, and a final check that no
-committed file had changed, in 10,382 s (2 h 53 min). The sign-off gave
-
-    SIGNOFF PASS bonito-eco2-base: 31 passed; not applicable: rebuilt, levels, faults
-    SIGNOFF PASS bonito-eco2-reduced: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS bonito-eco3-base: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS bonito-eco3-reduced: 31 passed; not applicable: rebuilt, levels, faults
     SIGNOFF PASS bonito48-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS bonito48-reduced: 31 passed; not applicable: rebuilt, levels, faults
 
-and every own check passed (`runs/r21-release-1.4.rst`). Release 1.4
-adds stepping 3 of the 40-gate block, made by ECO 2 on ten spare cells
-of stepping 2 (section below), and keeps the derivative as release 1.2
-built it. Its ECO 2 final DEFs are byte-identical to those of the working
-build's run R20, and their sha256 are in
-`tests/cases/bonito_release_1.4.sha256`.
+and every own check passed (`runs/r23-release-1.5.rst`). Its four final
+DEFs are byte-identical to those of the working build's run R22
+(`runs/r22-eco3.rst`), which signed them off with `--record` and the
+kit's extra DRC rules, and their sha256 are in
+`tests/cases/bonito_release_1.5.sha256`. CI (`.ci/run` in a fresh clone
+with an empty home folder) passed in 707 s beside R23's sign-offs.
 
+Release 1.4 is commit d2c2e06, run R21, which signed off stepping 3
+(`bonito-eco2-base`, `bonito-eco2-reduced`, made by ECO 2 on ten spare
+cells of stepping 2) and the derivative of release 1.2; its ECO 2 final
+DEFs are the starts of ECO 3, and their sha256 are in
+`tests/cases/bonito_release_1.4.sha256`.
 Release 1.3 is commit cc9da0a, run R19, which signed off stepping 2
 (`bonito-eco1-base`, `bonito-eco1-reduced`) and the derivative.
 Release 1.2 is commit 90d33bd, run R17, which signed off the 40-gate
@@ -134,8 +129,8 @@ spare cells. `make eco1-base` and `make eco1-reduced` rebuild it: the
 release 1.2 layouts are rebuilt and checked against R17's sha256, the
 patch is computed from the patched RTL's netlist, placed into free sites,
 routed with every other wire held and spliced back (specification,
-section 9). The derivative keeps release 1.2. Both revisions are signed
-off in release 1.3 (run R19):
+section 9). Release 1.3 kept the derivative of release 1.2. Both
+revisions are signed off in release 1.3 (run R19):
 
     SIGNOFF PASS bonito-eco1-base: 31 passed; not applicable: rebuilt, levels, faults
     SIGNOFF PASS bonito-eco1-reduced: 31 passed; not applicable: rebuilt, levels, faults
@@ -231,8 +226,9 @@ proves, each gate takes the nearest free spare of its kind, and only the
 changed nets are routed, with every other wire held, and spliced back
 (specification, section 10). The RTL, bench and model changes are
 patches in `eco/eco2/`, applied on top of ECO 1's patched copy, so
-`rtl/`, `tb/`, `model/` and ECO 1's files keep release 1.3's content.
-The derivative keeps release 1.2.
+`rtl/`, `model/` and ECO 1's files keep release 1.3's content; `tb/` has
+since gained the deadline sweep, which the design files of steppings 1
+to 3 do not select. Release 1.4 kept the derivative of release 1.2.
 
 On the working build, run R20 signed off both revisions with the release
 bars (`signoff run signoff/bonito_eco2.toml --release`, with
