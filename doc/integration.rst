@@ -486,7 +486,7 @@ revision field of ``ID`` (interface section 6.4), bits 15:8.
 | 3        | 0x5244_0328 | ECO 2, release 1.4  | ``SCALE.BIN_SHIFT``,      |
 |          |             |                     | bit 16 of 0x05            |
 +----------+-------------+---------------------+---------------------------+
-| 4        | 0x5244_0428 | ECO 3, release 1.5  | none; repairs the overrun |
+| 4        | 0x5244_0628 | ECO 3, release 1.5  | none; repairs the overrun |
 |          |             |                     | decision                  |
 +----------+-------------+---------------------+---------------------------+
 

@@ -233,8 +233,9 @@ acknowledged.
 | Address | Name            | Type | Reset         | Fields                                    |
 +=========+=================+======+===============+===========================================+
 | 0x00    | ``ID``          | RO   | 0x5244_0128   | 31:16 0x5244, 15:8 revision (0x01, 0x02   |
-|         |                 |      | (GATES = 40)  | in stepping 2, 0x03 in stepping 3,        |
-|         |                 |      |               | section 6.4), 7:0 ``GATES``               |
+|         |                 |      | (GATES = 40)  | in stepping 2, 0x03 in stepping 3, 0x06   |
+|         |                 |      |               | in stepping 4, section 6.4), 7:0          |
+|         |                 |      |               | ``GATES``                                 |
 +---------+-----------------+------+---------------+-------------------------------------------+
 | 0x01    | ``CTRL``        | RW   | 0             | 0 ``RUN``                                 |
 +---------+-----------------+------+---------------+-------------------------------------------+
@@ -346,7 +347,7 @@ Everything else at the ports and registers is the same in all four.
 +----------+--------------+-----------------+-----------------------+------------------------------------------+
 | 3        | 0x5244_0328  | cfg register    | ``BIN_SHIFT``         | release 1.4, ECO 2, both revisions       |
 +----------+--------------+-----------------+-----------------------+------------------------------------------+
-| 4        | 0x5244_0428  | cfg register    | ``BIN_SHIFT``         | release 1.5, ECO 3, both revisions       |
+| 4        | 0x5244_0628  | cfg register    | ``BIN_SHIFT``         | release 1.5, ECO 3, both revisions       |
 +----------+--------------+-----------------+-----------------------+------------------------------------------+
 
 Steppings 1 to 3, and the 48-gate derivative up to release 1.4, end the
